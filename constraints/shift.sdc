@@ -1,0 +1,45 @@
+# tester clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
+
+# margins
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# mode
+# test mode selects clk for the result registers, bypasses the reset synchronizers and routes the scan
+# outputs to result_data[7:0]
+set_case_analysis 1 [get_ports test_mode]
+# shift mode holds scan_en high, so every scan register takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# board
+set_input_transition 1.0 [all_inputs]
+set_load 5.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# tester inputs
+set converter_inputs [get_ports {x_sample[*] x_marker y_sample[*] y_marker ref_sample[*] ref_marker}]
+set_input_delay -clock sample_clk -max 10.0 $converter_inputs
+set_input_delay -clock sample_clk -min 1.0 $converter_inputs
+
+set core_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
+set_input_delay -clock clk -max 10.0 $core_inputs
+set_input_delay -clock clk -min 1.0 $core_inputs
+
+# tester outputs
+set_output_delay -clock clk -max 10.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
+
+# clock domain crossings
+# the functional crossings between clk and sample_clk carry no scan data, and each ends in a synchronizer
+# or a register loaded under a synchronized pointer, so they keep the functional bound with no hold relation
+set_max_delay 7.2 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks clk]
+# the same bound for the configuration and flush bits that cross from clk into the converter domain
+set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sample_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks sample_clk]
