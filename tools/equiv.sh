@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# usage: tools/equiv.sh NETLIST STAGES WORKDIR RTL_FILES...
+set -euo pipefail
+
+netlist=$1
+stages=$2
+work=$3
+shift 3
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=(
+    "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+)
+
+# eqcheck refuses paths through a link and inputs in its own folder
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+# scan is stitched by the layout flow; compare the functional mode without the scan outputs
+scan_ports=()
+constants="{}"
+if grep -q 'sg13g2_sdf' "$netlist"; then
+    scan_ports=(result_data)
+    constants="{scan_en: 0}"
+fi
+
+ref_args=()
+for lib in "${libs[@]}"; do
+    ref_args+=(--lib "$lib")
+done
+for port in "${scan_ports[@]}"; do
+    ref_args+=(--remove-port "$port")
+done
+gatesyn ref --top churubusco "${ref_args[@]}" --threads 4 \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+
+python3 - "$netlist" "$work/in/net.v" "${scan_ports[@]}" <<'EOF'
+import re
+import sys
+
+source, target, *removed = sys.argv[1:]
+text = open(source).read()
+for port in removed:
+    header = re.search(r"module\s+churubusco\s*\(([^;]*)\)\s*;", text)
+    names = [name.strip() for name in header.group(1).split(",") if name.strip() != port]
+    text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
+    text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text, count=1)
+    # the pads of a removed port go too, as the reference drops them
+    pin = re.compile(r"\(\s*" + re.escape(port) + r"(\s*\[\d+\])?\s*\)")
+    cells = re.split(r"(?<=;)\n", text)
+    text = "\n".join(cell for cell in cells if not (pin.search(cell) and re.match(r"\s*\S+\s+\S+\s*\(", cell)))
+open(target, "w").write(text)
+EOF
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
+fi
+
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: churubusco
+verilog_design2_top: churubusco
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk, sample_clk]
+control_rule: off
+constants: $constants
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 900
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+cd "$work"
+eqcheck --config job.yaml
