@@ -1,0 +1,122 @@
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+TOP := churubusco
+CONFIG := signoff/churubusco.toml
+LIMITS := signoff/churubusco.limits.toml
+SIGNOFF_JOBS := -j $(THREADS)
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+BENCH_INPUTS := $(shell find tb -type f 2>/dev/null | sort)
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+LAYOUT_DIR := build/layout
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
+ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
+
+# the layout flow's own targets (floorplan, place-global, place and later stages)
+-include flow/flow.mk
+
+.PHONY: all synth equiv bench early floorplan-check ci ci-steps signoff model test clean FORCE
+all: synth
+
+# a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+# the last netlist and layout of the CI flow, or the synthesized netlist before the flow exists
+ifneq ($(wildcard flow/flow.mk),)
+EQUIV_NETLIST := $(PLACED_NETLIST)
+EARLY_INPUT := $(PLACED_DEF)
+else
+EQUIV_NETLIST := $(NETLIST)
+EARLY_INPUT := $(NETLIST)
+endif
+
+# equivalence
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_RUN) FORCE
+	$(call stamp,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -5 $(EQUIV_DIR)/equiv.log; exit 1; }
+	tail -1 $(EQUIV_DIR)/equiv.log | tee $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# sign-off on the sources: lock, design and bench
+BENCH_OUT := build/signoff/bench
+
+$(BENCH_OUT).sha256: $(CONFIG) $(LIMITS) design.json $(RTL_FILES) $(BENCH_INPUTS) FORCE
+	$(call stamp,$(shell signoff --version))
+
+$(BENCH_OUT).passed: $(BENCH_OUT).sha256
+	signoff run $(CONFIG) --only lock,design,bench --out $(BENCH_OUT) $(SIGNOFF_JOBS)
+	touch $@
+
+bench: $(BENCH_OUT).passed
+
+# early sign-off of the constraints and taps
+EARLY_OUT := build/signoff/early
+
+$(EARLY_OUT).sha256: $(EARLY_INPUT) $(CONFIG) $(LIMITS) design.json $(SDC_FILES) FORCE
+	$(call stamp,$(shell signoff --version))
+
+$(EARLY_OUT).passed: $(EARLY_OUT).sha256
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(EARLY_OUT) $(SIGNOFF_JOBS)
+	touch $@
+
+early: $(EARLY_OUT).passed
+
+# floorplan and scan targets on the placed layout
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py
+
+# continuous integration, one step at a time
+CI_STEPS := synth bench place equiv early floorplan-check
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# each step is its own make, so a step sees what the one before it built
+ci:
+	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
+
+# full sign-off, once the layout is routed
+signoff:
+	@if [ ! -f $(ROUTED_DEF) ]; then echo "signoff: no routed layout yet ($(ROUTED_DEF)); the flow ends at placement"; exit 1; fi
+	signoff run $(CONFIG) $(SIGNOFF_JOBS)
+
+model:
+	python3 model/test_model.py
+
+test: bench
+
+clean:
+	rm -rf $(SYNTH_DIR) build/signoff $(LAYOUT_DIR)
+
+FORCE:

@@ -1,0 +1,60 @@
+include = "signoff/churubusco.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/churubusco.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# pad views beside the kit's cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins are asynchronous to clk and are oversampled through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n drives every asynchronous reset from the pin"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
