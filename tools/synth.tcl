@@ -25,6 +25,9 @@ set_design_rules -same_polarity
 # every port lands on a pad pin, so the layout adds no port buffers
 set_layout_estimate -no_port_buffers
 
+# cells keep their unit in their names, for the floorplan guides and per-unit counts
+set_keep_hierarchy -all -across
+
 read_rtl -top churubusco $sources
 read_sdc constraints/func.sdc
 
@@ -43,4 +46,4 @@ report_checks -path_count 5 > $out/paths.txt
 report_cell_usage > $out/cells.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
-write_netlist $out/churubusco.v
+write_netlist -flat -paths $out/churubusco.v
