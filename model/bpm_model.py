@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import sys
+from collections import Counter
 from pathlib import Path
 
 CHANNELS = ("x", "y", "ref")
@@ -47,10 +48,20 @@ def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def saturate(value, width):
+def saturate(value, width, events=None, name=None):
     high = (1 << (width - 1)) - 1
     low = -(1 << (width - 1))
+    if events is not None:
+        if value > high:
+            events[name + " high"] += 1
+        elif value < low:
+            events[name + " low"] += 1
     return max(low, min(high, value))
+
+
+def count_tie(events, value, shift):
+    if shift and value < 0 and value & ((1 << shift) - 1) == 1 << (shift - 1):
+        events["negative tie"] += 1
 
 
 def signed(value, width):
@@ -145,6 +156,7 @@ class Chip:
         self.weight_reads = [set() for _ in CHANNELS]
         self.last_record = None
         self.records = []
+        self.events = Counter()
         self.flush()
 
     # register writes while idle
@@ -236,8 +248,13 @@ class Chip:
             if window_length < setup.fit_length:
                 record.set_flag(FLAG_SHORT_WINDOW)
 
-            amplitudes = [(saturate(real >> setup.gain_shift, 18), saturate(imag >> setup.gain_shift, 18))
-                          for real, imag in self.accumulators[channel]]
+            amplitudes = []
+            for parts in self.accumulators[channel]:
+                offset = 1 << (setup.gain_shift - 1) if setup.gain_shift else 0
+                for part in parts:
+                    count_tie(self.events, part - offset, setup.gain_shift)
+                amplitudes.append(tuple(saturate(part >> setup.gain_shift, 18, self.events, "amplitude")
+                                        for part in parts))
             record.fits[channel] = amplitudes + [(0, 0)] * (LAST_FIT_BASES - self.basis_count)
             basis = self.selected_basis(channel)
             if basis < self.basis_count:
@@ -249,8 +266,11 @@ class Chip:
                 t_re, t_im = setup.template_at(marker_index)
                 p_re = self.phasors[channel][0] + amplitudes[0][0]
                 p_im = self.phasors[channel][1] + amplitudes[0][1]
-                self.phasors[channel] = (saturate(round_shift(p_re * t_re - p_im * t_im, 11), 18),
-                                         saturate(round_shift(p_re * t_im + p_im * t_re, 11), 18))
+                products = (p_re * t_re - p_im * t_im, p_re * t_im + p_im * t_re)
+                for product in products:
+                    count_tie(self.events, product, 11)
+                self.phasors[channel] = tuple(saturate(round_shift(product, 11), 18, self.events, "phasor")
+                                              for product in products)
 
         self.bunch = None
         self.after_clip = marker_index is None
@@ -270,7 +290,9 @@ class Chip:
             self.weight_reads[channel].add(index)
             t_re, t_im = setup.template_at(index)
             p_re, p_im = self.phasors[channel]
-            tail = saturate(round_shift(p_re * t_re - p_im * t_im, 11), 16)
+            product = p_re * t_re - p_im * t_im
+            count_tie(self.events, product, 11)
+            tail = saturate(round_shift(product, 11), 16, self.events, "tail")
             fitted = values[channel] - tail
             for accumulator, (w_re, w_im) in zip(self.accumulators[channel], setup.weights_at(index)):
                 accumulator[0] += fitted * w_re
