@@ -138,6 +138,9 @@ def assemble(lanes, markers, faults=None):
     return samples
 
 
+# the first marker comes well after the samples that the arming flush loses
+LEAD_IN = 64
+
 DIPOLE = (300, 2500)
 REFERENCE = (1500, 2500)
 
@@ -145,7 +148,7 @@ REFERENCE = (1500, 2500)
 def train_case(name, spacings, fit_length=8, amplitudes=(DIPOLE, DIPOLE, REFERENCE), after=64):
     case = Case(name)
     case.calibrate(fit_length)
-    markers = positions(32, spacings)
+    markers = positions(LEAD_IN, spacings)
     length = markers[-1] + after
     case.lanes = ringdowns(case, markers, length, amplitudes)
     case.markers = markers
@@ -238,7 +241,7 @@ def saturation():
     rng = random.Random("%d:saturation:spacings" % SEED)
     case = Case("saturation")
     spacings = irregular(rng, 40, 24, 40)
-    starts = positions(32, spacings)
+    starts = positions(LEAD_IN, spacings)
     length = starts[-1] + 64
     case.gain_shifts = [0, 1, 31]
     case.fit_lengths = [16, 16, 16]
