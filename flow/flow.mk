@@ -1,0 +1,37 @@
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_PIN ?=
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC)
+LAYOUT_PICTURE := doc/floorplan.png
+
+# stage, script, log
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(LAYOUT_PIN) $(PNR_RUN) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' $(LAYOUT_DIR)/$(1).log; then \
+		echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: floorplan place-global place layout-picture
+
+floorplan: $(LAYOUT_DIR)/2_pdn.odb
+place-global: $(LAYOUT_DIR)/3_gpl.odb
+place: $(LAYOUT_DIR)/3_place.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def &: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call layout_stage,2_pdn,flow/pdn.tcl)
+
+$(LAYOUT_DIR)/3_gpl.odb $(LAYOUT_DIR)/3_gpl.def &: $(LAYOUT_DIR)/2_pdn.odb flow/place_global.tcl flow/scan_stitch.tcl
+	$(call layout_stage,3_gpl,flow/place_global.tcl)
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_gpl.odb flow/place.tcl
+	$(call layout_stage,3_place,flow/place.tcl)
+	@grep -E '^(utilization|worst slack|tns|scan)' $(LAYOUT_DIR)/3_place.log
+
+# the picture is committed, so it is made on request only
+layout-picture: $(LAYOUT_DIR)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1

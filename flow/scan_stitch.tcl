@@ -1,0 +1,186 @@
+set db [ord::get_db]
+set scan_masters [dict values $scan_map]
+
+proc pad_output_net {port} {
+    set bterm [$::block findBTerm $port]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pad [$iterm getInst]
+        if {![[$pad getMaster] isPad]} {
+            continue
+        }
+        foreach pad_iterm [$pad getITerms] {
+            if {[[$pad_iterm getMTerm] getIoType] eq "OUTPUT"} {
+                return [$pad_iterm getNet]
+            }
+        }
+    }
+    error "scan: $port reaches no input pad"
+}
+
+proc pad_input_iterm {port} {
+    set bterm [$::block findBTerm $port]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pad [$iterm getInst]
+        if {![[$pad getMaster] isPad]} {
+            continue
+        }
+        foreach pad_iterm [$pad getITerms] {
+            if {[[$pad_iterm getMTerm] getIoType] eq "INPUT"} {
+                return $pad_iterm
+            }
+        }
+    }
+    error "scan: $port reaches no output pad"
+}
+
+# Walks back from a clock pin to the clock port, through buffers, inverters, gates, muxes and dividers.
+# Returns the port and the number of inversions on the way, or an empty list.
+proc clock_source {net depth} {
+    if {$depth > 40 || $net eq "NULL"} {
+        return {}
+    }
+    if {[info exists ::clock_memo([$net getId])]} {
+        return $::clock_memo([$net getId])
+    }
+    set result {}
+    foreach bterm [$net getBTerms] {
+        set result [list [$bterm getName] 0]
+    }
+    foreach iterm [$net getITerms] {
+        if {$result ne "" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isPad]} {
+            foreach pad_iterm [$driver getITerms] {
+                if {[[$pad_iterm getMTerm] getName] eq "pad"} {
+                    set result [clock_source [$pad_iterm getNet] [expr {$depth + 1}]]
+                }
+            }
+            continue
+        }
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            set inputs [list $clock_pin]
+        } else {
+            set inputs {}
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend inputs $input
+                }
+            }
+        }
+        foreach input $inputs {
+            set source [clock_source [$input getNet] [expr {$depth + 1}]]
+            if {[lindex $source 0] in [list $::sample_clock_port clk]} {
+                set inversions [lindex $source 1]
+                if {[string match *_inv_* [$master getName]]} {
+                    incr inversions
+                }
+                set result [list [lindex $source 0] $inversions]
+                break
+            }
+        }
+    }
+    set ::clock_memo([$net getId]) $result
+    return $result
+}
+
+# registers by clock
+set core_box [$block getCoreArea]
+set strip_width [expr {([$core_box xMax] - [$core_box xMin]) / 28}]
+set domains [dict create clk {} $sample_clock_port {}]
+set unknown {}
+set inverted {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set source [clock_source [[$inst findITerm CLK] getNet] 0]
+    if {$source eq ""} {
+        lappend unknown [$inst getName]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set strip [expr {int(($x - [$core_box xMin]) / $strip_width)}]
+    set along [expr {$strip % 2 ? -$y : $y}]
+    dict lappend domains [lindex $source 0] [list $strip $along $inst]
+    if {[lindex $source 1] % 2} {
+        lappend inverted $inst
+    }
+}
+if {[llength $unknown]} {
+    error "scan: [llength $unknown] registers reach no clock port, for example [lindex $unknown 0]"
+}
+
+# location order, west to east in strips that alternate north and south
+set chains {}
+set clk_registers [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains clk]]] {lindex $entry 2}]
+set count [llength $clk_registers]
+set clk_chains [expr {$scan_chains - 1}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set first [expr {$chain * $count / $clk_chains}]
+    set last [expr {($chain + 1) * $count / $clk_chains - 1}]
+    lappend chains [lrange $clk_registers $first $last]
+}
+lappend chains [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains $sample_clock_port]]] {lindex $entry 2}]
+
+# Registers on the inverted clock shift first, so the chain needs no lockup latch. A chain never ends on
+# the first stage of a synchronizer, whose capture would then be checked as a crossing.
+set ordered {}
+foreach members $chains {
+    set falling {}
+    set rising {}
+    foreach inst $members {
+        if {$inst in $inverted} {
+            lappend falling $inst
+        } else {
+            lappend rising $inst
+        }
+    }
+    set members [concat $falling $rising]
+    set tail [expr {[llength $members] - 1}]
+    while {$tail > 0 && [string match $sync_first_stage [[lindex $members $tail] getName]]} {
+        incr tail -1
+    }
+    if {$tail < [llength $members] - 1} {
+        set moved [lindex $members $tail]
+        set members [linsert [lreplace $members $tail $tail] end $moved]
+    }
+    lappend ordered $members
+}
+
+# stitch
+set test_mode_net [pad_output_net test_mode]
+set mux_master [$db findMaster sg13g2_mux2_1]
+foreach members $ordered scan_in $scan_inputs scan_out $scan_outputs {
+    set previous [pad_output_net $scan_in]
+    foreach inst $members {
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block [$inst getName]_scan_q]
+        }
+        set previous [$q getNet]
+    }
+
+    # The chain's last register reaches its output pad through a mux on test_mode beside the pad.
+    set pad_pin [pad_input_iterm $scan_out]
+    set functional [$pad_pin getNet]
+    set mux_name scan_out_mux_[lsearch -exact $scan_outputs $scan_out]
+    set mux [odb::dbInst_create $block $mux_master $mux_name]
+    set pad_net [odb::dbNet_create $block ${mux_name}_out]
+    $pad_pin disconnect
+    $pad_pin connect $pad_net
+    [$mux findITerm X] connect $pad_net
+    [$mux findITerm A0] connect $functional
+    [$mux findITerm A1] connect $previous
+    [$mux findITerm S] connect $test_mode_net
+    set pad_box [[$pad_pin getInst] getBBox]
+    set x [expr {max([$core_box xMin], min([$core_box xMax] - 10000, ([$pad_box xMin] + [$pad_box xMax]) / 2))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - 10000, ([$pad_box yMin] + [$pad_box yMax]) / 2))}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    puts "scan: chain [lsearch -exact $scan_outputs $scan_out] from $scan_in to $scan_out, [llength $members] registers"
+}
