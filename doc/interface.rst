@@ -142,9 +142,9 @@ address  name              access reset     fields
 0x0014   ``FIT_LENGTH_X``  RW idle 0x0100   [8:0] fit length L
 0x0015   ``FIT_LENGTH_Y``  RW idle 0x0100   [8:0]
 0x0016   ``FIT_LENGTH_REF`` RW idle 0x0100  [8:0]
-0x0100   ``LAST_BUNCH``    R      0x0000    bunch number of the last complete record; reading it copies
+0x0100   ``LAST_BUNCH``    R      0x0000    bunch number of the last record that was not abandoned; reading it copies
                                             the last-bunch set into its holding register
-0x0101   ``LAST_FLAGS``    R      0x0000    [7:0] flags of that record, from the holding register
+0x0101   ``LAST_FLAGS``    R      0x0000    [7:0] flags of that record (record bits 115:108), from the holding register
 0x0102+  ``LAST_FIT``      R      0x0000    from the holding register: address 0x0102 + 12 c + 4 m + p,
                                             channel c (0 X, 1 Y, 2 reference), basis m, part p
                                             (0 real [15:0], 1 real [17:16] sign-extended,
@@ -163,8 +163,10 @@ until the bit is cleared. Setting the arm bit when it was clear starts an arming
 ``CONTROL`` with the arm bit unchanged starts no flush.
 
 The template word holds T.re in bits 11:0 and T.im in bits 23:12. The weight word holds W_0.re
-in bits 11:0, W_0.im in 23:12, W_1.re in 35:24 and W_1.im in 47:36. Unused bits are written as
-given and read back.
+in bits 11:0, W_0.im in 23:12, W_1.re in 35:24 and W_1.im in 47:36. With M = 3 the template
+word also holds W_2.re in bits 35:24 and W_2.im in 47:36. Unused bits are written as given and
+read back. Template entries are read for every window sample, but only those below the fit
+length and those at k = S - 8 reach a record, so a host may leave the others unloaded.
 
 Coefficient words are 64 bits. Parts 0 to 2 of a word are staged in a single staging register.
 The write of part 3 commits the staged parts and part 3 to the word that its address names. A

@@ -48,8 +48,9 @@ train always ends this way.
 
 The spacing S is irregular. Its minimum for full throughput is 16 samples. A marker that
 arrives with S between 9 and 15 is accepted and sets the spacing error flag of the bunch that it
-closes. A marker that arrives with S of 8 or less (among the dropped samples of the open bunch)
-is ignored and sets the spacing error flag of the open bunch.
+closes. A marker that arrives with S of 8 or less (on a dropped sample or on the first window
+sample of the open bunch) is ignored and sets the spacing error flag of the open bunch. The
+sample that carries it is processed as an ordinary sample of the open bunch.
 
 Number formats and arithmetic
 -----------------------------
@@ -111,7 +112,9 @@ Each bunch gives one record with a 12-bit bunch number, eight flags and, for eac
 amplitude of the basis that the channel's basis select names. The bunch number counts accepted
 markers from zero after each flush and wraps at 4096. A disabled channel reports zero amplitudes
 and the record's channel disabled flag is set. A record is complete when every enabled channel
-has closed the bunch's window. The record format is in the interface specification.
+has closed the bunch's window, so with every channel disabled no record is emitted. The short
+window flag of a record is set when the window is shorter than the fit length of any enabled
+channel. The record format is in the interface specification.
 
 ================ ====================================================================================
 flag             set when
