@@ -299,3 +299,364 @@ is ``clk``. The eight scan inputs are ``x_sample[2:0]``, ``y_sample[2:0]`` and
 ``ref_sample[1:0]``, and the eight scan outputs are ``result_data[7:0]``, selected by
 ``test_mode``. Chain 7 holds the ``sample_clk`` registers and chains 0 to 6 the ``clk``
 registers.
+
+Power intent
+============
+
+The core is one supply domain (VDD, 1.2 V nominal, 1.08 V to 1.32 V across the corners), and the
+pad ring has its own 3.3 V supply (IOVDD). No supply is switched and nothing is retained, so
+power is saved by stopping clocks alone.
+
+Clock gating
+------------
+
+Every clock gate is the kit's latch-based integrated gate (``sg13g2_slgcp_1``) behind the
+``clock_gate`` wrapper. Each enable is registered in the unit that it gates, to keep the enable
+nets short.
+
+===================================== ====== ====================================================
+registers                             gate   enabled by
+===================================== ====== ====================================================
+each channel pipeline stage           fine   the valid bit of the stage before it
+accumulators of each channel          fine   the product stage's valid bit, for k < L only
+packer, holding and control registers fine   their own load enable
+a channel's ``clk`` branch            coarse the channel enable, or an SPI access to the
+                                             channel's memories
+a channel's ``sample_clk`` branch     coarse the channel enable
+marker capture registers (three)      none   never gated, because the vote needs all three
+===================================== ====== ====================================================
+
+The fine gates of a channel sit below its coarse gate. A disabled channel's SRAMs are
+deselected (memory enable low), so a stopped channel draws only leakage and the clock of its
+marker capture register.
+
+When the chip is armed and no train arrives, the following keep running: the capture registers
+and FIFO write sides, the FIFO read sides and the window control (which track the sample index
+and drop every sample), the reset, FIFO and SPI synchronizers, and the clock trunk up to every
+gate. The tail subtractors, fitters, tail updaters, packer and result port get no valid bit and
+stay gated.
+
+Power targets
+-------------
+
+Standard-cell power is the core's power less that of the SRAMs and the pads. Every figure is
+taken on the final netlist with extracted parasitics at the typical corner, from the activity of
+the testbench's workload run. That run prints the bounds of its three windows as FIGURE lines.
+
+====================== ========================= ===================================== ==========================================
+figure                 limit                     measured by                           window (FIGURE lines)
+====================== ========================= ===================================== ==========================================
+full load              reference                 sign-off power check                  ``full_start_ns`` to ``full_end_ns``
+idle                   15% of full load or less  project power script, same netlist    ``idle_start_ns`` to ``idle_end_ns``
+                                                 and parasitics
+one dipole channel off 72% of full load or less  project power script, as above        ``chan_off_start_ns`` to ``chan_off_end_ns``
+flops behind gates     85% or more               project script on the final netlist   none
+====================== ========================= ===================================== ==========================================
+
+The full-load window is a train of 40 bunches at the minimum spacing followed by 40 at irregular
+spacing, with all three channels enabled. The idle window has the chip armed and the converters
+running with no marker. The channel-off window repeats a train of the same kind with one dipole
+channel disabled. A flop counts as gated when at least one clock gate, fine or coarse, lies
+between its clock pin and the clock port.
+
+The channel-off target sets a budget for the logic that no channel owns. With one dipole channel
+off, power must fall by 28% of full load. If each channel takes a share c of full-load
+standard-cell power and the shared logic and clock trunk take s, then 3c + s = 1 and c must be at
+least 0.28, so s must stay under about 16%. The little that a stopped channel still draws comes
+out of the same margin. The idle target binds the same shared logic together
+with the parts of each channel that run while armed.
+
+Scan
+====
+
+Every flip-flop is replaced by its scan equivalent after synthesis and stitched into one of
+eight chains. Chains never mix clock domains. In test mode the scan inputs and outputs are taken
+from the converter and result pins, as in the section Modes.
+
+===== ============== ================== ==================== ===============================
+chain clock          scan input         scan output          registers
+===== ============== ================== ==================== ===============================
+0     ``clk``        ``x_sample[0]``    ``result_data[0]``   ``clk`` domain
+1     ``clk``        ``x_sample[1]``    ``result_data[1]``   ``clk`` domain
+2     ``clk``        ``x_sample[2]``    ``result_data[2]``   ``clk`` domain
+3     ``clk``        ``y_sample[0]``    ``result_data[3]``   ``clk`` domain
+4     ``clk``        ``y_sample[1]``    ``result_data[4]``   ``clk`` domain
+5     ``clk``        ``y_sample[2]``    ``result_data[5]``   ``clk`` domain
+6     ``clk``        ``ref_sample[0]``  ``result_data[6]``   ``clk`` domain
+7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   every ``sample_clk`` register
+===== ============== ================== ==================== ===============================
+
+Chains 0 to 6 share the ``clk`` registers, the result port's output registers included, and
+their lengths differ by one register at most. They are stitched by location after a first global
+placement, and placement is then refined with the chains in place. No chain ends on the first
+stage of a synchronizer, because the scan output net would load the stage that has to resolve.
+
+``scan_en`` is distributed from its pad by a buffer tree with at most eight loads per buffer. In
+test mode every clock gate is held open, every SRAM is deselected, every reset synchronizer is
+bypassed so that ``rst_n`` drives the asynchronous resets from the pin, and ``result_launch_clk``
+is replaced by ``clk``. Shifting runs both clocks at 25 MHz and is timed in the ``shift`` mode.
+
+The project's scan shift simulation runs on the final netlist. It shifts a pattern through every
+chain with ``test_mode`` and ``scan_en`` high, and checks that each scan output returns it after
+exactly the chain's length. The floorplan check in CI holds the chain count and the clock domain
+of every chain.
+
+Floorplan
+=========
+
+The die is square and pad-limited. The pad count follows from the supply current and the
+switching of the outputs, the die from the pad ring, and the core from the die. Figures marked
+plan are planned values, and figures marked estimate rest on the stated assumptions. Both are
+replaced by the layout's measured values once the first routed layout exists.
+
+Core supply pads
+----------------
+
+The core current is estimated from an assumed standard-cell power density and from the SRAM
+datasheet (RM_IHPSG13_1P_256x64_c2_bm_bist, section Power Characteristics). The assumed density
+is 100 mW per mm² of standard-cell area at 137.5 MHz and full load. It is set high on purpose,
+because the multipliers of every channel switch in every window cycle. The standard-cell area is
+taken at 40% utilization, the top of the estimate given under Utilization.
+
+========================================== ======================== ============== ==============
+load (estimate)                            basis                    typical, 1.2 V fast, 1.32 V
+========================================== ======================== ============== ==============
+standard cells, 0.79 mm²                   assumed density          79 mW          95 mW
+six coefficient SRAMs, read every cycle    72.6 and 89.6 µW/MHz     60 mW          74 mW
+results SRAM, two writes per record        as above, 12.5 MHz       1 mW           1 mW
+total                                                               140 mW         170 mW
+core current                                                        117 mA         129 mA
+========================================== ======================== ============== ==============
+
+The DC current limits are those of the technology LEF, which agree with the SG13G2 process
+specification (section Maximum Current Densities). The limits of the cut layers are per via.
+
+=========================================== ============ ============ ============
+path from a supply pad into the core        width        limit        capacity
+=========================================== ============ ============ ============
+ring connection to the pad, TopMetal1       10 µm (plan) 15 mA/µm     150 mA
+ring connection to the pad, TopMetal2       10 µm (plan) 16 mA/µm     160 mA
+pad rail, TopMetal1                         18 µm        15 mA/µm     270 mA
+pad supply pin, TopMetal2                   65 µm        16 mA/µm     1040 mA
+TopVia1                                     one via      1.4 mA       \-
+TopVia2                                     one via      10 mA        \-
+=========================================== ============ ============ ============
+
+The I/O cell data gives no current rating for ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, so
+the metal of the connection is the limit. The pads are sized for 260 mA per net, twice the
+fast-corner estimate. One ring connection carries 150 mA, so electromigration asks for two pads
+per net.
+
+The static IR drop asks for more. The limit is 3% of the supply, 36 mV per net at 1.2 V, and the
+grid is fed only at the pads. A stretch of core ring between two pads of the same net, L apart,
+feeds roughly the half of the core behind it (h = 980 µm deep). At the estimated current density
+of 36 mA per mm², its drop in the middle is
+
+   ΔV = J h ρ L² / (8 w) = 4.0 nV/µm² × L²
+
+with ρ = 0.021 Ω per square (TopMetal1, the worse of the two ring layers) and w = 23 µm (the
+10 µm ring and the TopMetal1 straps within 200 µm of the core edge). Keeping the ring's share to
+half the limit (18 mV) needs L of 2,100 µm or less, so the 8,000 µm ring needs four pads per net
+at the least. The signal groups and the keep-out decide where supply pads can sit, so the plan
+uses six per net.
+
+============================================= ============================================
+item                                          value
+============================================= ============================================
+core supply pads                              6 VDD and 6 VSS (plan)
+largest gap between pads of one net           about 1,970 µm, VSS between north and east
+ring drop in that gap                         16 mV (estimate)
+TopMetal mesh, centre of the core             3 mV (estimate)
+Metal1 rails and via stacks                   1 mV (estimate)
+total per net                                 20 mV (estimate) against a limit of 36 mV
+============================================= ============================================
+
+The mesh figure is that of a square plate held at its edge, 0.074 J ρ a², with TopMetal1 and
+TopMetal2 straps 5 µm wide every 75.6 µm (0.32 and 0.22 Ω per square). The estimate uses the
+current of 129 mA, so it leaves room for a current about 1.8 times the estimate. The sign-off IR
+check replaces it with the measured figure. Current density is not judged by sign-off, so the
+project's own script reads the segment currents of the IR analysis against the limits above.
+
+I/O supply pads
+---------------
+
+The I/O supply pads are set by the switching of the outputs, because their DC current (about
+12 mA for all outputs at 5 pF) is small. At the start of a record, ``result_data[15:0]``,
+``result_valid`` and ``result_frame`` can all rise on the same ``result_launch_clk`` edge, and
+``spi_miso`` can change on it too. ``result_clk`` changes 3.6 ns away from that edge and is not
+counted.
+
+============================================ ========================== ==========================================
+quantity                                     value                      source
+============================================ ========================== ==========================================
+outputs switching together                   19                         18 result outputs and ``spi_miso``
+load per output                              5 pF                       the specification's port load
+edge, 10% to 90%                             0.94 ns                    I/O cell Liberty, fast corner, 16 mA
+                                                                        output at 5 pF
+IOVDD                                        3.6 V                      fast corner
+peak current per output                      31 mA                      twice C V / t over the full edge
+rate of change of current, all outputs       1.0 A/ns                   peak reached in half the edge
+inductance per supply pad                    2 nH                       estimate for bond wire and package
+bounce limit                                 0.4 V                      3.3 V CMOS levels, 0.8 V input low
+                                                                        less 0.4 V output low
+pads needed per I/O supply net               5                          2 nH × 1.0 A/ns / 0.4 V
+============================================ ========================== ==========================================
+
+The plan has five IOVDD and five IOVSS pads, which meets this count with none to spare. The two
+pairs of the east side and the pair at the east end of the south side sit next to the outputs.
+The west and north pairs reach them through the I/O ring's rails, whose own inductance lowers
+their share, so the count is checked again against the package's model when the package is
+chosen. A load above 5 pF on the result port raises the count.
+
+Pad ring and die
+----------------
+
+The pad plan puts the supply pads of the south and east sides next to the keep-out, where no
+signal needs to enter the core. Pin sides are those of the Ports table of the interface
+specification.
+
+====== ============ ======================================== =========
+side   signal pads  supply pads                              total
+====== ============ ======================================== =========
+west   15           VDD ×2, VSS ×2, IOVDD, IOVSS             21
+north  18           VDD ×2, VSS ×2, IOVDD, IOVSS             24
+south  21           VDD, VSS, IOVDD, IOVSS                   25
+east   19           VDD, VSS, IOVDD ×2, IOVSS ×2             25
+====== ============ ======================================== =========
+
+The south and east sides hold 25 pads each and set the die. Every supply pad needs an I/O filler
+of at least 2 µm towards each neighbour, because the kit's supply pads break its rules where they
+abut another pad. The east side has seven such gaps.
+
+============================================================ ==================== ============
+item                                                         size                 status
+============================================================ ==================== ============
+die edge to the I/O row (seal ring and bond pad), twice      2 × 140 µm           plan
+corner cells, twice                                          2 × 180 µm           plan
+pads on the longest side                                     25 × 80 µm           plan
+I/O fillers on the longest side                              20 µm                plan
+die                                                          2,660 µm square      plan
+I/O row depth, twice                                         2 × 180 µm           plan
+margin for the core ring and pad wiring, twice               2 × 30 µm            plan
+core                                                         1,960 µm square      plan
+core on the site and row grid                                1,959.36 × 1,958.04  plan
+============================================================ ==================== ============
+
+Keep-out
+--------
+
+The foundry's process monitor and its supply clamps take a square in the core's south-east
+corner, a quarter of the core width on a side, 490.08 × 491.40 µm (1021 sites by 130 rows,
+plan). It has a placement blockage, a routing blockage on Metal1 to Metal5 and the vias up to
+TopVia1, and no rows. Only the TopMetal1 and TopMetal2 grid crosses it. The signal pads beside it
+on the south and east sides reach the core through the margin between the I/O row and the core
+edge.
+
+Macro tiles
+-----------
+
+The SRAMs (784.48 × 118.78 µm, pins on one long edge) are placed in R0, MX, R180 or MY only.
+Metal5 runs horizontally, so only in these orientations do the Metal5 straps cross the macros'
+vertical Metal4 supply pins. Each channel is a tile about 800 µm wide and 670 µm tall. Its two
+SRAMs face each other, one in R0 with its pins down and one in MX with its pins up, and the
+channel's datapath fills the band of about 430 µm between the two pin edges. The capture and
+FIFO logic sit at the end of the band nearest the channel's pads. Every SRAM output feeds only
+registers placed along its pin edge, because its read takes 5.2 ns at the slow corner.
+
+====================== ==================================================== =======================================
+region                 place in the core (µm from its south-west corner)    pads
+====================== ==================================================== =======================================
+X tile                 x 0 to 800, y about 680 to 1350                      west, at the band's west end
+Y tile                 x about 800 to 1600, y about 1290 to 1960            north, beside the upper SRAM
+reference tile         x about 680 to 1470, y 0 to 670, west of the         south, at the band's west end
+                       keep-out
+results SRAM           x about 1176 to 1960, y about 700 to 820, pins up    east
+central logic          centre and east, between the tiles                   result port registers beside their pads
+====================== ==================================================== =======================================
+
+The central logic is the marker vote, packer, results buffer, result port, SPI port, control
+registers and reset control. The places in the table are the plan's.
+
+Each channel's logic is held to its band by a soft guide, not a fence, so that buffers can cross.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area (without fill, decap and tap cells) plus the macro area,
+over the core area less the keep-out. It must stay at or below 54%.
+
+=============================================== ==================== ============
+quantity                                        area                 status
+=============================================== ==================== ============
+core                                            3.837 mm²            plan
+keep-out                                        0.241 mm²            plan
+core less keep-out                              3.596 mm²            plan
+seven SRAMs                                     0.652 mm² (18.1%)    plan
+standard cells at the 54% limit                 1.289 mm²            plan
+standard cells at 35% to 40%                    0.61 to 0.79 mm²     estimate
+=============================================== ==================== ============
+
+The estimate of 35% to 40% corresponds to 19 to 25 µm² per cell at 32,000 cells, which allows for
+the scan flip-flops (69 µm² each) and the multipliers.
+
+Power grid
+----------
+
+==================== ========================================================= ===========
+layer                use                                                       direction
+==================== ========================================================= ===========
+TopMetal2            core ring and straps over the core                        horizontal
+TopMetal1            core ring and straps over the core                        vertical
+Metal5               straps over each SRAM, joined to its Metal4 supply pins   horizontal
+Metal1               standard-cell rails                                       horizontal
+==================== ========================================================= ===========
+
+The core ring lies in the margin between the I/O row and the core and takes the supply only
+from the core supply pads. The straps join the ring, and the Metal1 rails are joined to the
+TopMetal1 straps by via stacks. The SRAMs' VDD and VDDARRAY pins are both on VDD. The static IR
+drop is at most 3% per net, fed only at the pads, and the current density stays within the
+technology LEF's DC limits.
+
+Routing layers
+--------------
+
+Signals and clocks use Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the supply grid.
+
+Clock trees
+-----------
+
+``clk`` enters on the north side and reaches the tiles through a trunk. The SRAM clock pins are
+on the register tree with a small early skew. ``sample_clk`` reaches the three capture regions
+with balanced latency, because the converter buses are timed against the same pin. The result
+port's output registers sit beside their pads on clock leaves of at most eight sinks, balanced
+with the register that forms ``result_clk``.
+
+Sizing
+======
+
+M, the number of basis waveforms, is the sizing parameter of the RTL. It may be 1 to 3 and is
+planned at 2. Only the fitter's products and accumulators, the weight words and the last-bunch
+set grow with M. The first synthesis of the whole design counts the cells of each unit, and M is
+then set to the value whose total is nearest 32,000 placed standard cells (without fill, decap
+and tap cells). If no value is near, the planned size is corrected here.
+
+======================= ========= ========================================== ================
+unit                    instances cells per instance                         grows with M
+======================= ========= ========================================== ================
+``capture_port``        3         to be measured by the first synthesis      no
+``marker_vote``         1         to be measured by the first synthesis      no
+``sample_fifo``         3         to be measured by the first synthesis      no
+``window_control``      3         to be measured by the first synthesis      no
+``coef_memory``         3         to be measured by the first synthesis      no
+``tail_subtractor``     3         to be measured by the first synthesis      no
+``lsq_fitter``          3         to be measured by the first synthesis      yes
+``tail_updater``        3         to be measured by the first synthesis      no
+``record_packer``       1         to be measured by the first synthesis      no
+``results_buffer``      1         to be measured by the first synthesis      no
+``result_port``         1         to be measured by the first synthesis      no
+``spi_port``            1         to be measured by the first synthesis      no
+``control_registers``   1         to be measured by the first synthesis      yes
+``reset_control``       1         to be measured by the first synthesis      no
+pads and wrappers       \-        to be measured by the first synthesis      no
+total                   \-        to be measured by the first synthesis      \-
+======================= ========= ========================================== ================
