@@ -1,0 +1,141 @@
+=============================
+Churubusco-BPM design review
+=============================
+
+The plan was reviewed against the requirements by reviewers who had no part in it. They worked
+concrete cases through it step by step and reported only the faults that they could show, each
+with its failing case. Findings R1 to R12 come from the first review and S1 to S3 from a second
+review of the fixed plan. Every fault was fixed in the design as the table says. A run marked
+planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - One weight table served every window length. Weights made for a 248-sample window return
+       about 0.27 of the true amplitude from an 8-sample window, and 0.45 of that bunch's
+       amplitude is left as tail in the next window.
+     - high
+     - The weights have a fixed support of L samples (fit length register, 8 to 256), and the
+       fitter accumulates only k < L. Calibration sets L to the shortest window of the pattern,
+       and a shorter window is flagged.
+     - testbench numeric runs (``fit_length`` case, windows shorter than, equal to and longer
+       than L, bit-exact with the flag)
+   * - R2
+     - The accumulators were enabled by the window alone. At 8 samples in 11 cycles the held
+       product is added again in the three bubble cycles.
+     - high
+     - The accumulators are enabled by the product stage's valid bit within the fit range.
+     - testbench workload run at 100 MS/s into 137.5 MHz, bit-exact, bubbles in every window
+   * - R3
+     - A results buffer read deferred from the cycle of a record's first write meets the second
+       write in the next cycle.
+     - medium
+     - A read of the slot being written waits until both words of the record are written.
+     - testbench r3 run, SPI reads timed onto every phase of the two-word write (planned)
+   * - R4
+     - Result port launched where ``result_clk`` falls and captured one core cycle later leaves
+       0.55 ns for all skew. Two pads at 5 pF with 5% OCV take 0.34 ns of it and the test-mode
+       multiplexer on bits 7:0 another 0.31 ns, for a slack of about -0.15 ns. The 19 registers on one clock leaf also exceed the fanout limit of 8.
+     - high
+     - The output registers run on ``result_launch_clk``, and ``result_clk`` comes from a
+       register on the falling edge of ``clk``, rising 1.5 core cycles after each launch
+       (4.2 ns setup and 2.6 ns hold margin). The registers sit beside their pads on leaves of
+       at most eight sinks.
+     - sign-off timing of ``result_*`` in func at both corners, and the testbench's check of the
+       word timing against the forwarded clock in every run
+   * - R5
+     - ``spi_miso`` in one core cycle against the ``clk`` pin. The pad alone at 5 pF takes
+       3.62 ns of the 3.45 ns budget, and with the clock tree the slack is -1 to -3 ns.
+     - medium
+     - The MISO register sits beside its pad and changes only after a synchronized falling edge
+       of ``spi_sclk``. It has a two-cycle setup path with a written reason.
+     - testbench assertion that the register never changes in two consecutive cycles, in every
+       run, and sign-off timing of ``spi_miso``
+   * - R6
+     - Y misses marker 40 of 100. Y's bunch n then pairs with X's bunch n + 1, records 40 to 98
+       mix bunches and record 99 never completes.
+     - high
+     - The three markers are combined by majority in the ``sample_clk`` domain and the vote is
+       written into all three FIFOs. A bus that disagrees is flagged.
+     - testbench markers run, a missing and a spurious marker on each bus in turn, one record
+       per bunch, flags checked
+   * - R7
+     - X disabled in mid-window and enabled again for the next train pops stale samples, keeps
+       its old phasor and numbers its bunches from 31 while the others start at 11, because the
+       capture reset flushed only the FIFO read side and the window logic.
+     - high
+     - Channel enables change only while idle. Arming and the capture reset flush the whole
+       channel (both FIFO sides, window control, fitter, accumulators, phasor, bunch count and
+       packer).
+     - testbench r7 run (enable writes while armed, capture reset in mid-train, re-arming
+       after a train) and resets run (planned)
+   * - R8
+     - A disabled channel's template is reloaded. The memory sits behind the stopped coarse
+       gate, so the writes are lost and no error is set.
+     - medium
+     - The coarse gate opens for the cycles of an SPI access to that channel's memories.
+     - testbench r8 run, load and read back a disabled channel's memories, then enable it and
+       check its records (planned)
+   * - R9
+     - A record is read during a train. Its halves are read 6.4 µs apart while 40 records are
+       written into the ring of 128, so the halves can come from bunches n and n + 128.
+     - medium
+     - Reading word 0 copies the whole record into a holding register, the last-bunch set is
+       copied the same way, and ``RECORD_COUNT`` shows overwrites.
+     - testbench r9 run, records and the last-bunch set read during a minimum-spacing train
+       (planned)
+   * - R10
+     - X, reference and results SRAMs placed upright. Their Metal4 supply pins then run
+       east-west, parallel to the Metal5 straps, and no via can join them.
+     - medium
+     - Every SRAM is placed in R0, MX, R180 or MY.
+     - CI floorplan check (macro orientation), sign-off ``macros`` and ``grid``
+   * - R11
+     - A column of two upright X SRAMs (1,609 µm) beside a row for Y leaves one dipole datapath
+       at most 172 µm deep, or 73% local density.
+     - medium
+     - Each channel is a tile with its two SRAMs face to face and its datapath in the band
+       between them, the tiles placed as in the specification's section Floorplan.
+     - placement density map and layout picture at each floorplan change, and global routing
+       without overflow in the CI flow
+   * - R12
+     - A 2,640 µm die leaves no room on the south and east sides for the I/O fillers that supply
+       pads need beside other pads.
+     - medium
+     - The die is 2,660 µm with the fillers counted, and the core and keep-out are derived from
+       the pad plan.
+     - sign-off ``drc`` of the pad ring, no waiver, and the CI floorplan check of pad sides
+   * - S1
+     - The first record after a capture reset or arming in mid-train holds the unsubtracted
+       tails of the bunches before the flush and was not flagged, so the feedback would use it.
+     - high
+     - The tail unknown flag is set on the first bunch after every flush.
+     - testbench resets run with a capture reset in mid-train (planned) and the ``flush_open``
+       run
+   * - S2
+     - The gain shift also scales a_0, and so the tail, so a change in mid-train corrupts every
+       later bunch of that train.
+     - medium
+     - The gain shift is the exponent of the weight table and is set by calibration with it.
+       Gain shift and fit length writes while armed or busy are dropped and set the
+       configuration error.
+     - testbench spi run, idle-only register checks (planned)
+   * - S3
+     - Disarming with a window open could lose the last record, or let an SPI access meet the
+       datapath on a coefficient SRAM.
+     - high
+     - Disarming finishes the open bunch and sends its record, and busy stays set until then.
+       Coefficient memories are accessed only while idle.
+     - every testbench case, which ends by disarming and waiting for idle, and the spi run's
+       idle-only checks (planned)
+
+Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
+the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in
+the same path.
