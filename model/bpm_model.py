@@ -214,7 +214,7 @@ class Chip:
         if self.enables != 0x7:
             record.set_flag(FLAG_CHANNEL_DISABLED)
         self.bunch = None
-        self.emit(record)
+        self.records.append(record)
 
     def capture_reset(self):
         self.abandon()

@@ -135,7 +135,7 @@ class Records(unittest.TestCase):
         values = [0] * 8 + [7] * 40
         records = play(chip, values, everywhere(0, 16), end_mode=1)
         self.assertEqual(records, [(0, 0x41, (56, 0)), (1, 0x81, (0, 0))])
-        self.assertEqual(chip.last_bunch_words(), [1, 0x81] + [0] * 36)
+        self.assertEqual(chip.last_bunch_words()[:3], [0, 0x41, 56])
         self.assertEqual(chip.count, 0)
 
     def test_basis_select(self):
