@@ -123,7 +123,8 @@ wrapping at 65,536. To read record n:
 At the minimum spacing a slot is overwritten 20.5 µs after it was written, and a record read at
 10 MHz takes about 15 µs, so during a train the host reads the newest records first.
 
-The last-bunch set gives all M amplitudes of every channel from the last complete record. Reading
+The last-bunch set gives all M amplitudes of every channel from the last record that was not
+abandoned. Reading
 ``LAST_BUNCH`` copies the set, and ``LAST_FLAGS`` and ``LAST_FIT`` are then read from the copy in
 the same burst. Each 18-bit part comes as its low 16 bits and its sign-extended bits 17:16.
 
