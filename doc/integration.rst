@@ -114,7 +114,7 @@ Record n after ``rst_n`` goes to slot n mod 128, and ``RECORD_COUNT`` counts the
 wrapping at 65,536. To read record n:
 
 #. Read ``RECORD_COUNT``. The record has been written once the count has passed n.
-#. Read word 0 of slot n mod 128 (address 0x2000 + 8 s) and words 1 to 7 in the same burst.
+#. Read word 0 of slot s = n mod 128 (address 0x2000 + 8 s) and words 1 to 7 in the same burst.
    Word 0 copies the whole record into the holding register, so the eight words always belong
    to one record.
 #. Read ``RECORD_COUNT`` again. If it has advanced no more than 128 past n, the copy is record n.
@@ -124,9 +124,9 @@ At the minimum spacing a slot is overwritten 20.5 µs after it was written, and 
 10 MHz takes about 15 µs, so during a train the host reads the newest records first.
 
 The last-bunch set gives all M amplitudes of every channel from the last record that was not
-abandoned. Reading
-``LAST_BUNCH`` copies the set, and ``LAST_FLAGS`` and ``LAST_FIT`` are then read from the copy in
-the same burst. Each 18-bit part comes as its low 16 bits and its sign-extended bits 17:16.
+abandoned. Reading ``LAST_BUNCH`` copies the set, and ``LAST_FLAGS`` and ``LAST_FIT`` are then
+read from the copy in the same burst. Each 18-bit part comes as its low 16 bits and its
+sign-extended bits 17:16.
 
 The sticky bits of ``STATUS`` (FIFO overflow, marker disagreement per bus, spacing error, port
 overrun, configuration error) stay set until the host writes 1 to them. A port overrun means
