@@ -464,7 +464,7 @@ uses six per net.
 item                                          value
 ============================================= ============================================
 core supply pads                              6 VDD and 6 VSS (plan)
-largest gap between pads of one net           about 1,970 µm, VSS between north and east
+largest gap between pads of one net           about 1,970 µm, VSS along the south side
 ring drop in that gap                         16 mV (estimate)
 TopMetal mesh, centre of the core             3 mV (estimate)
 Metal1 rails and via stacks                   1 mV (estimate)
