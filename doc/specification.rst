@@ -319,7 +319,8 @@ registers                             gate   enabled by
 ===================================== ====== ====================================================
 each channel pipeline stage           fine   the valid bit of the stage before it
 accumulators of each channel          fine   the product stage's valid bit, for k < L only
-packer, holding and control registers fine   their own load enable
+other register banks                  fine   their own load enable (FIFO entries, packer,
+                                             results buffer, result port, SPI, registers)
 a channel's ``clk`` branch            coarse the channel enable, or an SPI access to the
                                              channel's memories
 a channel's ``sample_clk`` branch     coarse the channel enable
