@@ -658,6 +658,5 @@ unit                    instances cells per instance                         gro
 ``spi_port``            1         to be measured by the first synthesis      no
 ``control_registers``   1         to be measured by the first synthesis      yes
 ``reset_control``       1         to be measured by the first synthesis      no
-pads and wrappers       \-        to be measured by the first synthesis      no
 total                   \-        to be measured by the first synthesis      \-
 ======================= ========= ========================================== ================
