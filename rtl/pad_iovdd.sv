@@ -1,0 +1,6 @@
+module pad_iovdd ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule
