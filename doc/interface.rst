@@ -101,14 +101,14 @@ rises. For a read, ``spi_miso`` is low during the 16 command bits and then carri
 each word, bit 15 first, shifted out after each falling edge of ``spi_sclk``.
 
 ``spi_miso`` is driven by a register beside its pad, which changes only in the ``clk`` cycle
-after a synchronized falling edge of ``spi_sclk``. It is valid no later than 45 ns after the
+after a synchronized falling edge of ``spi_sclk``. It is valid no later than 43 ns after the
 falling edge at the pins.
 
 ============================================= ========
 SPI timing                                    limit
 ============================================= ========
 ``spi_sclk`` frequency                        10 MHz or less
-``spi_sclk`` high and low time                45 ns or more
+``spi_sclk`` high and low time                50 ns or more
 ``spi_cs_n`` fall to first ``spi_sclk`` rise  50 ns or more
 last ``spi_sclk`` fall to ``spi_cs_n`` rise   50 ns or more
 ``spi_cs_n`` high between frames              200 ns or more
@@ -123,37 +123,37 @@ registers are ignored. Registers marked idle only follow the rule of the specifi
 section Control: written while the chip is armed or busy, they keep their value and the
 configuration error bit is set.
 
-======== ================= ====== ========= ===========================================================
-address  name              access reset     fields
-======== ================= ====== ========= ===========================================================
-0x0000   ``ID``            R      0xC0B5    chip identifier
-0x0001   ``CONTROL``       RW     0x0000    [0] arm, [1] capture reset
-0x0002   ``CHANNEL_ENABLE`` RW idle 0x0007  [0] X, [1] Y, [2] reference
-0x0003   ``STATUS``        R/W1C  0x0000    [0] armed, [1] busy, [2] configuration error*,
-                                            [3] FIFO overflow*, [4] X marker disagree*,
-                                            [5] Y marker disagree*, [6] reference marker disagree*,
-                                            [7] spacing error*, [8] port overrun*, [9] capture reset
-0x0004   ``RECORD_COUNT``  R      0x0000    records written into the results buffer since ``rst_n``, wraps
-0x0005   ``BASIS_SELECT``  RW     0x0000    [1:0] X, [3:2] Y, [5:4] reference: the basis m reported
-0x0006   ``BASIS_COUNT``   R      M         number of basis waveforms
-0x0010   ``GAIN_SHIFT_X``  RW idle 0x0000   [4:0] gain shift g
-0x0011   ``GAIN_SHIFT_Y``  RW idle 0x0000   [4:0]
-0x0012   ``GAIN_SHIFT_REF`` RW idle 0x0000  [4:0]
-0x0014   ``FIT_LENGTH_X``  RW idle 0x0100   [8:0] fit length L
-0x0015   ``FIT_LENGTH_Y``  RW idle 0x0100   [8:0]
-0x0016   ``FIT_LENGTH_REF`` RW idle 0x0100  [8:0]
-0x0100   ``LAST_BUNCH``    R      0x0000    bunch number of the last record that was not abandoned; reading it copies
-                                            the last-bunch set into its holding register
-0x0101   ``LAST_FLAGS``    R      0x0000    [7:0] flags of that record (record bits 115:108), from the holding register
-0x0102+  ``LAST_FIT``      R      0x0000    from the holding register: address 0x0102 + 12 c + 4 m + p,
-                                            channel c (0 X, 1 Y, 2 reference), basis m, part p
-                                            (0 real [15:0], 1 real [17:16] sign-extended,
-                                            2 imaginary [15:0], 3 imaginary [17:16] sign-extended)
-0x2000   ``RESULTS``       R      \-        address 0x2000 + 8 s + w: slot s (0 to 127), word w (0 to 7)
-0x4000   ``COEFFICIENTS``  RW idle \-       address 0x4000 + 0x800 c + 0x400 t + 4 i + p: channel c,
-                                            table t (0 template, 1 weights), index i (0 to 255),
-                                            part p (bits 16 p + 15 down to 16 p)
-======== ================= ====== ========= ===========================================================
+======== ==================== ======= ========= ============================================================
+address  name                 access  reset     fields
+======== ==================== ======= ========= ============================================================
+0x0000   ``ID``               R       0xC0B5    chip identifier
+0x0001   ``CONTROL``          RW      0x0000    [0] arm, [1] capture reset
+0x0002   ``CHANNEL_ENABLE``   RW idle 0x0007    [0] X, [1] Y, [2] reference
+0x0003   ``STATUS``           R/W1C   0x0000    [0] armed, [1] busy, [2] configuration error*,
+                                                [3] FIFO overflow*, [4] X marker disagree*,
+                                                [5] Y marker disagree*, [6] reference marker disagree*,
+                                                [7] spacing error*, [8] port overrun*, [9] capture reset
+0x0004   ``RECORD_COUNT``     R       0x0000    records written into the results buffer since ``rst_n``, wraps
+0x0005   ``BASIS_SELECT``     RW      0x0000    [1:0] X, [3:2] Y, [5:4] reference: the basis m reported
+0x0006   ``BASIS_COUNT``      R       M         number of basis waveforms
+0x0010   ``GAIN_SHIFT_X``     RW idle 0x0000    [4:0] gain shift g
+0x0011   ``GAIN_SHIFT_Y``     RW idle 0x0000    [4:0]
+0x0012   ``GAIN_SHIFT_REF``   RW idle 0x0000    [4:0]
+0x0014   ``FIT_LENGTH_X``     RW idle 0x0100    [8:0] fit length L
+0x0015   ``FIT_LENGTH_Y``     RW idle 0x0100    [8:0]
+0x0016   ``FIT_LENGTH_REF``   RW idle 0x0100    [8:0]
+0x0100   ``LAST_BUNCH``       R       0x0000    bunch number of the last record that was not abandoned; reading it copies
+                                                the last-bunch set into its holding register
+0x0101   ``LAST_FLAGS``       R       0x0000    [7:0] flags of that record (record bits 115:108), from the holding register
+0x0102+  ``LAST_FIT``         R       0x0000    from the holding register: address 0x0102 + 12 c + 4 m + p,
+                                                channel c (0 X, 1 Y, 2 reference), basis m, part p
+                                                (0 real [15:0], 1 real [17:16] sign-extended,
+                                                2 imaginary [15:0], 3 imaginary [17:16] sign-extended)
+0x2000   ``RESULTS``          R       \-        address 0x2000 + 8 s + w: slot s (0 to 127), word w (0 to 7)
+0x4000   ``COEFFICIENTS``     RW idle \-        address 0x4000 + 0x800 c + 0x400 t + 4 i + p: channel c,
+                                                table t (0 template, 1 weights), index i (0 to 255),
+                                                part p (bits 16 p + 15 down to 16 p)
+======== ==================== ======= ========= ============================================================
 
 Bits marked * are sticky: they are set by the event and cleared by writing 1 to them.
 ``STATUS`` bit 9 reads the capture reset bit of ``CONTROL``.

@@ -232,17 +232,17 @@ so a disabled channel can be loaded and read back.
 Clocks
 ======
 
-================== ================================== ============ ======================================
-clock              source                             period       registers
-================== ================================== ============ ======================================
-``clk``            pad ``clk``                        7.2727 ns    FIFO read sides, channels, packer,
-                                                                   results buffer, SPI, registers
-``sample_clk``     pad ``sample_clk``                 10 ns        capture registers, FIFO write sides
-``result_launch_clk`` ``clk`` divided by 2, rising    14.5455 ns   the 18 result port output registers
-                   with ``clk``
-``result_clk``     ``clk`` falling edge divided by 2, 14.5455 ns   none inside, forwarded with the data
-                   output port ``result_clk``
-================== ================================== ============ ======================================
+===================== ===================================== ============ =====================================
+clock                 source                                period       registers
+===================== ===================================== ============ =====================================
+``clk``               pad ``clk``                           7.2727 ns    FIFO read sides, channels, packer,
+                                                                         results buffer, SPI, registers
+``sample_clk``        pad ``sample_clk``                    10 ns        capture registers, FIFO write sides
+``result_launch_clk`` ``clk`` divided by 2, rising with     14.5455 ns   the 18 result port output registers
+                      ``clk``
+``result_clk``        ``clk`` falling edge divided by 2,    14.5455 ns   none inside, forwarded with the data
+                      on output port ``result_clk``
+===================== ===================================== ============ =====================================
 
 ``sample_clk`` is asynchronous to ``clk``. Data crosses between them only through the sample
 FIFOs (Gray pointers, two-flop synchronizers) and the reset and flush synchronizers. The
