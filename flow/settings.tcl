@@ -63,7 +63,7 @@ set macro_place {
     *u_channel_y*u_weight_ram*     820.0   1839.26 R0
     *u_channel_ref*u_template_ram* 678.72  0.0     MX
     *u_channel_ref*u_weight_ram*   678.72  550.78  R0
-    *u_results_ram*                1174.88 700.0   MX
+    *u_results_ram*                1174.56 700.0   MX
 }
 set macro_halo 6.0
 
