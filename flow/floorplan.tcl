@@ -119,9 +119,13 @@ foreach side {west north south east} {
         } else {
             set master [dict get $supply_masters $name]
             set free [dict get $supply_pads $name]
-            if {[llength $free]} {
-                place_pad -row $row -location $position [lindex $free 0]
-                dict set supply_pads $name [lrange $free 1 end]
+            set pick [lsearch -glob $free *_${side}_*]
+            if {$pick < 0 && [llength $free]} {
+                set pick 0
+            }
+            if {$pick >= 0} {
+                place_pad -row $row -location $position [lindex $free $pick]
+                dict set supply_pads $name [lreplace $free $pick $pick]
             } else {
                 place_pad -master $master -row $row -location $position u_pad_[string tolower $name]_$side$supply_count
             }

@@ -1,5 +1,8 @@
-set db [ord::get_db]
 set scan_masters [dict values $scan_map]
+set hook_names {}
+foreach inst [$block getInsts] {
+    lappend hook_names [$inst getName]
+}
 
 proc pad_output_net {port} {
     set bterm [$::block findBTerm $port]
@@ -15,22 +18,6 @@ proc pad_output_net {port} {
         }
     }
     error "scan: $port reaches no input pad"
-}
-
-proc pad_input_iterm {port} {
-    set bterm [$::block findBTerm $port]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set pad [$iterm getInst]
-        if {![[$pad getMaster] isPad]} {
-            continue
-        }
-        foreach pad_iterm [$pad getITerms] {
-            if {[[$pad_iterm getMTerm] getIoType] eq "INPUT"} {
-                return $pad_iterm
-            }
-        }
-    }
-    error "scan: $port reaches no output pad"
 }
 
 # Walks back from a clock pin to the clock port, through buffers, inverters, gates, muxes and dividers.
@@ -152,9 +139,12 @@ foreach members $chains {
 }
 
 # stitch
-set test_mode_net [pad_output_net test_mode]
-set mux_master [$db findMaster sg13g2_mux2_1]
-foreach members $ordered scan_in $scan_inputs scan_out $scan_outputs {
+# Each chain ends on the input of its scan-out buffer, which the RTL ties low and muxes onto a result pad.
+foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
+    set hooks [lsearch -all -inline -glob $hook_names $hook_pattern]
+    if {[llength $hooks] != 1} {
+        error "scan: $hook_pattern matches [llength $hooks] scan-out buffers"
+    }
     set previous [pad_output_net $scan_in]
     foreach inst $members {
         [$inst findITerm SCD] connect $previous
@@ -164,23 +154,11 @@ foreach members $ordered scan_in $scan_inputs scan_out $scan_outputs {
         }
         set previous [$q getNet]
     }
-
-    # The chain's last register reaches its output pad through a mux on test_mode beside the pad.
-    set pad_pin [pad_input_iterm $scan_out]
-    set functional [$pad_pin getNet]
-    set mux_name scan_out_mux_[lsearch -exact $scan_outputs $scan_out]
-    set mux [odb::dbInst_create $block $mux_master $mux_name]
-    set pad_net [odb::dbNet_create $block ${mux_name}_out]
-    $pad_pin disconnect
-    $pad_pin connect $pad_net
-    [$mux findITerm X] connect $pad_net
-    [$mux findITerm A0] connect $functional
-    [$mux findITerm A1] connect $previous
-    [$mux findITerm S] connect $test_mode_net
-    set pad_box [[$pad_pin getInst] getBBox]
-    set x [expr {max([$core_box xMin], min([$core_box xMax] - 10000, ([$pad_box xMin] + [$pad_box xMax]) / 2))}]
-    set y [expr {max([$core_box yMin], min([$core_box yMax] - 10000, ([$pad_box yMin] + [$pad_box yMax]) / 2))}]
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
-    puts "scan: chain [lsearch -exact $scan_outputs $scan_out] from $scan_in to $scan_out, [llength $members] registers"
+    set hook [$block findInst [lindex $hooks 0]]
+    set hook_input [$hook findITerm A]
+    $hook setDoNotTouch 0
+    $hook_input disconnect
+    $hook_input connect $previous
+    $hook setDoNotTouch 1
+    puts "scan: chain [lsearch -exact $scan_out_cells $hook_pattern] from $scan_in to [lindex $hooks 0], [llength $members] registers"
 }

@@ -38,3 +38,12 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped registers swapped, enable on [$scan_enable_net getName]"
+
+# Repair removes buffers behind tie cells, and the scan-out buffers sit behind one until the chains are stitched.
+foreach pattern $scan_out_cells {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}

@@ -101,7 +101,7 @@ set scan_map {
 }
 set scan_chains 8
 set scan_inputs {x_sample[0] x_sample[1] x_sample[2] y_sample[0] y_sample[1] y_sample[2] ref_sample[0] ref_sample[1]}
-set scan_outputs {result_data[0] result_data[1] result_data[2] result_data[3] result_data[4] result_data[5] result_data[6] result_data[7]}
+set scan_out_cells {*u_scan_out_0 *u_scan_out_1 *u_scan_out_2 *u_scan_out_3 *u_scan_out_4 *u_scan_out_5 *u_scan_out_6 *u_scan_out_7}
 set scan_enable_port scan_en
 set sample_clock_port sample_clk
 set sync_first_stage *stage1*

@@ -400,6 +400,17 @@ def check(settings, layout, masters, failures, notes):
         lengths.append(length)
         if re.fullmatch(first_stage, current):
             failures.append(f"scan: the chain from {head} ends on the synchronizer stage {current}")
+    tails = set()
+    for pattern in setting(settings, "scan_out_cells").split():
+        hooks = [name for name in components if re.fullmatch(pattern.replace("*", ".*"), name)]
+        if len(hooks) != 1:
+            failures.append(f"scan: {pattern} matches {len(hooks)} scan-out buffers")
+            continue
+        hook_inputs = instance_inputs[hooks[0]]
+        tail = source_register(hook_inputs[0]) if hook_inputs else None
+        if tail not in flops:
+            failures.append(f"scan: {hooks[0]} is not driven by a chain")
+        tails.add(tail)
     expected = int(setting(settings, "scan_chains"))
     notes.append(f"scan: {len(heads)} chains of {', '.join(str(length) for length in sorted(lengths))} registers")
     if len(heads) != expected:
