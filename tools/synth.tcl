@@ -25,8 +25,13 @@ set_design_rules -same_polarity
 # every port lands on a pad pin, so the layout adds no port buffers
 set_layout_estimate -no_port_buffers
 
-# cells keep their unit in their names, for the floorplan guides and per-unit counts
-set_keep_hierarchy -all -across
+# units stay apart so that every cell carries its unit in its name, for the floorplan guides and
+# per-unit counts. The core and the result port are flattened, which keeps the launch clock mux at the
+# name that the constraints give it.
+set_keep_hierarchy {
+    bpm_channel capture_port marker_vote sample_fifo window_control coef_memory tail_subtractor
+    lsq_fitter tail_updater record_packer results_buffer spi_port control_registers reset_control
+}
 
 read_rtl -top churubusco $sources
 read_sdc constraints/func.sdc
