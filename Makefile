@@ -5,6 +5,8 @@ SHELL := bash
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 TOP := churubusco
 CONFIG := signoff/churubusco.toml
 LIMITS := signoff/churubusco.limits.toml
