@@ -31,6 +31,10 @@ set core_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
 set_input_delay -clock clk -max 10.0 $core_inputs
 set_input_delay -clock clk -min 1.0 $core_inputs
 
+# rst_n reaches the converter-domain registers straight from the pin in test mode
+set_input_delay -clock sample_clk -max 10.0 -add_delay [get_ports rst_n]
+set_input_delay -clock sample_clk -min 1.0 -add_delay [get_ports rst_n]
+
 # tester outputs
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
