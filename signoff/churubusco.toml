@@ -38,14 +38,40 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_channel_*.u_fifo.write_gray[*", "u_core.u_channel_*.u_fifo.read_gray[*", "u_core.u_channel_*.u_fifo.overflow_toggle$*"]
+reason = "FIFO pointers cross in Gray code and the overflow event as a toggle, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_channel_*.u_fifo.entry*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which is published after the word is written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_control_registers.channel_enable*"]
+reason = "channel enables change only while idle and reach the converter-domain clock gates through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "SPI pins are asynchronous to clk and are oversampled through two-flop synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test pins are held by the tester for the whole of each mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reset_control.flush*"]
+modes = ["func"]
+reason = "the flush register asserts the converter-domain reset asynchronously, and its release passes the same reset synchronizer"
 
 [[crossing]]
 scheme = "other"
