@@ -125,9 +125,11 @@ module control_registers #(
   // configuration registers
   assign config_write = write_request & low_space & ~config_violation;
 
+  // The gate stays open in reset, so that a simulator whose reset is low from
+  // time zero still loads the nonzero reset values below.
   clock_gate u_config_clock_gate (
     .clk         (clk),
-    .enable      (config_write),
+    .enable      (config_write | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (config_gated_clk)
   );

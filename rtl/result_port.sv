@@ -14,25 +14,24 @@ module result_port (
 );
 
   logic         launch_divider;
-  logic         launch_now;
+  logic         prepare_now;
   logic         result_launch_clk;
-  logic [2:0]   remaining;
+  logic [3:0]   remaining;
   logic         sending;
+  logic         continuing;
+  logic         first_word;
   logic         claimed;
   logic         waiting_valid;
   logic [127:0] waiting;
-  logic [111:0] words;
+  logic [127:0] words;
   logic         start_waiting;
   logic         start_record;
   logic         start_early;
-  logic         start;
   logic         record_to_words;
   logic         record_to_waiting;
   logic         words_enable;
   logic         words_gated_clk;
   logic         waiting_gated_clk;
-  logic [15:0]  next_data;
-  logic         next_valid;
   logic         output_enable;
   logic         output_gated_clk;
 
@@ -52,9 +51,6 @@ module result_port (
     .clk_out (result_launch_clk)
   );
 
-  // The launch clock rises at the clk edges where the divider goes high.
-  assign launch_now = ~launch_divider;
-
   // forwarded clock, rising 1.5 clk periods after each launch edge
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,32 +60,46 @@ module result_port (
     end
   end
 
-  // record selection at a launch edge
-  // A record that completes in a launch cycle sends its first word at once
-  // from the packer's header, and its other words follow from the packer's
-  // register in the next cycle.
-  assign sending       = (remaining != 3'd0);
-  assign start_waiting = launch_now & ~sending & waiting_valid;
-  assign start_record  = launch_now & ~sending & ~waiting_valid & record_valid & ~claimed;
-  assign start_early   = launch_now & ~sending & ~waiting_valid & ~record_valid & early_valid;
-  assign start         = start_waiting | start_record | start_early;
+  // The launch clock rises at the clk edges where the divider goes high. The
+  // words for it are prepared at the edges in between, so the output
+  // registers never sample a value that changes at their own edge.
+  assign prepare_now = launch_divider;
+
+  // record selection
+  // The top word was launched since the last preparing edge, so each
+  // preparing edge moves on to the next word or the next record. A record
+  // that completes in a preparing cycle takes its first word from the
+  // packer's header and the rest from the packer's register a cycle later.
+  assign sending       = (remaining != 4'd0);
+  assign continuing    = (remaining > 4'd1);
+  assign start_waiting = prepare_now & ~continuing & waiting_valid;
+  assign start_record  = prepare_now & ~continuing & ~waiting_valid & record_valid & ~claimed;
+  assign start_early   = prepare_now & ~continuing & ~waiting_valid & ~record_valid & early_valid;
 
   assign record_to_words   = record_valid & (claimed | start_record);
   assign record_to_waiting = record_valid & ~record_to_words & (~waiting_valid | start_waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining     <= 3'd0;
+      remaining     <= 4'd0;
+      first_word    <= 1'b0;
       claimed       <= 1'b0;
       waiting_valid <= 1'b0;
       overrun       <= 1'b0;
     end else begin
       claimed <= start_early;
       overrun <= record_valid & ~record_to_words & ~record_to_waiting;
-      if (start) begin
-        remaining <= 3'd7;
-      end else if (launch_now && sending) begin
-        remaining <= remaining - 3'd1;
+      if (prepare_now) begin
+        if (continuing) begin
+          remaining  <= remaining - 4'd1;
+          first_word <= 1'b0;
+        end else if (start_waiting || start_record || start_early) begin
+          remaining  <= 4'd8;
+          first_word <= 1'b1;
+        end else begin
+          remaining  <= 4'd0;
+          first_word <= 1'b0;
+        end
       end
       if (record_to_waiting) begin
         waiting_valid <= 1'b1;
@@ -99,8 +109,8 @@ module result_port (
     end
   end
 
-  // words 1 to 7 of the record being sent
-  assign words_enable = record_to_words | start_waiting | (launch_now & sending);
+  // words of the record being sent, the next one on top
+  assign words_enable = record_to_words | start_waiting | start_early | (prepare_now & continuing);
 
   clock_gate u_words_clock_gate (
     .clk         (clk),
@@ -111,13 +121,17 @@ module result_port (
 
   always_ff @(posedge words_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      words <= 112'd0;
-    end else if (record_to_words) begin
-      words <= record[111:0];
+      words <= 128'd0;
     end else if (start_waiting) begin
-      words <= waiting[111:0];
+      words <= waiting;
+    end else if (start_record) begin
+      words <= record;
+    end else if (start_early) begin
+      words[127:112] <= early_word;
+    end else if (claimed) begin
+      words[111:0] <= record[111:0];
     end else begin
-      words <= {words[95:0], 16'd0};
+      words <= {words[111:0], 16'd0};
     end
   end
 
@@ -138,21 +152,7 @@ module result_port (
   end
 
   // output registers on the launch clock
-  always_comb begin
-    next_data = 16'd0;
-    if (start_waiting) begin
-      next_data = waiting[127:112];
-    end else if (start_record) begin
-      next_data = record[127:112];
-    end else if (start_early) begin
-      next_data = early_word;
-    end else if (sending) begin
-      next_data = words[111:96];
-    end
-  end
-
-  assign next_valid    = start | sending;
-  assign output_enable = next_valid | result_valid;
+  assign output_enable = sending | result_valid;
 
   clock_gate u_output_clock_gate (
     .clk         (result_launch_clk),
@@ -167,9 +167,9 @@ module result_port (
       result_valid <= 1'b0;
       result_frame <= 1'b0;
     end else begin
-      result_data  <= next_data;
-      result_valid <= next_valid;
-      result_frame <= start;
+      result_data  <= sending ? words[127:112] : 16'd0;
+      result_valid <= sending;
+      result_frame <= first_word;
     end
   end
 
