@@ -11,9 +11,15 @@ PNR := laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_VERSION = $(shell $(PNR) --version)
 
-# simulation
+# simulation, with the kit's cell and memory models
 SIM := poppy
-SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	-v $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify -DFUNCTIONAL $(SIM_MODELS)
 SIM_VERSION = $(shell $(SIM) --version)
 
 # equivalence
