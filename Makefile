@@ -116,7 +116,21 @@ signoff:
 model:
 	python3 model/test_model.py
 
-test: bench
+# every bench run in the simulator, from four-state start
+SIM_DIR := build/synth/sim
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(call design_list,["bench"]["files"])
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+test: model
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+		log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
+		if $(SIM_RUN) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed $$run"; \
+		else echo "failed $$run ($$log)"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) build/signoff $(LAYOUT_DIR)
