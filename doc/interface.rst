@@ -134,7 +134,7 @@ address  name                 access  reset     fields
                                                 [5] Y marker disagree*, [6] reference marker disagree*,
                                                 [7] spacing error*, [8] port overrun*, [9] capture reset
 0x0004   ``RECORD_COUNT``     R       0x0000    records written into the results buffer since ``rst_n``, wraps
-0x0005   ``BASIS_SELECT``     RW      0x0000    [1:0] X, [3:2] Y, [5:4] reference: the basis m reported
+0x0005   ``BASIS_SELECT``     RW      0x0000    [1:0] X, [3:2] Y, [5:4] reference: the basis m reported, 0 for m of M or more
 0x0006   ``BASIS_COUNT``      R       M         number of basis waveforms
 0x0010   ``GAIN_SHIFT_X``     RW idle 0x0000    [4:0] gain shift g
 0x0011   ``GAIN_SHIFT_Y``     RW idle 0x0000    [4:0]

@@ -109,7 +109,7 @@ Records and flags
 -----------------
 
 Each bunch gives one record with a 12-bit bunch number, eight flags and, for each channel, the
-amplitude of the basis that the channel's basis select names. The bunch number counts accepted
+amplitude of the basis that the channel's basis select names (basis 0 for a value of M or more). The bunch number counts accepted
 markers from zero after each flush and wraps at 4096. A disabled channel reports zero amplitudes
 and the record's channel disabled flag is set. A record is complete when every enabled channel
 has closed the bunch's window, so with every channel disabled no record is emitted. The short

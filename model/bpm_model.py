@@ -257,8 +257,9 @@ class Chip:
                                         for part in parts))
             record.fits[channel] = amplitudes + [(0, 0)] * (LAST_FIT_BASES - self.basis_count)
             basis = self.selected_basis(channel)
-            if basis < self.basis_count:
-                record.amplitudes[channel] = amplitudes[basis]
+            if basis >= self.basis_count:
+                basis = 0
+            record.amplitudes[channel] = amplitudes[basis]
 
             # phasor update at the closing marker
             if marker_index is not None:

@@ -142,7 +142,7 @@ class Records(unittest.TestCase):
         chip = make_chip(weights=((1, 0), (0, -1)))
         chip.basis_select = 0b110001
         play(chip, [0] * 8 + [5] * 8, everywhere(0))
-        self.assertEqual(chip.records[0].amplitudes, [(0, -40), (40, 0), (0, 0)])
+        self.assertEqual(chip.records[0].amplitudes, [(0, -40), (40, 0), (40, 0)])
 
     def test_last_bunch_words(self):
         record = bpm_model.Record(4095)
