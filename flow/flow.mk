@@ -26,12 +26,16 @@ $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def &: $(LAYOUT_DIR)/1_floorplan.odb
 
 $(LAYOUT_DIR)/3_gpl.odb $(LAYOUT_DIR)/3_gpl.def &: $(LAYOUT_DIR)/2_pdn.odb flow/place_global.tcl flow/scan_stitch.tcl
 	$(call layout_stage,3_gpl,flow/place_global.tcl)
+	@if grep -A10 -E 'There (is|are) [0-9]+ unconstrained endpoint' $(LAYOUT_DIR)/3_gpl.log; then \
+		rm -f $(LAYOUT_DIR)/3_gpl.odb; exit 1; fi
 
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_gpl.odb flow/place.tcl
 	$(call layout_stage,3_place,flow/place.tcl)
 	@grep -E '^(utilization|worst slack|tns|scan)' $(LAYOUT_DIR)/3_place.log
 
 # the picture is committed, so it is made on request only
+# A palette of 16 colours keeps the committed file near 60 kB.
 layout-picture: $(LAYOUT_DIR)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/picture.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/picture.png -colors 16 PNG8:$(LAYOUT_PICTURE)

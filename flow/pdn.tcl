@@ -38,5 +38,8 @@ add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
 pdngen
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage 2_pdn

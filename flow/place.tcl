@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 # buffer trees, scan enable included
 estimate_parasitics -placement
 repair_design
+check_supplies
 set scan_enable_loads 0
 foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
     foreach pad_iterm [[$iterm getInst] getITerms] {
@@ -62,3 +63,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_d
 
 save_stage 3_place
 write_verilog -remove_cells [list $bond_pad $corner_cell {*}$io_fillers] $layout_dir/3_place.v
+
+# congestion estimate, after the stage is saved
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.3
+global_route -allow_congestion -congestion_report_file $layout_dir/reports/3_place_congestion.rpt

@@ -74,9 +74,27 @@ proc clock_source {net depth} {
     return $result
 }
 
+# position along a Hilbert curve over the core, so that chain neighbours stay close
+proc curve_index {x y order} {
+    set index 0
+    for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+        set right [expr {($x & $size) > 0}]
+        set up [expr {($y & $size) > 0}]
+        incr index [expr {$size * $size * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
 # registers by clock
 set core_box [$block getCoreArea]
-set strip_width [expr {([$core_box xMax] - [$core_box xMin]) / 28}]
+set cell_size [expr {max([$core_box dx], [$core_box dy]) / 1024.0}]
 set domains [dict create clk {} $sample_clock_port {}]
 set unknown {}
 set inverted {}
@@ -90,9 +108,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set strip [expr {int(($x - [$core_box xMin]) / $strip_width)}]
-    set along [expr {$strip % 2 ? -$y : $y}]
-    dict lappend domains [lindex $source 0] [list $strip $along $inst]
+    set column [expr {int(($x - [$core_box xMin]) / $cell_size) & 1023}]
+    set row [expr {int(($y - [$core_box yMin]) / $cell_size) & 1023}]
+    dict lappend domains [lindex $source 0] [list [curve_index $column $row 10] $inst]
     if {[lindex $source 1] % 2} {
         lappend inverted $inst
     }
@@ -101,9 +119,9 @@ if {[llength $unknown]} {
     error "scan: [llength $unknown] registers reach no clock port, for example [lindex $unknown 0]"
 }
 
-# location order, west to east in strips that alternate north and south
+# chains in curve order, balanced by length
 set chains {}
-set clk_registers [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains clk]]] {lindex $entry 2}]
+set clk_registers [lmap entry [lsort -integer -index 0 [dict get $domains clk]] {lindex $entry 1}]
 set count [llength $clk_registers]
 set clk_chains [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
@@ -111,12 +129,21 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $clk_chains - 1}]
     lappend chains [lrange $clk_registers $first $last]
 }
-lappend chains [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains $sample_clock_port]]] {lindex $entry 2}]
+lappend chains [lmap entry [lsort -integer -index 0 [dict get $domains $sample_clock_port]] {lindex $entry 1}]
 
-# Registers on the inverted clock shift first, so the chain needs no lockup latch. A chain never ends on
-# the first stage of a synchronizer, whose capture would then be checked as a crossing.
+# Each chain starts at its end nearer the scan input pad. Registers on the inverted clock shift first, so
+# the chain needs no lockup latch. A chain never ends on the first stage of a synchronizer, whose capture
+# would then be checked as a crossing.
 set ordered {}
-foreach members $chains {
+foreach members $chains scan_in $scan_inputs {
+    set pad_box [[[lindex [[[$block findBTerm $scan_in] getNet] getITerms] 0] getInst] getBBox]
+    set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    lassign [[lindex $members 0] getLocation] head_x head_y
+    lassign [[lindex $members end] getLocation] tail_x tail_y
+    if {abs($tail_x - $pad_x) + abs($tail_y - $pad_y) < abs($head_x - $pad_x) + abs($head_y - $pad_y)} {
+        set members [lreverse $members]
+    }
     set falling {}
     set rising {}
     foreach inst $members {
@@ -138,6 +165,24 @@ foreach members $chains {
     lappend ordered $members
 }
 
+# A long hop gets a buffer at its start, so that its wire loads no functional net.
+set hop_master [[ord::get_db] findMaster $scan_hop_buffer]
+set hop_limit [expr {$scan_hop_limit * [$block getDbUnitsPerMicron]}]
+set hops 0
+proc scan_hop {net from_x from_y to_x to_y} {
+    if {abs($to_x - $from_x) + abs($to_y - $from_y) <= $::hop_limit} {
+        return $net
+    }
+    set buffer [odb::dbInst_create $::block $::hop_master scan_hop_$::hops]
+    set hop_net [odb::dbNet_create $::block scan_hop_${::hops}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $hop_net
+    $buffer setLocation [expr {min($from_x, [$::core_box xMax] - 10000)}] $from_y
+    $buffer setPlacementStatus PLACED
+    incr ::hops
+    return $hop_net
+}
+
 # stitch
 # Each chain ends on the input of its scan-out buffer, which the RTL ties low and muxes onto a result pad.
 foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
@@ -145,20 +190,28 @@ foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
     if {[llength $hooks] != 1} {
         error "scan: $hook_pattern matches [llength $hooks] scan-out buffers"
     }
+    # The input pad drives the chain's first register unbuffered, since a pad drives a long wire better.
     set previous [pad_output_net $scan_in]
+    lassign [[lindex $members 0] getLocation] from_x from_y
     foreach inst $members {
+        lassign [$inst getLocation] to_x to_y
+        set previous [scan_hop $previous $from_x $from_y $to_x $to_y]
         [$inst findITerm SCD] connect $previous
         set q [$inst findITerm Q]
         if {[$q getNet] eq "NULL"} {
             $q connect [odb::dbNet_create $block [$inst getName]_scan_q]
         }
         set previous [$q getNet]
+        lassign [list $to_x $to_y] from_x from_y
     }
     set hook [$block findInst [lindex $hooks 0]]
     set hook_input [$hook findITerm A]
+    lassign [$hook getLocation] to_x to_y
+    set previous [scan_hop $previous $from_x $from_y $to_x $to_y]
     $hook setDoNotTouch 0
     $hook_input disconnect
     $hook_input connect $previous
     $hook setDoNotTouch 1
     puts "scan: chain [lsearch -exact $scan_out_cells $hook_pattern] from $scan_in to [lindex $hooks 0], [llength $members] registers"
 }
+puts "scan: $hops long hops buffered"

@@ -57,20 +57,20 @@ set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVi
 set macro_orientations {R0 MX R180 MY}
 set band_height 432.0
 set macro_place {
-    *u_channel_x*u_template_ram*   0.0     680.0   MX
-    *u_channel_x*u_weight_ram*     0.0     1230.78 R0
-    *u_channel_y*u_template_ram*   820.0   1288.48 MX
-    *u_channel_y*u_weight_ram*     820.0   1839.26 R0
+    *u_channel_x*u_template_ram*   0.0     720.0   MX
+    *u_channel_x*u_weight_ram*     0.0     1270.78 R0
+    *u_channel_y*u_template_ram*   860.0   1288.48 MX
+    *u_channel_y*u_weight_ram*     860.0   1839.26 R0
     *u_channel_ref*u_template_ram* 678.72  0.0     MX
     *u_channel_ref*u_weight_ram*   678.72  550.78  R0
-    *u_results_ram*                1174.56 700.0   MX
+    *u_results_ram*                1174.56 760.0   MX
 }
 set macro_halo 6.0
 
 # soft guides for each channel's logic, in um from the core origin
 set channel_guides {
-    *u_channel_x*   0.0   798.78  800.0   1230.78
-    *u_channel_y*   820.0 1407.26 1604.48 1839.26
+    *u_channel_x*   0.0   838.78  800.0   1270.78
+    *u_channel_y*   860.0 1407.26 1644.48 1839.26
     *u_channel_ref* 678.72 118.78 1463.2  550.78
 }
 
@@ -105,7 +105,8 @@ set scan_out_cells {*u_scan_out_0 *u_scan_out_1 *u_scan_out_2 *u_scan_out_3 *u_s
 set scan_enable_port scan_en
 set sample_clock_port sample_clk
 set sync_first_stage *stage1*
-set scan_enable_fanout 8
+set scan_hop_limit 100.0
+set scan_hop_buffer sg13g2_buf_1
 
 # placement
 set place_density 0.60

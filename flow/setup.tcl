@@ -28,3 +28,18 @@ proc save_stage {name} {
     write_db $::layout_dir/$name.odb
     write_def $::layout_dir/$name.def
 }
+
+proc check_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins are unconnected, for example [lindex $open 0]"
+    }
+}

@@ -14,4 +14,4 @@ foreach layer $hidden {
 }
 lappend options -display_option {Nets/Signal false}
 lappend options -display_option {Nets/Clock false}
-save_image -width 900 {*}$options $::env(PICTURE_PNG)
+save_image -width 760 {*}$options $::env(PICTURE_PNG)
