@@ -359,8 +359,16 @@ module control_registers #(
     end
   end
 
-  assign coef_answer    = coef_wait & coef_done[coef_channel];
-  assign coef_part_data = coef_read_data[coef_channel][coef_part*16 +: 16];
+  always_comb begin
+    coef_answer    = 1'b0;
+    coef_part_data = 16'd0;
+    for (int c = 0; c < 3; c++) begin
+      if (coef_channel == 2'(c)) begin
+        coef_answer    = coef_wait & coef_done[c];
+        coef_part_data = coef_read_data[c][coef_part*16 +: 16];
+      end
+    end
+  end
 
   always_comb begin
     bus_read_done = direct_done;

@@ -202,16 +202,17 @@ module record_packer #(
   assign record_flags = {1'b0, flag_union, disabled};
 
   always_comb begin
-    logic [1:0] select;
     for (int c = 0; c < 3; c++) begin
-      select = basis_select[2*c +: 2];
-      if (select >= 2'(M)) begin
-        select = 2'd0;
-      end
       enabled_re[c] = enable[c] ? result_re[c] : '0;
       enabled_im[c] = enable[c] ? result_im[c] : '0;
-      report_re[c]  = enabled_re[c][select*18 +: 18];
-      report_im[c]  = enabled_im[c][select*18 +: 18];
+      report_re[c]  = enabled_re[c][17:0];
+      report_im[c]  = enabled_im[c][17:0];
+      for (int m = 1; m < M; m++) begin
+        if (basis_select[2*c +: 2] == 2'(m)) begin
+          report_re[c] = enabled_re[c][m*18 +: 18];
+          report_im[c] = enabled_im[c][m*18 +: 18];
+        end
+      end
     end
   end
 

@@ -14,6 +14,8 @@ module result_port (
 );
 
   logic         launch_divider;
+  logic         clock_running;
+  logic         forward_rst_n;
   logic         prepare_now;
   logic         result_launch_clk;
   logic [3:0]   remaining;
@@ -52,8 +54,20 @@ module result_port (
   );
 
   // forwarded clock, rising 1.5 clk periods after each launch edge
-  always_ff @(negedge clk or negedge rst_n) begin
+  // Its falling-edge register is released by a local register, because the
+  // reset net of the whole core cannot reach it within half a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clock_running <= 1'b0;
+    end else begin
+      clock_running <= 1'b1;
+    end
+  end
+
+  assign forward_rst_n = test_mode ? rst_n : clock_running;
+
+  always_ff @(negedge clk or negedge forward_rst_n) begin
+    if (!forward_rst_n) begin
       result_clk <= 1'b0;
     end else begin
       result_clk <= ~launch_divider;
