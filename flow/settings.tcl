@@ -55,7 +55,6 @@ set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVi
 # Each channel tile has its two memories face to face around a datapath band 432 um high. The reference
 # tile ends one halo short of the keep-out, so that no sliver of row is left between them.
 set macro_orientations {R0 MX R180 MY}
-set band_height 432.0
 set macro_place {
     *u_channel_x*u_template_ram*   0.0     720.0   MX
     *u_channel_x*u_weight_ram*     0.0     1270.78 R0
