@@ -45,6 +45,11 @@ set result_outputs [get_ports {result_data[*] result_valid result_frame}]
 set_output_delay -clock result_clk -max 6.5 $result_outputs
 set_output_delay -clock result_clk -min -1.0 $result_outputs
 
+# result_clk carries the forwarded clock, so the timer ends no data path at it. It gets the port's
+# budget against the master clock only so that it does not count as an untimed output.
+set_output_delay -clock clk -max 6.5 [get_ports result_clk]
+set_output_delay -clock clk -min -1.0 [get_ports result_clk]
+
 # spi
 set_output_delay -clock clk -max 3.6 [get_ports spi_miso]
 set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
@@ -54,9 +59,11 @@ set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
 set_multicycle_path -setup 2 -to [get_ports spi_miso]
 set_multicycle_path -hold 1 -to [get_ports spi_miso]
 
+# SCLK, CS and MOSI are asynchronous to clk and enter through two-flop synchronizers. They get a zero
+# input delay only so that the timer has an arrival at them, the bound keeps the pad-to-first-stage
+# path short, and hold is meaningless for an input that the board does not time to clk.
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
-# SCLK, CS and MOSI are asynchronous to clk and enter through two-flop synchronizers. The bound keeps the
-# pad-to-first-stage wire short, and hold is meaningless for an input that the board does not time to clk.
+set_input_delay -clock clk 0.0 $spi_inputs
 set_max_delay 7.2 -ignore_clock_latency -from $spi_inputs
 set_false_path -hold -from $spi_inputs
 
