@@ -68,7 +68,9 @@
       "+test=flush_open",
       "+test=spi",
       "+test=resets",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=train_reads",
+      "+test=reconfig"
     ],
     "timescale": "1ns/1ps"
   },
