@@ -9,8 +9,8 @@ channel::
    3  0.231  1.453  1.283  1.283 ^ u_core.u_channel_ref.u_fitter.amplitude[0][11]$_DFF_PP0_/Q
                                   -0.895   slack (VIOLATED)
 
-The chains were then ordered in full-height strips across the core and stitched between the two
-global placement passes. Each strip crosses the empty areas between the tiles, so some chain
+In that run the chains were ordered in full-height strips across the core and stitched between the
+two global placement passes. Each strip crosses the empty areas between the tiles, so some chain
 neighbours sat hundreds of microns apart, and the second pass pulled the registers at both ends of
 such a hop towards each other. The hop wires also loaded functional nets.
 
