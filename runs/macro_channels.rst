@@ -12,7 +12,7 @@ and the results SRAM::
 
 Over an SRAM only Metal5 is free for signals, and half of it carries the supply straps, so traffic
 between the west band, the reference band and the centre has to pass through these channels. The X
-tile and the results SRAM were raised by 40 um, which left 192 congested cells, most of them in the
+tile was raised by 40 um and the results SRAM by 20 um, which left 192 congested cells, most of them in the
 35 um channel between the X and Y tiles. Moving the Y tile 40 um east and the results SRAM another
 40 um up brought the count to 33.
 

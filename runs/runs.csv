@@ -3,7 +3,7 @@ t1,trial,3_place,-0.895,-1.337,-0.354,,,779773,39.83,scan_stitching.rst,first ru
 t2,trial,3_place,-0.552,-2.152,-0.334,,,780321,39.84,scan_stitching.rst,chains along a Hilbert curve and stitched after the last pass
 t3,trial,3_place,-0.342,-2.405,-0.333,,,780979,39.86,scan_stitching.rst,every hop over 100 um buffered including the hop from the scan input pad
 t4,trial,3_place,-0.237,-1.295,-0.333,577,,780920,39.86,scan_stitching.rst,hop from the scan input pad left unbuffered
-t5,trial,3_place,-0.251,-1.142,-0.345,192,,780379,39.84,macro_channels.rst,X tile and results SRAM 40 um higher
+t5,trial,3_place,-0.251,-1.142,-0.345,192,,780379,39.84,macro_channels.rst,X tile 40 um and results SRAM 20 um higher
 t6,trial,3_place,-0.261,-1.105,-0.345,33,,780415,39.84,macro_channels.rst,Y tile 40 um east and results SRAM 40 um higher again
 m1,synth,3_place,-0.245,-1.087,-0.327,36,,776496,39.74,,first run on the shared netlist with the settings of t6
 m2,synth,3_place,-3.084,-4.046,-0.362,31,,783674,39.94,,shared netlist of 04:18 and the constraints with a port budget on result_clk; worst register path +0.50 ns
