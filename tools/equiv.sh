@@ -55,6 +55,12 @@ for port in removed:
     text = "\n".join(cell for cell in cells if not (pin.search(cell) and re.match(r"\s*\S+\s+\S+\s*\(", cell)))
 open(target, "w").write(text)
 EOF
+# an x that the rtl leaves open may take any value in the netlist
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 if [ -d "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
 fi
@@ -67,8 +73,10 @@ input_paths:
 verilog_design1_top: churubusco
 verilog_design2_top: churubusco
 liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
+mode: reset
+reset: {rst_n: 0}
+reset_cycles: 4
+golden_x: $golden_x
 coarse_cells: true
 clock: [clk, sample_clk]
 control_rule: off
