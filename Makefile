@@ -20,7 +20,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-LAYOUT_DIR := build/layout
+LAYOUT_DIR ?= build/layout
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
 ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
@@ -96,7 +96,7 @@ early: $(EARLY_OUT).passed
 
 # floorplan and scan targets on the placed layout
 floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # continuous integration, one step at a time
 CI_STEPS := synth bench place equiv early floorplan-check
