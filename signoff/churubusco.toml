@@ -79,6 +79,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so rst_n drives every asynchronous reset from the pin"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["result_data*"]
+stage = "layout"
+reason = "the layout flow swaps in scan registers after the floorplan and stitches eight chains after placement; in test mode result_data[7:0] carry the chain outputs"
+
 [power]
 mode = "func"
 workload = "test=workload"
