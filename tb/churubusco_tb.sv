@@ -134,6 +134,7 @@ module churubusco_tb;
     realtime stream_first = 0.0;
     realtime stream_last = 0.0;
     int driven_index = -1;
+    int case_length = SAMPLE_LIMIT;
 
     always @(posedge sample_clk) begin
         lane_entry_t entry;
@@ -146,7 +147,8 @@ module churubusco_tb;
                 capture_time[entry.index] = $realtime + 7.0;
                 if (entry.index == 0)
                     stream_first = $realtime + 7.0;
-                stream_last = $realtime + 7.0;
+                if (entry.index < case_length)
+                    stream_last = $realtime + 7.0;
             end
         end
         else if (idle_noise) begin
@@ -160,15 +162,17 @@ module churubusco_tb;
     end
 
     task automatic queue_samples(input bench_case item, input int first = 0, input int last = -1);
+        case_length = item.samples.size();
         if (last < 0)
             last = item.samples.size() - 1;
         for (int i = first; i <= last; i++)
             stream.push_back('{item.samples[i], i});
     endtask
 
-    task automatic queue_zeros(input int count);
+    // zeros after a case keep counting its samples, for windows that close by the clip
+    task automatic queue_zeros(input int count, input int first = -1);
         for (int i = 0; i < count; i++)
-            stream.push_back('{48'h0, -1});
+            stream.push_back('{48'h0, first < 0 ? -1 : first + i});
     endtask
 
     task automatic wait_stream_done();
@@ -218,14 +222,17 @@ module churubusco_tb;
             fail($sformatf("unexpected record %h (%s)", record, fields(record)));
             return;
         end
+
+        // timing counts for a record in its place, whatever its content
+        if (latency_on && expected[0].close >= 0 && record[127:108] == expected[0].record[127:108]) begin
+            latency = (first_word - capture_time[expected[0].close]) / period_ns;
+            latency_count++;
+            latency_sum += latency;
+            if (latency > worst_latency)
+                worst_latency = latency;
+        end
+
         if (record == expected[0].record) begin
-            if (latency_on && expected[0].close >= 0) begin
-                latency = (first_word - capture_time[expected[0].close]) / period_ns;
-                latency_count++;
-                latency_sum += latency;
-                if (latency > worst_latency)
-                    worst_latency = latency;
-            end
             void'(expected.pop_front());
             matched++;
             return;
@@ -253,9 +260,11 @@ module churubusco_tb;
     // records kept unscored, for tests that compare the port with read-back
     bit loose_mode = 1'b0;
     bit [127:0] loose[$];
+    bit [127:0] sent[$];
 
     always @(posedge clk) begin
         while (u_result.received.size() > 0) begin
+            sent.push_back(u_result.received[0].record);
             if (loose_mode)
                 loose.push_back(u_result.received[0].record);
             else
@@ -459,7 +468,7 @@ module churubusco_tb;
         expect_case(item);
         queue_samples(item);
         if (item.end_mode() == 0)
-            queue_zeros(280);
+            queue_zeros(280, item.samples.size());
     endtask
 
     task automatic end_case(input bench_case item);
@@ -990,7 +999,7 @@ module churubusco_tb;
         count_base = count + cut_bunch + 1;
         expect_case(item);
         queue_from_marker(item, released + 6.0 * period_ns + 20.0 + 300.0);
-        queue_zeros(280);
+        queue_zeros(280, item.samples.size());
         end_case(item);
         check_case(item, 1'b0);
 
@@ -1003,7 +1012,7 @@ module churubusco_tb;
         released = u_spi.last_rise;
         expect_case(item);
         queue_from_marker(item, released + 6.0 * period_ns + 20.0 + 300.0);
-        queue_zeros(280);
+        queue_zeros(280, item.samples.size());
         end_case(item);
         check_case(item, 1'b0);
 
@@ -1060,7 +1069,7 @@ module churubusco_tb;
         count_base = count;
         expect_case(item);
         queue_from_marker(item, released + 6.0 * period_ns + 20.0 + 300.0);
-        queue_zeros(280);
+        queue_zeros(280, item.samples.size());
         idle_noise = 1'b0;
         end_case(item);
         check_case(item);
@@ -1072,12 +1081,30 @@ module churubusco_tb;
             @(posedge sample_clk);
     endtask
 
+    typedef struct {
+        int slot;
+        int written;
+        int phase;
+        bit [127:0] record;
+    } slot_read_t;
+
+    // a read is consistent when it equals a record that the port sent for that slot
+    function automatic void judge_read(input slot_read_t item, ref int newer, ref int older);
+        if (item.written < sent.size() && item.record === sent[item.written])
+            newer++;
+        else if (item.written >= 128 && item.written - 128 < sent.size() && item.record === sent[item.written - 128])
+            older++;
+        else
+            fail($sformatf("read of slot %0d at phase %0d is neither record %0d nor %0d: %h (%s)", item.slot,
+                           item.phase, item.written, item.written - 128, item.record, fields(item.record)));
+    endfunction
+
     task automatic test_train_reads();
         bench_case item = load_case("sustained");
         bit [15:0] count;
         bit [15:0] words[$];
         bit [127:0] record;
-        bit [127:0] earlier[128];
+        slot_read_t reads[$];
         realtime latency_ns;
         realtime copy_offset;
         realtime write_time;
@@ -1095,6 +1122,7 @@ module churubusco_tb;
 
         // first pass fills every slot and gives the latency
         reset_chip();
+        sent.delete();
         latency_on = 1'b1;
         start_case(item);
         end_case(item);
@@ -1109,7 +1137,6 @@ module churubusco_tb;
 
         // word 0 read at every clk phase of a record write
         for (int pass = 0; pass < 11; pass++) begin
-            earlier = buffer_shadow;
             start_case(item, 1'b0);
             wait_first_sample();
             for (int k = 0; k < 2; k++) begin
@@ -1120,24 +1147,18 @@ module churubusco_tb;
                 if (write_time - copy_offset + (phase - 11) * period_ns > $realtime)
                     #(write_time - copy_offset + (phase - 11) * period_ns - $realtime);
                 read_record(slot, record);
-                if (record === item.records[target])
-                    newer++;
-                else if (record === earlier[slot])
-                    older++;
-                else
-                    fail($sformatf("read of slot %0d at phase %0d\n    new %h (%s)\n    old %h (%s)\n    got %h (%s)",
-                                   slot, phase, item.records[target], fields(item.records[target]),
-                                   earlier[slot], fields(earlier[slot]), record, fields(record)));
+                reads.push_back('{slot, count_base + target, phase, record});
             end
             end_case(item);
             check_case(item, 1'b0, 1'b1);
         end
+        foreach (reads[i])
+            judge_read(reads[i], newer, older);
         $display("slot reads during record writes: %0d returned the new record, %0d the old one", newer, older);
         if (newer == 0 || older == 0)
             fail("the read sweep did not cross a record write");
 
-        // record count, a record and the last-bunch set read in mid-train
-        earlier = buffer_shadow;
+        // record count and a record read in mid-train
         start_case(item, 1'b0);
         wait_first_sample();
         #2000.0;
@@ -1149,22 +1170,25 @@ module churubusco_tb;
         c1 = count;
         if (c1 - c0 < 20)
             fail($sformatf("RECORD_COUNT moved from %0d to %0d during a record read in mid-train", c0, c1));
-        matched_set = record === earlier[slot];
-        for (int j = 0; j < item.records.size(); j++)
-            if ((count_base + j) % 128 == slot && count_base + j < c1 && record === item.records[j])
-                matched_set = 1'b1;
-        if (!matched_set)
-            fail($sformatf("mid-train read of slot %0d is no record written there: %h (%s)", slot, record, fields(record)));
         end_case(item);
         check_case(item, 1'b0, 1'b1);
+        matched_set = 1'b0;
+        for (int n = c0 - 128; n < c1 && n < sent.size(); n++)
+            if (n >= 0 && n % 128 == slot && record === sent[n])
+                matched_set = 1'b1;
+        if (!matched_set)
+            fail($sformatf("mid-train read of slot %0d is no record written there between counts %0d and %0d: %h (%s)",
+                           slot, c0, c1, record, fields(record)));
 
+        // last-bunch set read in mid-train
         start_case(item, 1'b0);
         wait_first_sample();
         #5000.0;
         read_last_set(38, words);
+        end_case(item);
         matched_set = 1'b0;
-        for (int j = 0; j < item.records.size(); j++) begin
-            bit [127:0] candidate = item.records[j];
+        for (int n = count_base; n < sent.size(); n++) begin
+            bit [127:0] candidate = sent[n];
             if (words[0] === {4'h0, candidate[127:116]} && words[1] === {8'h00, candidate[115:108]} &&
                 words[2] === candidate[105:90] && words[4] === candidate[87:72] &&
                 words[14] === candidate[69:54] && words[16] === candidate[51:36] &&
@@ -1172,8 +1196,7 @@ module churubusco_tb;
                 matched_set = 1'b1;
         end
         if (!matched_set)
-            fail($sformatf("mid-train last-bunch set matches no record: bunch %04h flags %04h", words[0], words[1]));
-        end_case(item);
+            fail($sformatf("mid-train last-bunch set matches no record sent: bunch %04h flags %04h", words[0], words[1]));
         check_case(item);
     endtask
 
@@ -1230,7 +1253,7 @@ module churubusco_tb;
         reg_write(STATUS, STICKY_BITS);
         expect_case(item);
         queue_samples(item);
-        queue_zeros(280);
+        queue_zeros(280, item.samples.size());
         end_case(item);
         check_case(item);
 

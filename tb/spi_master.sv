@@ -36,14 +36,20 @@ module spi_master (
     always @(miso) miso_change = $realtime;
 
     // miso register changes at most every second clk cycle
-    bit miso_seen = 1'b0;
+    logic miso_seen = 1'b0;
     bit miso_moved = 1'b0;
+    int unknown_reports = 0;
     always @(posedge clk) begin
         miso_moved <= checking && rst_n && (miso !== miso_seen);
         miso_seen <= miso;
         if (checking && rst_n && miso_moved && (miso !== miso_seen)) begin
             errors++;
             $display("check failed at %0.1f ns: spi_miso changed in two consecutive clk cycles", $realtime);
+        end
+        if (checking && rst_n && $isunknown(miso)) begin
+            errors++;
+            if (unknown_reports++ < 10)
+                $display("check failed at %0.1f ns: spi_miso is unknown", $realtime);
         end
     end
 
