@@ -217,8 +217,10 @@ module channel_tb;
             fail($sformatf("%0d phasor updates seen for %0d windows closed by a marker", windows, window_count));
         if (errors == 0)
             $display("BENCH PASS");
-        else
+        else begin
             $display("BENCH FAIL: %0d checks failed", errors);
+            $error("bench failed");
+        end
         $finish;
     end
 
@@ -226,6 +228,7 @@ module channel_tb;
         #2_000_000.0;
         fail("watchdog");
         $display("BENCH FAIL: watchdog");
+        $error("bench failed");
         $finish;
     end
 
