@@ -1,0 +1,137 @@
+module sample_fifo (
+  input  logic        sample_clk,
+  input  logic        sample_rst_n,
+  input  logic        clk,
+  input  logic        clk_rst_n,
+  input  logic        test_enable,
+  input  logic        flush,
+  input  logic        write_valid,
+  input  logic [13:0] write_sample,
+  input  logic        write_marker,
+  input  logic        write_disagree,
+  output logic        head_valid,
+  output logic [13:0] head_sample,
+  output logic        head_marker,
+  output logic        head_disagree,
+  output logic        overflow
+);
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    gray_to_binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+    end
+  endfunction
+
+  function automatic logic [3:0] binary_to_gray(input logic [3:0] binary);
+    binary_to_gray = binary ^ (binary >> 1);
+  endfunction
+
+  logic [15:0] entry [8];
+  logic [3:0]  write_gray;
+  logic [3:0]  read_gray;
+  logic [3:0]  write_gray_sync;
+  logic [3:0]  read_gray_sync;
+  logic        overflow_toggle;
+  logic        overflow_toggle_sync;
+  logic        overflow_toggle_seen;
+
+  // write side
+  logic [3:0] write_binary;
+  logic       full;
+  logic       write_enable;
+
+  assign write_binary = gray_to_binary(write_gray);
+  assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
+  assign write_enable = write_valid & ~full;
+
+  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      write_gray <= '0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      if (write_enable) begin
+        write_gray <= binary_to_gray(write_binary + 4'd1);
+      end
+      if (write_valid && full) begin
+        overflow_toggle <= ~overflow_toggle;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk         (sample_clk),
+      .enable      (write_enable && write_binary[2:0] == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge sample_rst_n) begin
+      if (!sample_rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {write_disagree, write_marker, write_sample};
+      end
+    end
+
+    assign entry[i] = stored;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_read_sync
+    sync_cell u_sync (
+      .clk   (sample_clk),
+      .rst_n (sample_rst_n),
+      .d     (read_gray[i]),
+      .q     (read_gray_sync[i])
+    );
+  end
+
+  // read side
+  for (genvar i = 0; i < 4; i++) begin : g_write_sync
+    sync_cell u_sync (
+      .clk   (clk),
+      .rst_n (clk_rst_n),
+      .d     (write_gray[i]),
+      .q     (write_gray_sync[i])
+    );
+  end
+
+  sync_cell u_overflow_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (overflow_toggle),
+    .q     (overflow_toggle_sync)
+  );
+
+  logic [3:0] read_binary;
+  logic [15:0] head;
+
+  assign read_binary = gray_to_binary(read_gray);
+  assign head = entry[read_binary[2:0]];
+  assign head_valid = (read_gray != write_gray_sync) & ~flush;
+  assign head_sample = head[13:0];
+  assign head_marker = head[14];
+  assign head_disagree = head[15];
+
+  // a flush drains every entry the write side has published
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      read_gray <= '0;
+      overflow_toggle_seen <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      if (flush) begin
+        read_gray <= write_gray_sync;
+      end else if (head_valid) begin
+        read_gray <= binary_to_gray(read_binary + 4'd1);
+      end
+      overflow_toggle_seen <= overflow_toggle_sync;
+      overflow <= (overflow_toggle_sync != overflow_toggle_seen) & ~flush;
+    end
+  end
+
+endmodule
