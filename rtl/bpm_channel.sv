@@ -100,6 +100,7 @@ module bpm_channel #(
   logic        sample_first;
   logic        marker_load;
   logic        window_result;
+  logic        update_start;
   logic        window_bunch_open;
   logic        window_disagree;
   logic        window_spacing;
@@ -123,6 +124,7 @@ module bpm_channel #(
     .sample_first    (sample_first),
     .marker_load     (marker_load),
     .result_valid    (window_result),
+    .update_start    (update_start),
     .result_bunch    (result_bunch),
     .result_flags    (result_flags),
     .bunch_open      (window_bunch_open),
@@ -163,7 +165,6 @@ module bpm_channel #(
   logic signed [17:0] phasor_im;
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
-  logic               update_start;
   logic               update_sum;
   logic               weight_first;
   logic               weight_load;

@@ -6,9 +6,9 @@ module tail_updater (
   input  logic               result_valid,
   input  logic               result_clipped,
   input  logic               window_pop,
+  input  logic               update_start,
   input  logic signed [31:0] product_re,
   input  logic signed [31:0] product_im,
-  output logic               update_start,
   output logic               update_sum,
   output logic signed [17:0] phasor_re,
   output logic signed [17:0] phasor_im
@@ -17,7 +17,6 @@ module tail_updater (
   logic update_write;
   logic phasor_clear;
 
-  assign update_start = result_valid & ~result_clipped;
   assign phasor_clear = flush | (result_valid & result_clipped);
 
   always_ff @(posedge clk or negedge rst_n) begin

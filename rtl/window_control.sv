@@ -17,6 +17,7 @@ module window_control (
   output logic        sample_first,
   output logic        marker_load,
   output logic        result_valid,
+  output logic        update_start,
   output logic [11:0] result_bunch,
   output logic [5:0]  result_flags,
   output logic        bunch_open,
@@ -159,6 +160,7 @@ module window_control (
       open_bunch <= '0;
       close_pending <= 1'b0;
       result_valid <= 1'b0;
+      update_start <= 1'b0;
     end else if (flush) begin
       fresh <= 1'b1;
       bunch_open <= 1'b0;
@@ -166,8 +168,10 @@ module window_control (
       open_bunch <= '0;
       close_pending <= 1'b0;
       result_valid <= 1'b0;
+      update_start <= 1'b0;
     end else begin
       result_valid <= result_fire;
+      update_start <= result_fire & ~result_flags[3];
       if (accepting) begin
         fresh <= 1'b0;
       end
