@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+"""Idle and one-channel-off standard-cell power against full load, from the workload's windows."""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+WINDOWS = ["idle", "full", "chan_off"]
+LIMITS = {"idle": 0.15, "chan_off": 0.72}
+GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(command, log_path, timeout, env=None):
+    with open(log_path, "w") as log:
+        log.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        log.flush()
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, env=env).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{command[0]} still running after {timeout} s, see {log_path}")
+        except OSError as error:
+            raise CheckError(f"{command[0]} did not start: {error}")
+    return status, open(log_path, errors="replace").read()
+
+
+def figures(text):
+    found = {}
+    for match in re.finditer(r"^FIGURE (\w+) (\S+)$", text, re.M):
+        found[match.group(1)] = float(match.group(2))
+    return found
+
+
+def simulate(args, design, dump_args, log_name):
+    simulator = os.environ.get("SIM_RUN")
+    if not simulator:
+        raise CheckError("SIM_RUN is not set; run it through make, which takes the simulator from tools/tools.mk")
+    bench = design["bench"]
+    workload = [entry for entry in bench["plusargs"] if "workload" in entry]
+    if len(workload) != 1:
+        raise CheckError("design.json names no single workload run")
+    period = design["clocks"][0]["period_ns"]
+    command = shlex.split(simulator) + [args.netlist] + bench["files"] + [
+        os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio_tb.sv"),
+        "--top", bench["top"], "--top", "power_ratio_dump"] + shlex.split(workload[0]) + [f"+period_ns={period}"] + dump_args
+    status, text = run(command, os.path.join(args.out, log_name), args.sim_timeout)
+    if status != 0 and not args.allow_bench_fail:
+        raise CheckError(f"workload run failed (exit {status}, see {args.out}/{log_name})")
+    if "BENCH PASS" not in text:
+        if not args.allow_bench_fail:
+            raise CheckError(f"workload run did not pass (see {args.out}/{log_name})")
+        print(f"note: the workload run on this netlist did not pass its own checks (see {args.out}/{log_name})")
+    windows = {}
+    found = figures(text)
+    for window in WINDOWS:
+        for edge in ("start", "end"):
+            key = f"{window}_{edge}_ns"
+            if key not in found:
+                raise CheckError(f"workload run printed no FIGURE {key}")
+            windows[key] = found[key]
+        if windows[f"{window}_end_ns"] <= windows[f"{window}_start_ns"]:
+            raise CheckError(f"window {window} is empty")
+    order = [windows[f"{window}_{edge}_ns"] for window in WINDOWS for edge in ("start", "end")]
+    if order != sorted(order):
+        raise CheckError("windows overlap or are out of order")
+    return windows
+
+
+# VCD
+
+def split_vcd(path, windows, out):
+    """Writes one VCD per dump window: the header, the values at the window's start and its changes."""
+    header = []
+    outputs = []
+    current = None
+    state = "header"
+    time_line = None
+    offset = 0
+    with open(path) as source:
+        for line in source:
+            if state == "header":
+                header.append(line)
+                if line.startswith("$enddefinitions"):
+                    state = "between"
+                continue
+            if line.startswith("#"):
+                time_line = line
+                if current is not None:
+                    current.write(f"#{int(line[1:]) - offset}\n")
+                continue
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if word in ("$dumpvars", "$dumpon"):
+                if len(outputs) == len(WINDOWS):
+                    raise CheckError(f"{path}: more dump windows than expected")
+                name = os.path.join(out, f"{WINDOWS[len(outputs)]}.vcd")
+                current = open(name, "w")
+                outputs.append(name)
+                current.writelines(header)
+                # each window starts at time 0, so that its length is the span of its own file
+                offset = int(time_line[1:]) if time_line else 0
+                current.write("#0\n$dumpvars\n")
+                state = "values"
+                continue
+            if word == "$dumpoff":
+                if current is None:
+                    raise CheckError(f"{path}: $dumpoff outside a window")
+                current.close()
+                current = None
+                state = "off"
+                continue
+            if word == "$end":
+                if state == "values" and current is not None:
+                    current.write("$end\n")
+                    state = "on"
+                elif state == "off":
+                    state = "between"
+                continue
+            if state in ("values", "on") and current is not None:
+                current.write(line)
+            elif state not in ("off", "between"):
+                raise CheckError(f"{path}: cannot read '{line.strip()[:60]}'")
+    if current is not None:
+        current.close()
+    if len(outputs) != len(WINDOWS):
+        raise CheckError(f"{path}: {len(outputs)} dump windows, expected {len(WINDOWS)}")
+    return outputs
+
+
+# power
+
+def parse_power(text, log_path):
+    groups = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] in GROUPS:
+            try:
+                groups[fields[0]] = float(fields[4])
+            except ValueError:
+                raise CheckError(f"unreadable power line '{line.strip()}' in {log_path}")
+    missing = [group for group in GROUPS if group not in groups]
+    if missing:
+        raise CheckError(f"power report lacks {', '.join(missing)} (see {log_path})")
+    return groups
+
+
+def annotation(text, log_path):
+    annotated = re.search(r"^vcd\s+(\d+)$", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
+    if not annotated or not unannotated:
+        raise CheckError(f"no activity annotation count in {log_path}")
+    total = int(annotated.group(1)) + int(unannotated.group(1))
+    return int(annotated.group(1)) / total if total else 0.0
+
+
+def signoff_cell_power(path):
+    if not os.path.exists(path):
+        raise CheckError(f"no sign-off report {path} to compare the full-load figure with")
+    with open(path) as stream:
+        report = json.load(stream)
+    values = report.get("figures", report)
+    try:
+        return float(values["power_mw"]) - float(values["macro_power_mw"]) - float(values["pad_power_mw"])
+    except (KeyError, TypeError, ValueError):
+        raise CheckError(f"{path} has no power_mw, macro_power_mw and pad_power_mw figures")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="gate-level netlist to simulate")
+    parser.add_argument("--def", dest="def_file", help="layout with the same instances, for wire estimates")
+    parser.add_argument("--spef", help="extracted parasitics; without it wires are estimated from placement")
+    parser.add_argument("--corner", choices=["typ", "slow"], default="typ")
+    parser.add_argument("--signoff", default="build/signoff/churubusco/report.json",
+                        help="sign-off report whose full-load figure is compared")
+    parser.add_argument("--no-signoff", action="store_true", help="do not compare with sign-off (said in the output)")
+    parser.add_argument("--tolerance", type=float, default=0.10, help="allowed relative difference from sign-off")
+    parser.add_argument("--min-annotated", type=float, default=0.95)
+    parser.add_argument("--allow-bench-fail", action="store_true",
+                        help="take the activity even if the workload's own checks fail (said in the output)")
+    parser.add_argument("--out", default="build/checks/power")
+    parser.add_argument("--sim-timeout", type=int, default=1800)
+    parser.add_argument("--power-timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    os.chdir(root)
+    os.makedirs(args.out, exist_ok=True)
+    openroad = os.environ.get("OPENROAD", "openroad")
+
+    try:
+        if not args.def_file and not args.spef:
+            raise CheckError("neither --def nor --spef: no parasitics for the netlist")
+        for path in [args.netlist, args.def_file, args.spef]:
+            if path and not os.path.exists(path):
+                raise CheckError(f"{path} not found")
+        design = json.load(open("design.json"))
+
+        # windows, then activity within them
+        windows = simulate(args, design, [], "windows.log")
+        vcd = os.path.join(args.out, "workload.vcd")
+        dump_args = [f"+vcd={vcd}"] + [f"+{key}={value:.0f}" for key, value in windows.items()]
+        dumped = simulate(args, design, dump_args, "workload.log")
+        if dumped != windows:
+            raise CheckError("the dumping run gave other windows than the first run")
+        window_files = split_vcd(vcd, windows, args.out)
+        os.remove(vcd)
+
+        # power of each window
+        results = {}
+        for window, vcd_file in zip(WINDOWS, window_files):
+            env = dict(os.environ, POWER_VCD=vcd_file, POWER_CORNER=args.corner,
+                       POWER_NETLIST=args.netlist, POWER_DEF=args.def_file or "", POWER_SPEF=args.spef or "")
+            log_path = os.path.join(args.out, f"{window}.log")
+            status, text = run([openroad, "-no_init", "-no_splash", "-exit",
+                                os.path.join(root, "scripts", "power_ratio.tcl")], log_path, args.power_timeout, env)
+            if status != 0:
+                raise CheckError(f"power run for {window} failed (exit {status}, see {log_path})")
+            groups = parse_power(text, log_path)
+            share = annotation(text, log_path)
+            if share < args.min_annotated:
+                raise CheckError(f"{window}: activity of {100 * share:.1f}% of pins from the VCD, "
+                                 f"below {100 * args.min_annotated:.0f}% (see {log_path})")
+            results[window] = (groups, share)
+            os.remove(vcd_file)
+    except (CheckError, OSError, json.JSONDecodeError) as error:
+        print(f"power ratio: FAIL ({error})")
+        return 1
+
+    parasitics = f"SPEF {args.spef}" if args.spef else f"wires estimated from the placement in {args.def_file}"
+    print(f"netlist {args.netlist}, {parasitics}, {args.corner} corner")
+    print(f"{'window':10s} {'from ns':>9s} {'to ns':>9s} {'cells mW':>9s} {'seq':>8s} {'comb':>8s} {'clock':>8s} "
+          f"{'macro mW':>9s} {'pad mW':>8s} {'VCD pins':>8s}")
+    cell_power = {}
+    for window in WINDOWS:
+        groups, share = results[window]
+        cell_power[window] = sum(groups[group] for group in CELL_GROUPS) * 1e3
+        print(f"{window:10s} {windows[window + '_start_ns']:9.0f} {windows[window + '_end_ns']:9.0f} "
+              f"{cell_power[window]:9.3f} {groups['Sequential'] * 1e3:8.3f} {groups['Combinational'] * 1e3:8.3f} "
+              f"{groups['Clock'] * 1e3:8.3f} {groups['Macro'] * 1e3:9.3f} {groups['Pad'] * 1e3:8.3f} {100 * share:7.1f}%")
+
+    failed = False
+    if cell_power["full"] <= 0:
+        print("power ratio: FAIL (no full-load power)")
+        return 1
+    for window, limit in LIMITS.items():
+        ratio = cell_power[window] / cell_power["full"]
+        verdict = "pass" if ratio <= limit else "FAIL"
+        failed |= ratio > limit
+        print(f"{window} / full load {100 * ratio:.1f}% (limit {100 * limit:.0f}%): {verdict}")
+
+    if args.no_signoff:
+        print("full load not compared with sign-off (--no-signoff)")
+    else:
+        try:
+            reference = signoff_cell_power(args.signoff)
+        except (CheckError, OSError, json.JSONDecodeError) as error:
+            print(f"power ratio: FAIL ({error})")
+            return 1
+        difference = cell_power["full"] / reference - 1
+        verdict = "pass" if abs(difference) <= args.tolerance else "FAIL"
+        failed |= abs(difference) > args.tolerance
+        print(f"full load {cell_power['full']:.3f} mW against sign-off's {reference:.3f} mW: "
+              f"{100 * difference:+.1f}% (within {100 * args.tolerance:.0f}%): {verdict}")
+
+    print("power ratio: FAIL" if failed else "power ratio: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
