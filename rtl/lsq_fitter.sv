@@ -50,7 +50,8 @@ module lsq_fitter #(
 
   assign busy = fit_valid | partial_valid | product_valid;
 
-  // weight address, one read per fitted sample
+  // the weights are read two cycles after the pop, so they arrive together with y and need no
+  // pipeline registers of their own
   logic [7:0] weight_index;
 
   assign weight_address = weight_first ? 8'd0 : weight_index + 8'd1;

@@ -172,7 +172,7 @@ module tail_subtractor #(
     end
   end
 
-  // stage 2: products summed; the update pass adds a0 * T to the held P * T
+  // stage 2: products summed, and the update pass adds a0 * T to the held P * T
   logic real_clk2;
   logic imag_clk2;
 

@@ -17,6 +17,8 @@ module tail_updater (
   logic update_write;
   logic phasor_clear;
 
+  // a clipped window clears P at once rather than at the next marker, which is equivalent because
+  // no window is open in between
   assign phasor_clear = flush | (result_valid & result_clipped);
 
   always_ff @(posedge clk or negedge rst_n) begin
