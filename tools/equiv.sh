@@ -38,23 +38,42 @@ done
 gatesyn ref --top churubusco "${ref_args[@]}" --threads 4 \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
-python3 - "$netlist" "$work/in/net.v" "${scan_ports[@]}" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$work/in/ref.v" "${scan_ports[@]}" <<'EOF'
 import re
 import sys
 
-source, target, *removed = sys.argv[1:]
-text = open(source).read()
+source, target, reference, *removed = sys.argv[1:]
+cell = re.compile(r"^[ \t]*(sg13g2_IOPad\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+pin = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+# the checker takes pads for black boxes, which would cut the held test pins off the core,
+# so each signal pad becomes the wire that it is and supply pads go
+def pads_as_wires(design):
+    def wire(match):
+        pins = dict(pin.findall(match.group(3)))
+        inside, outside = pins.get("p2c", pins.get("c2p", "")), pins.get("pad", "")
+        if not inside or not outside:
+            return ""
+        if "p2c" in pins:
+            return f"  assign {inside} = {outside} ;"
+        return f"  assign {outside} = {inside} ;"
+    return cell.sub(wire, design)
+
+
+text = pads_as_wires(open(source).read())
+golden = pads_as_wires(open(reference).read())
+
 for port in removed:
     header = re.search(r"module\s+churubusco\s*\(([^;]*)\)\s*;", text)
     names = [name.strip() for name in header.group(1).split(",") if name.strip() != port]
     text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
     text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text, count=1)
-    # the pads of a removed port go too, as the reference drops them
-    pin = re.compile(r"\(\s*" + re.escape(port) + r"(\s*\[\d+\])?\s*\)")
-    cells = re.split(r"(?<=;)\n", text)
-    text = "\n".join(cell for cell in cells if not (pin.search(cell) and re.match(r"\s*\S+\s+\S+\s*\(", cell)))
+
 open(target, "w").write(text)
+open(reference, "w").write(golden)
 EOF
+
 # an x that the rtl leaves open may take any value in the netlist
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
