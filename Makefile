@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check ci ci-steps signoff model test clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density model test clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -98,8 +98,12 @@ early: $(EARLY_OUT).passed
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# scan shift through the chains that placement stitched
+scan-shift-placed: $(PLACED_NETLIST)
+	python3 scripts/scan_shift.py $(PLACED_NETLIST)
+
 # continuous integration, one step at a time
-CI_STEPS := synth bench place equiv early floorplan-check
+CI_STEPS := synth bench place equiv early floorplan-check scan-shift-placed xcheck
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -108,10 +112,41 @@ ci-steps:
 ci:
 	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
 
-# full sign-off, once the layout is routed
+# the routed layout, from the flow's back end where it is there
+ifeq ($(filter flow/backend.mk,$(MAKEFILE_LIST)),)
+-include flow/backend.mk
+endif
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
+
+# full sign-off and the project's own checks beside it
 signoff:
-	@if [ ! -f $(ROUTED_DEF) ]; then echo "signoff: no routed layout yet ($(ROUTED_DEF)); the flow ends at placement"; exit 1; fi
-	signoff run $(CONFIG) $(SIGNOFF_JOBS)
+	@if [ ! -f flow/backend.mk ]; then echo "signoff: the layout flow has no routing yet, so there is nothing to sign off"; exit 1; fi
+	$(MAKE) --no-print-directory $(ROUTED_DEF) $(FINAL_GDS)
+	status=0; signoff run $(CONFIG) $(SIGNOFF_JOBS) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+CHECKS := xcheck scan-shift gated-share power-ratio current-density
+export SIM_RUN
+
+checks:
+	@failed=0; for check in $(CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then echo "passed $$check"; else echo "failed $$check"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+xcheck:
+	scripts/xcheck.sh
+
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_NETLIST)
+
+gated-share:
+	python3 scripts/gated_share.py $(FINAL_NETLIST)
+
+power-ratio:
+	python3 scripts/power_ratio.py $(FINAL_NETLIST) --def $(ROUTED_DEF)
+
+current-density:
+	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
 
 model:
 	python3 model/test_model.py
