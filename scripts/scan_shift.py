@@ -57,7 +57,11 @@ class Design:
         if cell == "<assign>":
             return 0
         info = self.cells[cell]
-        output = self.output_pin(instance)
+        outputs = [name for name, pin_info in info.pins.items()
+                   if pin_info["direction"] == "output" and name in self.netlist.instances[instance][1]]
+        if len(outputs) != 1:
+            return None
+        output = outputs[0]
         function = (info.pins[output]["function"] or "").replace(" ", "")
         function = re.sub(r"\((!?\w+'?)\)", r"\1", function)
         function = re.sub(r"\((!?\w+'?)\)", r"\1", function)

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# usage: scripts/xcheck.sh [NETLIST.v ...]   (no argument: the RTL of design.json)
 set -uo pipefail
 
 if [ -z "${SIM_RUN:-}" ]; then
@@ -23,7 +22,6 @@ for file in $sources; do
 done
 
 log=$out/$label.log
-# shellcheck disable=SC2086
 timeout "${XCHECK_TIMEOUT:-900}" $SIM_RUN $sources scripts/xcheck_tb.sv --top xcheck_tb > "$log" 2>&1
 status=$?
 
