@@ -56,6 +56,9 @@ def liberty_cells(path):
             elif cell is not None and group in ("latch", "latch_bank") and stack[-2] == "cell":
                 if cell.kind == "logic":
                     cell.kind = "latch"
+            elif cell is not None and group == "memory" and stack[-2] == "cell":
+                if cell.kind == "logic":
+                    cell.kind = "macro"
         elif match.group(3):
             if cell is None:
                 continue
@@ -85,6 +88,9 @@ def liberty_cells(path):
                 pin_names = None
     if not cells:
         raise CheckError(f"{path}: no cells read")
+    for cell in cells.values():
+        if cell.kind == "logic" and any(pin["clock"] for pin in cell.pins.values()):
+            cell.kind = "clocked"
     return cells
 
 
@@ -240,6 +246,11 @@ def measure(netlist, cells):
     if unknown:
         listing = ", ".join(f"{name} ({count})" for name, count in unknown.most_common())
         raise CheckError(f"cell types without a Liberty model, any of which may be a register: {listing}")
+    clocked = Counter(cell for cell, _ in netlist.instances.values()
+                      if cell != "<assign>" and cells[cell].kind == "clocked")
+    if clocked:
+        listing = ", ".join(f"{name} ({count})" for name, count in clocked.most_common())
+        raise CheckError(f"cell types with a clock pin but no flip-flop, latch or memory model: {listing}")
 
     drivers = {}
     for instance, (cell, pins) in netlist.instances.items():
@@ -307,19 +318,22 @@ def measure(netlist, cells):
 
     flops = {}
     latches = 0
+    macros = 0
     for instance, (cell, pins) in netlist.instances.items():
         if cell == "<assign>":
             continue
         kind = cells[cell].kind
         if kind == "latch":
             latches += 1
+        if kind == "macro":
+            macros += 1
         if kind != "flop":
             continue
         clock_pins = [name for name, info in cells[cell].pins.items() if info["clock"]]
         if len(clock_pins) != 1 or clock_pins[0] not in pins or len(pins[clock_pins[0]]) != 1:
             raise CheckError(f"{instance} ({cell}): no single connected clock pin")
         flops[instance] = trace(pins[clock_pins[0]][0], 0)
-    return flops, latches, through
+    return flops, latches, macros, through
 
 
 def group_of(instance):
@@ -343,7 +357,7 @@ def main():
             if cells.get(name) is None or cells[name].kind != "gate":
                 raise CheckError(f"{name} is not read as a clock gate from the Liberty files")
         netlist = parse_netlist(args.netlist)
-        flops, latches, through = measure(netlist, cells)
+        flops, latches, macros, through = measure(netlist, cells)
     except (CheckError, OSError) as error:
         print(f"gated share: FAIL ({error})")
         return 1
@@ -358,6 +372,8 @@ def main():
     print(f"flip-flops {len(flops)}, behind a clock gate {gated}, share {100 * share:.2f}% (limit {100 * args.min_share:.0f}%)")
     if latches:
         print(f"latches outside clock gates {latches} (not counted)")
+    if macros:
+        print(f"memory macros {macros} (not counted)")
     print("clock path cells passed (distinct nets): " + ", ".join(f"{cell} {count}" for cell, count in through.most_common()))
 
     ungated = defaultdict(list)
