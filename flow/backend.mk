@@ -1,0 +1,61 @@
+PNR_HOOKS := tools/hooks
+BACKEND_DIR := build/backend
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) $(LAYOUT_PIN) klayout -n sg13g2 -zz
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/4_cts.odb: private LAYOUT_ENV += PNR_HOOKS=$(PNR_HOOKS)
+
+.PHONY: cts route-global route finish
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+route-global: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+finish: $(FINAL_GDS)
+
+# clock tree and repair
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts.tcl)
+	$(call layout_stage,4_cts,flow/cts.tcl)
+	@grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/4_cts.log
+
+# global route, repair and antennas
+$(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_cts.odb flow/route_global.tcl
+	$(call layout_stage,5_1_grt,flow/route_global.tcl)
+	@grep -E '^(worst slack|tns|overflow)' $(LAYOUT_DIR)/5_1_grt.log
+
+# detailed route
+$(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def &: $(LAYOUT_DIR)/5_1_grt.odb flow/route_detail.tcl
+	$(call layout_stage,5_2_route,flow/route_detail.tcl)
+	@grep -E '^(worst slack|tns)|Number of violations' $(LAYOUT_DIR)/5_2_route.log | tail -4
+
+# fill cells and final database
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl
+	$(call layout_stage,6_final,flow/finish.tcl)
+	@grep -E '^(worst slack|tns)|check_drc' $(LAYOUT_DIR)/6_final.log
+
+# GDS: cells, pads and memories from their own layouts, then the kit's seal ring and metal fill, then
+# the fill of active area and poly, which the kit's script takes too long for on a die of this size
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+# Metal1 to Metal5 get no fill over the keep-out, which is reserved for the process monitor.
+GDS_NOFILL := 8/23 10/23 30/23 50/23 67/23
+DIE_SIZE := 2660
+
+$(FINAL_GDS): $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py scripts/active_fill.py
+	@mkdir -p $(BACKEND_DIR)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) $(addprefix --nofill ,$(GDS_NOFILL)) \
+		--output $(BACKEND_DIR)/6_merged.gds > $(BACKEND_DIR)/6_gds.log 2>&1
+	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+		-rd input=$(BACKEND_DIR)/6_merged.gds -rd output=$(BACKEND_DIR)/6_sealed.gds >> $(BACKEND_DIR)/6_gds.log 2>&1
+	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(BACKEND_DIR)/6_filled.gds -rd no_activ \
+		$(BACKEND_DIR)/6_sealed.gds >> $(BACKEND_DIR)/6_gds.log 2>&1
+	$(PYTHON_EXE) scripts/active_fill.py --input $(BACKEND_DIR)/6_filled.gds --def $(LAYOUT_DIR)/6_final.def \
+		--top $(TOP) --output $@ >> $(BACKEND_DIR)/6_gds.log 2>&1
+	@grep -E '^(gds merge|fill)' $(BACKEND_DIR)/6_gds.log

@@ -1,0 +1,33 @@
+set stage_input 5_2_route
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# fill cells
+# Decap cells are left out, since they break the kit's rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_supplies
+check_placement -verbose
+
+# final checks
+drt::check_drc -output_file $layout_dir/reports/6_final_drc.rpt
+check_antennas -report_file $layout_dir/reports/6_final_antennas.txt
+
+save_stage 6_final
+write_verilog -remove_cells [list $bond_pad $corner_cell {*}$io_fillers {*}$fill_cells] $layout_dir/6_final.v
+
+# timing at the slow corner on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/6_final.spef
+read_spef $layout_dir/6_final.spef
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/6_final_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_paths.txt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/6_final_limits.txt

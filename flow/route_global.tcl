@@ -1,0 +1,54 @@
+set stage_input 4_cts
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# routing capacity
+# Metal2 and Metal3 are held back more than the upper layers, since pin access on them decides how long
+# detailed routing takes.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
+set congestion_report $layout_dir/reports/5_1_grt_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_report
+
+# repair on global routes
+set hold_margin 0.1
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
+# antennas
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -ratio_margin 20
+check_antennas -report_file $layout_dir/reports/5_1_grt_antennas.txt
+check_placement -verbose
+check_supplies
+
+# timing at the slow corner
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/5_1_grt_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_paths.txt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/5_1_grt_limits.txt
+
+# overflow
+set overflow 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+puts "overflow $overflow"
+
+save_stage 5_1_grt
