@@ -103,7 +103,7 @@ The weights have a fixed support of L samples. The fitter accumulates only k < L
 unbiased for every window that covers the support. Calibration sets L to the shortest window of
 the train pattern in use. A window shorter than L is flagged (short window).
 
-The number of basis waveforms M is a parameter of the RTL, set to 2 (see Sizing).
+The number of basis waveforms M is a parameter of the RTL, set to 1 (see Sizing).
 
 Records and flags
 -----------------
@@ -635,28 +635,47 @@ with the register that forms ``result_clk``.
 Sizing
 ======
 
-M, the number of basis waveforms, is the sizing parameter of the RTL. It may be 1 to 3 and is
+M, the number of basis waveforms, is the sizing parameter of the RTL. It may be 1 to 3 and was
 planned at 2. Only the fitter's products and accumulators, the weight words and the last-bunch
 set grow with M. The first synthesis of the whole design counts the cells of each unit, and M is
 then set to the value whose total is nearest 32,000 placed standard cells (without fill, decap
 and tap cells). If no value is near, the planned size is corrected here.
 
-======================= ========= ========================================== ================
-unit                    instances cells per instance                         grows with M
-======================= ========= ========================================== ================
-``capture_port``        3         to be measured by the first synthesis      no
-``marker_vote``         1         to be measured by the first synthesis      no
-``sample_fifo``         3         to be measured by the first synthesis      no
-``window_control``      3         to be measured by the first synthesis      no
-``coef_memory``         3         to be measured by the first synthesis      no
-``tail_subtractor``     3         to be measured by the first synthesis      no
-``lsq_fitter``          3         to be measured by the first synthesis      yes
-``tail_updater``        3         to be measured by the first synthesis      no
-``record_packer``       1         to be measured by the first synthesis      no
-``results_buffer``      1         to be measured by the first synthesis      no
-``result_port``         1         to be measured by the first synthesis      no
-``spi_port``            1         to be measured by the first synthesis      no
-``control_registers``   1         to be measured by the first synthesis      yes
-``reset_control``       1         to be measured by the first synthesis      no
-total                   \-        to be measured by the first synthesis      \-
-======================= ========= ========================================== ================
+The first synthesis of the whole chip at the slow corner, before placement and without scan,
+gave these counts. They include the buffers that synthesis inserts, and the 95 pad cells are
+counted apart.
+
+===================== ========= ================== =================
+unit                  instances cells per instance grows with M
+===================== ========= ================== =================
+``capture_port``      3         20                 no
+``marker_vote``       1         7                  no
+``sample_fifo``       3         336 to 353         no
+``window_control``    3         248 to 259         no
+``coef_memory``       3         335 to 355         no
+``tail_subtractor``   3         6,097 to 6,105     no
+``lsq_fitter``        3         4,029 to 4,049     yes
+``tail_updater``      3         174 to 179         no
+``record_packer``     1         1,122              yes
+``results_buffer``    1         873                no
+``spi_port``          1         244                no
+``control_registers`` 1         1,110              yes
+``reset_control``     1         40                 no
+===================== ========= ================== =================
+
+The table is for M = 1. The fitter holds 7,949 to 7,958 cells at M = 2. The totals of the whole
+chip, pads included, are:
+
+===== ====== =========
+M     cells  registers
+===== ====== =========
+1     38,503 3,782
+2     51,052 4,868
+3     62,630 6,170
+===== ====== =========
+
+M = 1 is nearest the planned 32,000 placed standard cells, so M is set to 1. The chip then fits
+each window against the ringdown alone. Placement adds scan, repair and clock tree cells, so
+the placed count lies above the synthesized one. The planned size of 32,000 is therefore
+corrected to about 40,000 placed standard cells, which the layout confirms (see the README for
+the run).

@@ -1,5 +1,5 @@
 module bpm_core #(
-  parameter int M = 2
+  parameter int M = 1
 ) (
   input  logic        clk,
   input  logic        sample_clk,
