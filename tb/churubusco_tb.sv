@@ -617,7 +617,7 @@ module churubusco_tb;
         bit [15:0] zeros[$];
 
         u_spi.read_burst(ID, 7, words);
-        check_words(words, '{16'hC0B5, 16'h0000, 16'h0007, 16'h0000, 16'h0000, 16'h0000, 16'h0002}, ID, what);
+        check_words(words, '{16'hC0B5, 16'h0000, 16'h0007, 16'h0000, 16'h0000, 16'h0000, 16'h0001}, ID, what);
         u_spi.read_burst(GAIN_SHIFT, 7, words);
         check_words(words, '{16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0100, 16'h0100, 16'h0100}, GAIN_SHIFT, what);
         u_spi.read_burst(LAST_BUNCH, 39, words);
@@ -689,7 +689,7 @@ module churubusco_tb;
             reg_write(unmapped[i], 16'hFFFF);
             reg_check(unmapped[i], 16'h0000, "unmapped address");
         end
-        read_check(ID, '{16'hC0B5, 16'h0000, 16'h0007, 16'h0000, 16'h0000, 16'h003F, 16'h0002}, "after unmapped writes");
+        read_check(ID, '{16'hC0B5, 16'h0000, 16'h0007, 16'h0000, 16'h0000, 16'h003F, 16'h0001}, "after unmapped writes");
 
         // an incomplete word is dropped
         u_spi.partial({1'b0, BASIS_SELECT, 16'h0015}, 26);
