@@ -84,6 +84,7 @@ def split_vcd(path, windows, out):
     state = "header"
     time_line = None
     offset = 0
+    spans = {}
     with open(path) as source:
         for line in source:
             if state == "header":
@@ -94,7 +95,8 @@ def split_vcd(path, windows, out):
             if line.startswith("#"):
                 time_line = line
                 if current is not None:
-                    current.write(f"#{int(line[1:]) - offset}\n")
+                    spans[len(outputs) - 1] = int(line[1:]) - offset
+                    current.write(f"#{spans[len(outputs) - 1]}\n")
                 continue
             word = line.split(None, 1)[0] if line.strip() else ""
             if word in ("$dumpvars", "$dumpon"):
@@ -125,12 +127,22 @@ def split_vcd(path, windows, out):
                 continue
             if state in ("values", "on") and current is not None:
                 current.write(line)
-            elif state not in ("off", "between"):
+            elif state != "off" and line.strip():
                 raise CheckError(f"{path}: cannot read '{line.strip()[:60]}'")
     if current is not None:
         current.close()
     if len(outputs) != len(WINDOWS):
         raise CheckError(f"{path}: {len(outputs)} dump windows, expected {len(WINDOWS)}")
+
+    # each file must span its window
+    scale = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", "".join(header))
+    if not scale:
+        raise CheckError(f"{path}: no timescale")
+    tick_ns = int(scale.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[scale.group(2)]
+    for index, window in enumerate(WINDOWS):
+        length = windows[f"{window}_end_ns"] - windows[f"{window}_start_ns"]
+        if abs(spans.get(index, 0) * tick_ns - length) > 1.0:
+            raise CheckError(f"{path}: the {window} dump spans {spans.get(index, 0) * tick_ns:.0f} ns, not {length:.0f} ns")
     return outputs
 
 
