@@ -1,8 +1,5 @@
-set clk_period 7.2727
-set launch_mux u_core.u_result_port.u_launch_clock_mux.u_cell
-
 # core clock
-create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk -period 7.2727 [get_ports clk]
 
 # converter clock
 create_clock -name sample_clk -period 10.0 [get_ports sample_clk]
@@ -11,9 +8,9 @@ create_clock -name sample_clk -period 10.0 [get_ports sample_clk]
 # result_launch_clk is declared on the output of the test-mode clock mux, since the tree builder fails on a
 # generated clock at the divider register's own output. The mux passes the divider while test_mode is low.
 create_generated_clock -name result_launch_clk -source [get_ports clk] -divide_by 2 \
-    [get_pins $launch_mux/X]
+    [get_pins u_core.u_result_port.u_launch_clock_mux.u_cell/X]
 # result_clk comes from a divider on the falling edge of clk and rises 1.5 core periods after each rising
-# edge of result_launch_clk, so its waveform uses master edges 4, 6 and 8.
+# edge of result_launch_clk, so its waveform takes master edges 4, 6 and 8.
 create_generated_clock -name result_clk -source [get_ports clk] -edges {4 6 8} [get_ports result_clk]
 
 # margins
@@ -25,7 +22,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # mode
-# functional mode holds the test pins low
+# functional mode holds test_mode low, which selects the divided launch clock and the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 # functional mode holds scan_en low, so the scan path of every register is idle
 set_case_analysis 0 [get_ports scan_en]
@@ -45,40 +42,42 @@ set result_outputs [get_ports {result_data[*] result_valid result_frame}]
 set_output_delay -clock result_clk -max 6.5 $result_outputs
 set_output_delay -clock result_clk -min -1.0 $result_outputs
 
-# result_clk carries the forwarded clock, so the timer ends no data path at it. It gets the port's
-# budget against the master clock only so that it does not count as an untimed output.
+# result_clk carries the forwarded clock, so the timer ends no data path at it. It gets the port's budget
+# against the master clock only so that it does not count as an untimed output.
 set_output_delay -clock clk -max 6.5 [get_ports result_clk]
 set_output_delay -clock clk -min -1.0 [get_ports result_clk]
 
 # spi
 set_output_delay -clock clk -max 3.6 [get_ports spi_miso]
 set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
-# The MISO register changes only in the cycle after a synchronized SCLK falling edge and then holds for at
+# the MISO register changes only in the cycle after a synchronized SCLK falling edge and then holds for at
 # least one more cycle (a testbench assertion checks that it never changes in two consecutive cycles), so
-# the pad path gets two core cycles for setup and keeps its hold check on the launching edge.
+# the pad path gets two core cycles for setup and keeps its hold check on the launching edge
 set_multicycle_path -setup 2 -to [get_ports spi_miso]
 set_multicycle_path -hold 1 -to [get_ports spi_miso]
 
-# SCLK, CS and MOSI are asynchronous to clk and enter through two-flop synchronizers. They get a zero
-# input delay only so that the timer has an arrival at them, the bound keeps the pad-to-first-stage
-# path short, and hold is meaningless for an input that the board does not time to clk.
+# SCLK, CS and MOSI are asynchronous to clk and enter through two-flop synchronizers. The zero input delay
+# only gives the timer an arrival, the bound keeps the pad-to-first-stage path short, and hold does not
+# apply to inputs that the board does not time to clk.
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock clk 0.0 $spi_inputs
 set_max_delay 7.2 -ignore_clock_latency -from $spi_inputs
 set_false_path -hold -from $spi_inputs
 
 # reset
-# rst_n asserts asynchronously and is released through a synchronizer in each domain. The bound keeps the
-# pad-to-synchronizer path short, and hold does not apply to an input with no board timing.
+# rst_n clears every register asynchronously and is released through a synchronizer in each domain. The
+# bound keeps the assertion within one core period across the reset tree, and hold does not apply to an
+# input with no board timing.
 set_max_delay 7.2 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
-# clk and sample_clk are asynchronous. Every crossing goes through a two-flop synchronizer (FIFO Gray
-# pointers, flush and enables) or is data held stable under a synchronized pointer (FIFO words), so each
-# path is bounded to one core period less margin and has no hold relation.
+# clk and sample_clk are asynchronous. Every crossing from the converter domain is a Gray write pointer or
+# overflow toggle into a two-flop synchronizer, or a FIFO word held stable under the synchronized pointer,
+# so each path is bounded to one core period less margin and has no hold relation.
 set_max_delay 7.2 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks clk]
-# configuration and flush bits from clk into the converter domain, each read through a synchronizer
+# the read pointers and channel enables cross into the converter domain through two-flop synchronizers and
+# the flush through the converter reset synchronizer, with the same bound and no hold relation
 set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sample_clk]

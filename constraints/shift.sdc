@@ -22,28 +22,23 @@ set_input_transition 1.0 [all_inputs]
 set_load 5.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# tester inputs
-set converter_inputs [get_ports {x_sample[*] x_marker y_sample[*] y_marker ref_sample[*] ref_marker}]
-set_input_delay -clock sample_clk -max 10.0 $converter_inputs
-set_input_delay -clock sample_clk -min 1.0 $converter_inputs
-
-set core_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
-set_input_delay -clock clk -max 10.0 $core_inputs
-set_input_delay -clock clk -min 1.0 $core_inputs
-
-# rst_n reaches the converter-domain registers straight from the pin in test mode
-set_input_delay -clock sample_clk -max 10.0 -add_delay [get_ports rst_n]
-set_input_delay -clock sample_clk -min 1.0 -add_delay [get_ports rst_n]
-
-# tester outputs
-set_output_delay -clock clk -max 10.0 [all_outputs]
-set_output_delay -clock clk -min 0.0 [all_outputs]
+# tester ports
+# the tester times every port against both of its clocks, because the scan chains of the two domains
+# enter and leave through the same buses
+set tester_inputs [get_ports {x_sample[*] x_marker y_sample[*] y_marker ref_sample[*] ref_marker \
+    spi_sclk spi_cs_n spi_mosi rst_n}]
+foreach clock {clk sample_clk} {
+    set_input_delay -clock $clock -max 10.0 -add_delay $tester_inputs
+    set_input_delay -clock $clock -min 1.0 -add_delay $tester_inputs
+    set_output_delay -clock $clock -max 10.0 -add_delay [all_outputs]
+    set_output_delay -clock $clock -min 0.0 -add_delay [all_outputs]
+}
 
 # clock domain crossings
 # the functional crossings between clk and sample_clk carry no scan data, and each ends in a synchronizer
 # or a register loaded under a synchronized pointer, so they keep the functional bound with no hold relation
 set_max_delay 7.2 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks clk]
-# the same bound for the configuration and flush bits that cross from clk into the converter domain
+# the same bound for the read pointers, enables and flush that cross from clk into the converter domain
 set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sample_clk]
