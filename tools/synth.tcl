@@ -26,8 +26,8 @@ set_design_rules -same_polarity
 set_layout_estimate -no_port_buffers
 
 # units stay apart so that every cell carries its unit in its name, for the floorplan guides and
-# per-unit counts. The core and the result port are flattened, which keeps the launch clock mux at the
-# name that the constraints give it.
+# per-unit counts, while the core and the result port are flattened to keep the launch clock mux at the
+# name that the constraints give it
 set_keep_hierarchy {
     bpm_channel capture_port marker_vote sample_fifo window_control coef_memory tail_subtractor
     lsq_fitter tail_updater record_packer results_buffer spi_port control_registers reset_control
