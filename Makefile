@@ -14,7 +14,7 @@ SIGNOFF_JOBS := -j $(THREADS)
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
-BENCH_INPUTS := $(shell find tb -type f 2>/dev/null | sort)
+BENCH_INPUTS := $(shell find tb tests -type f 2>/dev/null | sort)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 SYNTH_DIR := build/synth
