@@ -33,6 +33,11 @@ role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the board's 5 pF on each output lies above the output pad's Liberty limit but inside its delay tables
+[[timing.macro_pin]]
+name = ["u_pad_result_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "board load of 5 pF on every output pad, within the range of the pad's delay tables"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
