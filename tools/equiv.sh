@@ -102,7 +102,7 @@ control_rule: off
 constants: $constants
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 900
+budget_wall_s: 600
 report_json: report.json
 log_file: eqcheck.log
 EOF
