@@ -42,11 +42,6 @@ set result_outputs [get_ports {result_data[*] result_valid result_frame}]
 set_output_delay -clock result_clk -max 6.5 $result_outputs
 set_output_delay -clock result_clk -min -1.0 $result_outputs
 
-# result_clk carries the forwarded clock, so the timer ends no data path at it. It gets the port's budget
-# against the master clock only so that it does not count as an untimed output.
-set_output_delay -clock clk -max 6.5 [get_ports result_clk]
-set_output_delay -clock clk -min -1.0 [get_ports result_clk]
-
 # spi
 set_output_delay -clock clk -max 3.6 [get_ports spi_miso]
 set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
