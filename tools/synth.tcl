@@ -36,9 +36,6 @@ set_keep_hierarchy {
 read_rtl -top churubusco $sources
 read_sdc constraints/func.sdc
 
-# synthesis times the forwarded clock port as data from its pad, which the layout timer does not do
-set_false_path -to [get_ports result_clk]
-
 # an instantiated clock gate whose enable folds to 1 would otherwise be removed
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} {
