@@ -83,6 +83,7 @@ module control_registers #(
   logic [2:0]  marker_disagree_seen;
   logic        spacing_error_seen;
   logic        port_overrun_seen;
+  logic [15:0] status_clear;
   logic [15:0] status;
   logic [15:0] register_data;
   logic [15:0] last_fit_data;
@@ -170,6 +171,9 @@ module control_registers #(
   end
 
   // status
+  // An event in the cycle of a clearing write leaves its bit set.
+  assign status_clear = (config_write && bus_address[7:0] == 8'h03) ? bus_write_data : 16'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       configuration_error  <= 1'b0;
@@ -178,26 +182,11 @@ module control_registers #(
       spacing_error_seen   <= 1'b0;
       port_overrun_seen    <= 1'b0;
     end else begin
-      if (config_write && bus_address[7:0] == 8'h03) begin
-        configuration_error  <= configuration_error & ~bus_write_data[2];
-        fifo_overflow_seen   <= fifo_overflow_seen & ~bus_write_data[3];
-        marker_disagree_seen <= marker_disagree_seen & ~bus_write_data[6:4];
-        spacing_error_seen   <= spacing_error_seen & ~bus_write_data[7];
-        port_overrun_seen    <= port_overrun_seen & ~bus_write_data[8];
-      end
-      if (config_violation) begin
-        configuration_error <= 1'b1;
-      end
-      if (|fifo_overflow) begin
-        fifo_overflow_seen <= 1'b1;
-      end
-      marker_disagree_seen <= marker_disagree_seen | marker_disagree;
-      if (|spacing_error) begin
-        spacing_error_seen <= 1'b1;
-      end
-      if (port_overrun) begin
-        port_overrun_seen <= 1'b1;
-      end
+      configuration_error  <= (configuration_error & ~status_clear[2]) | config_violation;
+      fifo_overflow_seen   <= (fifo_overflow_seen & ~status_clear[3]) | (|fifo_overflow);
+      marker_disagree_seen <= (marker_disagree_seen & ~status_clear[6:4]) | marker_disagree;
+      spacing_error_seen   <= (spacing_error_seen & ~status_clear[7]) | (|spacing_error);
+      port_overrun_seen    <= (port_overrun_seen & ~status_clear[8]) | port_overrun;
     end
   end
 
