@@ -305,6 +305,7 @@ module bpm_core #(
   spi_port u_spi_port (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .pin_rst_n      (rst_n),
     .test_mode      (test_mode),
     .spi_sclk       (spi_sclk),
     .spi_cs_n       (spi_cs_n),

@@ -1,6 +1,7 @@
 module spi_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        test_mode,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -18,6 +19,7 @@ module spi_port (
   logic        cs_n;
   logic        mosi;
   logic        sclk_last;
+  logic        sync_ready;
   logic        cs_seen_high;
   logic        frame_active;
   logic        rise;
@@ -38,37 +40,43 @@ module spi_port (
   logic        send_enable;
 
   // input synchronizers
-  // cs_n resets low so that a frame already running at reset release is
-  // not taken for a new one
+  // They are reset by the pin alone, so that they already sample at the edge
+  // where the clk domain leaves reset. A frame counts only if cs_n was high at
+  // that edge, and cs_n resets low so that a frame already running then is not
+  // taken for a new one.
   sync_cell #(.RESET_VALUE(1'b0)) u_sclk_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pin_rst_n),
     .d     (spi_sclk),
     .q     (sclk)
   );
 
   sync_cell #(.RESET_VALUE(1'b0)) u_cs_n_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pin_rst_n),
     .d     (spi_cs_n),
     .q     (cs_n)
   );
 
   sync_cell #(.RESET_VALUE(1'b0)) u_mosi_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pin_rst_n),
     .d     (spi_mosi),
     .q     (mosi)
   );
 
   // edges
+  // The first synchronized cs_n after reset was sampled one edge before the
+  // clk domain left reset, so it is skipped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sclk_last    <= 1'b0;
+      sync_ready   <= 1'b0;
       cs_seen_high <= 1'b0;
     end else begin
       sclk_last    <= sclk;
-      cs_seen_high <= cs_seen_high | cs_n;
+      sync_ready   <= 1'b1;
+      cs_seen_high <= cs_seen_high | (cs_n & sync_ready);
     end
   end
 
