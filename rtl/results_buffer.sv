@@ -19,6 +19,10 @@ module results_buffer (
   logic         read_low;
   logic         capture_low;
   logic         record_copied;
+  logic         all_written;
+  logic         slot_written;
+  logic         read_blank;
+  logic         capture_blank;
   logic [6:0]   read_slot;
   logic         ram_select;
   logic         ram_write;
@@ -45,6 +49,10 @@ module results_buffer (
   assign write_slot_free  = ~copy_from_ram & ~read_low;
   assign write_done       = write_pending & write_slot_free & write_low;
 
+  // A slot that has never been written reads as zero, because the RAM holds
+  // no defined value there after power-up.
+  assign slot_written = all_written | (copy_slot < record_count[6:0]);
+
   // copy sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,9 +61,13 @@ module results_buffer (
       record_copied <= 1'b0;
       copy_done     <= 1'b0;
       read_slot     <= 7'd0;
+      read_blank    <= 1'b0;
+      capture_blank <= 1'b0;
     end else begin
       read_low      <= copy_from_ram;
       capture_low   <= read_low;
+      read_blank    <= copy_from_ram & ~slot_written;
+      capture_blank <= read_blank;
       record_copied <= copy_from_record;
       copy_done     <= read_low | record_copied;
       if (copy_request) begin
@@ -92,8 +104,12 @@ module results_buffer (
   always_ff @(posedge count_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= 16'd0;
+      all_written  <= 1'b0;
     end else begin
       record_count <= record_count + 16'd1;
+      if (record_count[6:0] == 7'd127) begin
+        all_written <= 1'b1;
+      end
     end
   end
 
@@ -147,7 +163,7 @@ module results_buffer (
     if (!rst_n) begin
       holding_high <= 64'd0;
     end else if (read_low) begin
-      holding_high <= ram_read_data;
+      holding_high <= read_blank ? 64'd0 : ram_read_data;
     end else begin
       holding_high <= record[127:64];
     end
@@ -157,7 +173,7 @@ module results_buffer (
     if (!rst_n) begin
       holding_low <= 64'd0;
     end else if (capture_low) begin
-      holding_low <= ram_read_data;
+      holding_low <= capture_blank ? 64'd0 : ram_read_data;
     end else begin
       holding_low <= record[63:0];
     end
