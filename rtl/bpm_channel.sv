@@ -104,6 +104,7 @@ module bpm_channel #(
   logic        window_bunch_open;
   logic        window_disagree;
   logic        window_spacing;
+  logic        window_busy;
 
   window_control u_window (
     .clk             (core_clk),
@@ -130,7 +131,31 @@ module bpm_channel #(
     .bunch_open      (window_bunch_open),
     .open_bunch      (open_bunch),
     .marker_disagree (window_disagree),
-    .spacing_error   (window_spacing)
+    .spacing_error   (window_spacing),
+    .busy            (window_busy)
+  );
+
+  // datapath branch clock
+  // The enable is a register, so the branch clock starts one edge after it rises. A marker opens
+  // it eight samples ahead of the first pop, and it stays open until the phasor write. A flush
+  // clears the phasor at once, so the flush opens the gate directly.
+  logic update_sum;
+  logic datapath_enable;
+  logic datapath_clk;
+
+  always_ff @(posedge core_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      datapath_enable <= 1'b0;
+    end else begin
+      datapath_enable <= window_busy | update_sum | coef_request;
+    end
+  end
+
+  clock_gate u_datapath_clock_gate (
+    .clk         (core_clk),
+    .enable      (datapath_enable | flush),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
   );
 
   // coefficient memory
@@ -141,6 +166,7 @@ module bpm_channel #(
 
   coef_memory u_memory (
     .clk             (core_clk),
+    .datapath_clk    (datapath_clk),
     .rst_n           (clk_rst_n),
     .test_mode       (test_mode),
     .test_enable     (test_enable),
@@ -165,7 +191,6 @@ module bpm_channel #(
   logic signed [17:0] phasor_im;
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
-  logic               update_sum;
   logic               weight_first;
   logic               weight_load;
   logic [23:0]        extra_weight;
@@ -176,7 +201,7 @@ module bpm_channel #(
   logic               fitter_busy;
 
   tail_subtractor #(.M(M)) u_subtractor (
-    .clk           (core_clk),
+    .clk           (datapath_clk),
     .rst_n         (clk_rst_n),
     .test_enable   (test_enable),
     .flush         (flush),
@@ -205,7 +230,7 @@ module bpm_channel #(
   );
 
   lsq_fitter #(.M(M)) u_fitter (
-    .clk          (core_clk),
+    .clk          (datapath_clk),
     .rst_n        (clk_rst_n),
     .test_enable  (test_enable),
     .flush        (flush),
@@ -227,7 +252,7 @@ module bpm_channel #(
   assign fit_busy = subtractor_busy | fitter_busy;
 
   tail_updater u_updater (
-    .clk            (core_clk),
+    .clk            (datapath_clk),
     .rst_n          (clk_rst_n),
     .test_enable    (test_enable),
     .flush          (flush),

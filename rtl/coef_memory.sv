@@ -1,5 +1,6 @@
 module coef_memory (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        test_enable,
@@ -57,7 +58,16 @@ module coef_memory (
   logic read_table;
   logic read_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (coef_request | access_pending | coef_done),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
       read_pending <= 1'b0;
@@ -76,7 +86,7 @@ module coef_memory (
   assign access_active = access_pending | coef_done;
 
   clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (datapath_clk),
     .enable      (read_pending),
     .test_enable (test_enable),
     .gated_clk   (read_clk)

@@ -37,6 +37,9 @@ module tail_subtractor #(
   logic first0;
   logic first1;
   logic first2;
+  logic sample_take;
+
+  assign sample_take = sample_load & sample_fit;
 
   // stage valid bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +64,7 @@ module tail_subtractor #(
     end else begin
       marker0 <= marker_load;
       marker1 <= marker0;
-      fit0 <= sample_load & sample_fit;
+      fit0 <= sample_take;
       fit1 <= fit0;
       fit2 <= fit1;
       fit_valid <= fit2;
@@ -78,22 +81,27 @@ module tail_subtractor #(
   assign weight_load = fit2;
 
   // stage 0: popped sample and its template
+  // The head sample reaches the stage 0 inputs only when it is taken, so the FIFO head does not
+  // toggle them between windows.
+  logic [13:0] sample_data;
   logic        sample_clk0;
   logic        template_clk0;
   logic signed [13:0] sample0;
   logic signed [11:0] template_re;
   logic signed [11:0] template_im;
 
+  assign sample_data = head_sample & {14{sample_take}};
+
   clock_gate u_sample_gate0 (
     .clk         (clk),
-    .enable      (sample_load & sample_fit),
+    .enable      (sample_take),
     .test_enable (test_enable),
     .gated_clk   (sample_clk0)
   );
 
   clock_gate u_template_gate0 (
     .clk         (clk),
-    .enable      ((sample_load & sample_fit) | marker_load),
+    .enable      (sample_take | marker_load),
     .test_enable (test_enable),
     .gated_clk   (template_clk0)
   );
@@ -102,7 +110,7 @@ module tail_subtractor #(
     if (!rst_n) begin
       sample0 <= '0;
     end else begin
-      sample0 <= head_sample;
+      sample0 <= sample_data;
     end
   end
 

@@ -23,7 +23,8 @@ module window_control (
   output logic        bunch_open,
   output logic [11:0] open_bunch,
   output logic        marker_disagree,
-  output logic        spacing_error
+  output logic        spacing_error,
+  output logic        busy
 );
 
   typedef enum logic [1:0] {
@@ -78,7 +79,26 @@ module window_control (
                         flag_disagree | (sample_load & head_disagree),
                         flag_overflow | fifo_overflow};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // datapath work from the marker to the phasor update
+  assign busy = (phase != IDLE) | close_pending | update_start;
+
+  // state clock
+  // Between windows the state moves only for a marker or disagreement at the head, a flush, or
+  // a result still in flight, so the clock is stopped otherwise.
+  logic window_enable;
+  logic window_clk;
+
+  assign window_enable = flush | busy | result_valid | marker_disagree | spacing_error |
+                         (head_valid & (head_marker | head_disagree));
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       drop_count <= '0;
@@ -104,7 +124,7 @@ module window_control (
   end
 
   // working flags of the bunch whose window is open
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_tail_unknown <= 1'b0;
       flag_spacing <= 1'b0;
@@ -152,7 +172,7 @@ module window_control (
 
   assign result_fire = close_pending & ~fit_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
       bunch_open <= 1'b0;
@@ -197,7 +217,7 @@ module window_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_disagree <= 1'b0;
       spacing_error <= 1'b0;
