@@ -59,26 +59,82 @@ module sample_fifo (
     end
   end
 
+  // sample span after a marker
+  // A marker is followed by seven dropped samples and at most 256 window samples, and no other
+  // sample is read. Outside that span the sample bits are neither clocked nor written, so the
+  // head sample reads zero between windows.
+  logic       span_store;
+  logic       span_clk;
+  logic [8:0] span_count;
+
+  assign span_store = write_enable & (write_marker | (span_count != 9'd0));
+
+  clock_gate u_span_gate (
+    .clk         (sample_clk),
+    .enable      (span_store),
+    .test_enable (test_enable),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      span_count <= '0;
+    end else if (write_marker) begin
+      span_count <= 9'd263;
+    end else begin
+      span_count <= span_count - 9'd1;
+    end
+  end
+
+  // entries
+  // Only the addressed entry sees a new sample on its inputs. The other entries' inputs are held
+  // at zero, because a toggling flop input draws power even with its clock stopped.
+  logic [13:0] span_sample;
+
+  assign span_sample = write_sample & {14{span_store}};
+
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic        entry_clk;
-    logic [15:0] stored;
+    logic        entry_select;
+    logic        flag_clk;
+    logic        sample_entry_clk;
+    logic [13:0] sample_data;
+    logic [1:0]  stored_flags;
+    logic [13:0] stored_sample;
+
+    assign entry_select = write_enable & (write_binary[2:0] == 3'(i));
+    assign sample_data = span_sample & {14{entry_select}};
 
     clock_gate u_entry_gate (
       .clk         (sample_clk),
-      .enable      (write_enable && write_binary[2:0] == 3'(i)),
+      .enable      (entry_select),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk)
+      .gated_clk   (flag_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge sample_rst_n) begin
+    clock_gate u_sample_gate (
+      .clk         (span_clk),
+      .enable      (entry_select),
+      .test_enable (test_enable),
+      .gated_clk   (sample_entry_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge sample_rst_n) begin
       if (!sample_rst_n) begin
-        stored <= '0;
+        stored_flags <= '0;
       end else begin
-        stored <= {write_disagree, write_marker, write_sample};
+        stored_flags <= {write_disagree, write_marker};
       end
     end
 
-    assign entry[i] = stored;
+    always_ff @(posedge sample_entry_clk or negedge sample_rst_n) begin
+      if (!sample_rst_n) begin
+        stored_sample <= '0;
+      end else begin
+        stored_sample <= sample_data;
+      end
+    end
+
+    assign entry[i] = {stored_flags, stored_sample};
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_read_sync
@@ -121,16 +177,33 @@ module sample_fifo (
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       read_gray <= '0;
+    end else if (flush) begin
+      read_gray <= write_gray_sync;
+    end else if (head_valid) begin
+      read_gray <= binary_to_gray(read_binary + 4'd1);
+    end
+  end
+
+  // overflow pulse
+  logic overflow_change;
+  logic overflow_clk;
+
+  assign overflow_change = overflow_toggle_sync != overflow_toggle_seen;
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow_change | overflow),
+    .test_enable (test_enable),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       overflow_toggle_seen <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      if (flush) begin
-        read_gray <= write_gray_sync;
-      end else if (head_valid) begin
-        read_gray <= binary_to_gray(read_binary + 4'd1);
-      end
       overflow_toggle_seen <= overflow_toggle_sync;
-      overflow <= (overflow_toggle_sync != overflow_toggle_seen) & ~flush;
+      overflow <= overflow_change & ~flush;
     end
   end
 
