@@ -100,6 +100,14 @@ further 16 bits are the data of the next address (auto-increment). A write takes
 rises. For a read, ``spi_miso`` is low during the 16 command bits and then carries the data of
 each word, bit 15 first, shifted out after each falling edge of ``spi_sclk``.
 
+The port reads every word one address ahead, so that bit 15 of the next word is ready after the
+falling edge that ends the current word. After the last bit of a read frame, ``spi_miso``
+therefore shows bit 15 of the word at the next address until ``spi_cs_n`` rises, and that read
+acts like any other: a read ahead onto word 0 of a results slot or onto ``LAST_BUNCH`` refreshes
+the holding register, and a read ahead into the coefficient space while the chip is armed or busy
+sets the configuration error bit. A host that reads the last word below such an address ends the
+burst one word earlier or clears the bit afterwards.
+
 ``spi_miso`` is driven by a register beside its pad, which changes only in the ``clk`` cycle
 after a synchronized falling edge of ``spi_sclk``. It is valid no later than 43 ns after the
 falling edge at the pins.
