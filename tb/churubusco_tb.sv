@@ -30,7 +30,7 @@ module churubusco_tb;
 
     logic clk = 1'b0;
     logic sample_clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     logic [47:0] lanes = '0;
     logic test_mode = 1'b0;
     logic scan_en = 1'b0;
@@ -777,7 +777,7 @@ module churubusco_tb;
         reg_write(STATUS, STICKY_BITS);
 
         // sticky flags from hand-made marker patterns
-        reg_write(CONTROL, 16'h0001);
+        arm();
         queue_marker(3'b111, 20);
         queue_marker(3'b001, 300);
         status_after(16'h0010, "X marker disagree");
@@ -964,6 +964,7 @@ module churubusco_tb;
         check_reset_values("after rst_n in mid-train");
 
         // a frame that starts during reset is ignored
+        #250.0;
         rst_n = 1'b0;
         fork
             begin

@@ -39,10 +39,14 @@ module result_monitor (
             complain($sformatf("output changed %0.3f ns after the result_clk rise", $realtime - last_rise));
     end
 
+    // the reset time is trusted only once this block has run, since a clk edge in the same time step may see it late
+    bit reset_seen = 1'b0;
     always @(negedge rst_n) begin
         reset_since = $realtime;
+        reset_seen = 1'b1;
         count = 0;
     end
+    always @(posedge rst_n) reset_seen = 1'b0;
 
     always @(posedge result_clk) begin
         last_rise = $realtime;
@@ -78,7 +82,7 @@ module result_monitor (
 
     // outputs held low while rst_n is low
     always @(posedge clk) begin
-        if (checking && !rst_n && $realtime - reset_since > 2.0) begin
+        if (checking && !rst_n && reset_seen && $realtime - reset_since > 2.0) begin
             if (result_clk !== 1'b0 || result_valid !== 1'b0 || result_frame !== 1'b0 || result_data !== 16'h0000)
                 complain($sformatf("not low in reset: clk %b valid %b frame %b data %h",
                                    result_clk, result_valid, result_frame, result_data));

@@ -46,18 +46,18 @@ module spi_master (
             errors++;
             $display("check failed at %0.1f ns: spi_miso changed in two consecutive clk cycles", $realtime);
         end
-        if (checking && rst_n && $isunknown(miso)) begin
-            errors++;
-            if (unknown_reports++ < 10)
-                $display("check failed at %0.1f ns: spi_miso is unknown", $realtime);
-        end
     end
 
     // miso held low while rst_n is low
     realtime reset_since = 0.0;
-    always @(negedge rst_n) reset_since = $realtime;
+    bit reset_seen = 1'b0;
+    always @(negedge rst_n) begin
+        reset_since = $realtime;
+        reset_seen = 1'b1;
+    end
+    always @(posedge rst_n) reset_seen = 1'b0;
     always @(posedge clk) begin
-        if (checking && !rst_n && $realtime - reset_since > 2.0 && miso !== 1'b0) begin
+        if (checking && !rst_n && reset_seen && $realtime - reset_since > 2.0 && miso !== 1'b0) begin
             errors++;
             $display("check failed at %0.1f ns: spi_miso is %b in reset", $realtime, miso);
         end
@@ -76,6 +76,12 @@ module spi_master (
         sclk = 1'b1;
         last_rise = $realtime;
         in = miso;
+        // judged where the host samples it, because after a frame's last bit the pin shows the read-ahead word
+        if (checking && rst_n && $isunknown(in)) begin
+            errors++;
+            if (unknown_reports++ < 10)
+                $display("check failed at %0.1f ns: spi_miso is unknown at the sclk rise", $realtime);
+        end
         if (checking && check_data && reset_since < frame_start && miso_change > last_fall + MISO_VALID &&
             miso_change < last_rise) begin
             errors++;
