@@ -35,10 +35,13 @@ foreach clock {clk sample_clk} {
 }
 
 # clock domain crossings
-# the functional crossings between clk and sample_clk carry no scan data, and each ends in a synchronizer
-# or a register loaded under a synchronized pointer, so they keep the functional bound with no hold relation
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks clk]
+# the functional crossings between clk and sample_clk carry no scan data, and each ends in a synchronizer or a
+# register loaded under a synchronized pointer, so they keep the functional bound with no hold relation. They
+# are named register to register, because the tester ports are timed against both clocks.
+set sample_registers [all_registers -clock sample_clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 7.2 -ignore_clock_latency -from $sample_registers -to $core_registers
+set_false_path -hold -from $sample_registers -to $core_registers
 # the same bound for the read pointers, enables and flush that cross from clk into the converter domain
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sample_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks sample_clk]
+set_max_delay 7.2 -ignore_clock_latency -from $core_registers -to $sample_registers
+set_false_path -hold -from $core_registers -to $sample_registers
