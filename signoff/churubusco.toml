@@ -14,6 +14,22 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the kit's views with its I/O cells, which the pad ring places
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+]
+gds = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+]
+netlist = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
+]
+
 # pad views beside the kit's cells
 [[corner]]
 name = "slow_1p08V_125C"
@@ -41,6 +57,12 @@ reason = "board load of 5 pF on every output pad, within the range of the pad's 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# bond pads over the I/O cells, from the flow's platform
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_channel_*.u_fifo.write_gray[*", "u_core.u_channel_*.u_fifo.read_gray[*", "u_core.u_channel_*.u_fifo.overflow_toggle$*"]
@@ -48,7 +70,7 @@ reason = "FIFO pointers cross in Gray code and the overflow event as a toggle, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_channel_*.u_fifo.entry*"]
+from = ["u_core.u_channel_*.u_fifo.g_entry[*].stored*"]
 reason = "FIFO words are read only behind the synchronized write pointer, which is published after the word is written"
 
 [[crossing]]
