@@ -165,7 +165,12 @@ test: model
 		if $(SIM_RUN) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed $$run"; \
 		else echo "failed $$run ($$log)"; failed=$$((failed + 1)); fi; \
-	done; [ $$failed -eq 0 ]
+	done; \
+	log=$(SIM_DIR)/channel.log; \
+	if $(SIM_RUN) $(RTL_FILES) tb/channel_tb.sv --top channel_tb > $$log 2>&1 && grep -q 'phasor_latency_cycles' $$log; then \
+		echo "passed channel bench: $$(grep -m1 'phasor_latency_cycles' $$log)"; \
+	else echo "failed channel bench ($$log)"; failed=$$((failed + 1)); fi; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) build/signoff $(LAYOUT_DIR)
