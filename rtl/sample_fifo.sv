@@ -59,15 +59,18 @@ module sample_fifo (
     end
   end
 
-  // sample span after a marker
+  // write span
   // A marker is followed by seven dropped samples and at most 256 window samples, and no other
-  // sample is read. Outside that span the sample bits are neither clocked nor written, so the
-  // head sample reads zero between windows.
+  // sample is read. Entries are written only from a marker or a disagreement to 263 samples after
+  // it, which also clears the flags of every entry before the writes stop. Outside the span the
+  // entries keep zero flags and stale samples, which no stage reads.
+  logic       span_start;
   logic       span_store;
   logic       span_clk;
   logic [8:0] span_count;
 
-  assign span_store = write_enable & (write_marker | (span_count != 9'd0));
+  assign span_start = write_marker | write_disagree;
+  assign span_store = write_enable & (span_start | (span_count != 9'd0));
 
   clock_gate u_span_gate (
     .clk         (sample_clk),
@@ -79,7 +82,7 @@ module sample_fifo (
   always_ff @(posedge span_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
       span_count <= '0;
-    end else if (write_marker) begin
+    end else if (span_start) begin
       span_count <= 9'd263;
     end else begin
       span_count <= span_count - 9'd1;
@@ -87,54 +90,37 @@ module sample_fifo (
   end
 
   // entries
-  // Only the addressed entry sees a new sample on its inputs. The other entries' inputs are held
+  // Only the addressed entry sees the new word on its inputs. The other entries' inputs are held
   // at zero, because a toggling flop input draws power even with its clock stopped.
-  logic [13:0] span_sample;
+  logic [15:0] span_word;
 
-  assign span_sample = write_sample & {14{span_store}};
+  assign span_word = {write_disagree, write_marker, write_sample} & {16{span_store}};
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic        entry_select;
-    logic        flag_clk;
-    logic        sample_entry_clk;
-    logic [13:0] sample_data;
-    logic [1:0]  stored_flags;
-    logic [13:0] stored_sample;
+    logic        entry_clk;
+    logic [15:0] entry_data;
+    logic [15:0] stored;
 
     assign entry_select = write_enable & (write_binary[2:0] == 3'(i));
-    assign sample_data = span_sample & {14{entry_select}};
+    assign entry_data = span_word & {16{entry_select}};
 
     clock_gate u_entry_gate (
-      .clk         (sample_clk),
-      .enable      (entry_select),
-      .test_enable (test_enable),
-      .gated_clk   (flag_clk)
-    );
-
-    clock_gate u_sample_gate (
       .clk         (span_clk),
       .enable      (entry_select),
       .test_enable (test_enable),
-      .gated_clk   (sample_entry_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge flag_clk or negedge sample_rst_n) begin
+    always_ff @(posedge entry_clk or negedge sample_rst_n) begin
       if (!sample_rst_n) begin
-        stored_flags <= '0;
+        stored <= '0;
       end else begin
-        stored_flags <= {write_disagree, write_marker};
+        stored <= entry_data;
       end
     end
 
-    always_ff @(posedge sample_entry_clk or negedge sample_rst_n) begin
-      if (!sample_rst_n) begin
-        stored_sample <= '0;
-      end else begin
-        stored_sample <= sample_data;
-      end
-    end
-
-    assign entry[i] = {stored_flags, stored_sample};
+    assign entry[i] = stored;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_read_sync
