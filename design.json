@@ -11,6 +11,7 @@
     "rtl/pad_vss.sv",
     "rtl/pad_iovdd.sv",
     "rtl/pad_iovss.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_control.sv",
     "rtl/capture_port.sv",
     "rtl/marker_vote.sv",

@@ -11,6 +11,7 @@ module reset_control (
 );
 
   logic       clk_reset_release;
+  logic       sample_reset_request;
   logic       sample_reset_source;
   logic       sample_reset_release;
   logic [3:0] arm_count;
@@ -24,7 +25,12 @@ module reset_control (
     .q     (clk_reset_release)
   );
 
-  assign clk_rst_n = test_mode ? rst_n : clk_reset_release;
+  reset_mux u_clk_reset_mux (
+    .functional_rst_n (clk_reset_release),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (clk_rst_n)
+  );
 
   // arming flush of 16 cycles
   assign arm_flushing = (arm_count != 4'd0);
@@ -50,7 +56,14 @@ module reset_control (
   // sample clock domain
   // The flush register asserts this reset asynchronously, so it must stay a
   // register output to keep the reset net free of glitches.
-  assign sample_reset_source = test_mode ? rst_n : (rst_n & ~flush);
+  assign sample_reset_request = rst_n & ~flush;
+
+  reset_mux u_sample_source_mux (
+    .functional_rst_n (sample_reset_request),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (sample_reset_source)
+  );
 
   sync_cell #(.RESET_VALUE(1'b0)) u_sample_reset_sync (
     .clk   (sample_clk),
@@ -59,6 +72,11 @@ module reset_control (
     .q     (sample_reset_release)
   );
 
-  assign sample_rst_n = test_mode ? rst_n : sample_reset_release;
+  reset_mux u_sample_reset_mux (
+    .functional_rst_n (sample_reset_release),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (sample_rst_n)
+  );
 
 endmodule
