@@ -4,6 +4,9 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC)
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC)
 LAYOUT_PICTURE := doc/floorplan.png
 
+# the forwarded clock leaves on its own port, which carries a generated clock and no data budget
+FORWARDED_CLOCK_PORTS := result_clk
+
 # stage, script, log
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
@@ -26,8 +29,11 @@ $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def &: $(LAYOUT_DIR)/1_floorplan.odb
 
 $(LAYOUT_DIR)/3_gpl.odb $(LAYOUT_DIR)/3_gpl.def &: $(LAYOUT_DIR)/2_pdn.odb flow/place_global.tcl flow/scan_stitch.tcl
 	$(call layout_stage,3_gpl,flow/place_global.tcl)
-	@if grep -A10 -E 'There (is|are) [0-9]+ unconstrained endpoint' $(LAYOUT_DIR)/3_gpl.log; then \
-		rm -f $(LAYOUT_DIR)/3_gpl.odb; exit 1; fi
+	@awk -v forwarded='$(FORWARDED_CLOCK_PORTS)' \
+		'BEGIN { split(forwarded, names, " "); for (i in names) skip[names[i]] = 1 } \
+		/There (is|are) [0-9]+ unconstrained endpoint/ { listing = 1; next } \
+		listing && /^  [^ ]/ { name = $$1; if (!(name in skip)) { print "unconstrained endpoint: " name; bad = 1 }; next } \
+		{ listing = 0 } END { exit bad }' $(LAYOUT_DIR)/3_gpl.log || { rm -f $(LAYOUT_DIR)/3_gpl.odb; exit 1; }
 
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_gpl.odb flow/place.tcl
 	$(call layout_stage,3_place,flow/place.tcl)
