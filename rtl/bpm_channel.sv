@@ -16,6 +16,7 @@ module bpm_channel #(
   input  logic [13:0]       write_sample,
   input  logic              write_marker,
   input  logic              write_disagree,
+  output logic              sample_request,
   input  logic              coef_request,
   input  logic              coef_write,
   input  logic              coef_table,
@@ -88,7 +89,8 @@ module bpm_channel #(
     .head_sample    (head_sample),
     .head_marker    (head_marker),
     .head_disagree  (head_disagree),
-    .overflow       (overflow)
+    .overflow       (overflow),
+    .span_active    (sample_request)
   );
 
   // window control

@@ -39,6 +39,7 @@ module bpm_core #(
   logic                 write_valid;
   logic                 write_marker;
   logic [2:0]           write_disagree;
+  logic [2:0]           sample_request;
 
   logic [2:0]           coef_request;
   logic                 coef_write;
@@ -99,36 +100,39 @@ module bpm_core #(
 
   // converter capture
   capture_port u_capture_x (
-    .sample_clk (sample_clk),
-    .rst_n      (sample_rst_n),
-    .test_mode  (test_mode),
-    .enable     (channel_enable[0]),
-    .pad_sample (x_sample),
-    .pad_marker (x_marker),
-    .sample     (captured_sample[0]),
-    .marker     (captured_marker[0])
+    .sample_clk     (sample_clk),
+    .rst_n          (sample_rst_n),
+    .test_mode      (test_mode),
+    .enable         (channel_enable[0]),
+    .sample_request (sample_request[0]),
+    .pad_sample     (x_sample),
+    .pad_marker     (x_marker),
+    .sample         (captured_sample[0]),
+    .marker         (captured_marker[0])
   );
 
   capture_port u_capture_y (
-    .sample_clk (sample_clk),
-    .rst_n      (sample_rst_n),
-    .test_mode  (test_mode),
-    .enable     (channel_enable[1]),
-    .pad_sample (y_sample),
-    .pad_marker (y_marker),
-    .sample     (captured_sample[1]),
-    .marker     (captured_marker[1])
+    .sample_clk     (sample_clk),
+    .rst_n          (sample_rst_n),
+    .test_mode      (test_mode),
+    .enable         (channel_enable[1]),
+    .sample_request (sample_request[1]),
+    .pad_sample     (y_sample),
+    .pad_marker     (y_marker),
+    .sample         (captured_sample[1]),
+    .marker         (captured_marker[1])
   );
 
   capture_port u_capture_ref (
-    .sample_clk (sample_clk),
-    .rst_n      (sample_rst_n),
-    .test_mode  (test_mode),
-    .enable     (channel_enable[2]),
-    .pad_sample (ref_sample),
-    .pad_marker (ref_marker),
-    .sample     (captured_sample[2]),
-    .marker     (captured_marker[2])
+    .sample_clk     (sample_clk),
+    .rst_n          (sample_rst_n),
+    .test_mode      (test_mode),
+    .enable         (channel_enable[2]),
+    .sample_request (sample_request[2]),
+    .pad_sample     (ref_sample),
+    .pad_marker     (ref_marker),
+    .sample         (captured_sample[2]),
+    .marker         (captured_marker[2])
   );
 
   marker_vote u_marker_vote (
@@ -157,6 +161,7 @@ module bpm_core #(
     .write_sample    (captured_sample[0]),
     .write_marker    (write_marker),
     .write_disagree  (write_disagree[0]),
+    .sample_request  (sample_request[0]),
     .coef_request    (coef_request[0]),
     .coef_write      (coef_write),
     .coef_table      (coef_table),
@@ -192,6 +197,7 @@ module bpm_core #(
     .write_sample    (captured_sample[1]),
     .write_marker    (write_marker),
     .write_disagree  (write_disagree[1]),
+    .sample_request  (sample_request[1]),
     .coef_request    (coef_request[1]),
     .coef_write      (coef_write),
     .coef_table      (coef_table),
@@ -227,6 +233,7 @@ module bpm_core #(
     .write_sample    (captured_sample[2]),
     .write_marker    (write_marker),
     .write_disagree  (write_disagree[2]),
+    .sample_request  (sample_request[2]),
     .coef_request    (coef_request[2]),
     .coef_write      (coef_write),
     .coef_table      (coef_table),

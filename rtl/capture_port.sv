@@ -3,6 +3,7 @@ module capture_port (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        enable,
+  input  logic        sample_request,
   input  logic [13:0] pad_sample,
   input  logic        pad_marker,
   output logic [13:0] sample,
@@ -20,10 +21,11 @@ module capture_port (
     .q     (enable_sync)
   );
 
-  // sample bits, stopped for a disabled channel
+  // sample bits, taken only for an enabled channel within its FIFO's write span
+  // The span is known a sample ahead of each FIFO write, so every stored sample has been taken.
   clock_gate u_sample_clock_gate (
     .clk         (sample_clk),
-    .enable      (enable_sync),
+    .enable      (enable_sync & sample_request),
     .test_enable (test_mode),
     .gated_clk   (sample_gated_clk)
   );

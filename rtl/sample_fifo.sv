@@ -13,7 +13,8 @@ module sample_fifo (
   output logic [13:0] head_sample,
   output logic        head_marker,
   output logic        head_disagree,
-  output logic        overflow
+  output logic        overflow,
+  output logic        span_active
 );
 
   function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
@@ -70,7 +71,8 @@ module sample_fifo (
   logic [8:0] span_count;
 
   assign span_start = write_marker | write_disagree;
-  assign span_store = write_enable & (span_start | (span_count != 9'd0));
+  assign span_active = span_start | (span_count != 9'd0);
+  assign span_store = write_enable & span_active;
 
   clock_gate u_span_gate (
     .clk         (sample_clk),
