@@ -87,7 +87,21 @@ module spi_port (
   assign shift_next   = {shift[14:0], mosi};
 
   // frame control
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Between frames these registers rest at zero, apart from read_frame, which holds, so their
+  // clock runs only in a frame and for the cycle that clears them after it.
+  logic frame_enable;
+  logic frame_gated_clk;
+
+  assign frame_enable = frame_active | bus_request | header_done | advance | (bit_count != 4'd0);
+
+  clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (test_mode),
+    .gated_clk   (frame_gated_clk)
+  );
+
+  always_ff @(posedge frame_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_count   <= 4'd0;
       header_done <= 1'b0;
