@@ -36,8 +36,9 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $
 	$(call layout_stage,6_final,flow/finish.tcl)
 	@grep -E '^(worst slack|tns)|check_drc' $(LAYOUT_DIR)/6_final.log
 
-# GDS: cells, pads and memories from their own layouts, then the kit's seal ring and metal fill, then
-# the fill of active area and poly, which the kit's script takes too long for on a die of this size
+# GDS with the cells' own layouts, the kit's seal ring and metal fill, and fill of Activ and GatPoly
+# The kit's fill script is left to the metals, since its step for Activ and GatPoly takes far too long
+# on a die of this size.
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -45,17 +46,18 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
 	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 # Metal1 to Metal5 get no fill over the keep-out, which is reserved for the process monitor.
 GDS_NOFILL := 8/23 10/23 30/23 50/23 67/23
-DIE_SIZE := 2660
+DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
+GDS_LOG := $(BACKEND_DIR)/6_gds.log
 
-$(FINAL_GDS): $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py scripts/active_fill.py
+$(FINAL_GDS): $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py scripts/density_fill.py flow/settings.tcl
 	@mkdir -p $(BACKEND_DIR)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 		--map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) $(addprefix --nofill ,$(GDS_NOFILL)) \
-		--output $(BACKEND_DIR)/6_merged.gds > $(BACKEND_DIR)/6_gds.log 2>&1
+		--output $(BACKEND_DIR)/6_merged.gds > $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-		-rd input=$(BACKEND_DIR)/6_merged.gds -rd output=$(BACKEND_DIR)/6_sealed.gds >> $(BACKEND_DIR)/6_gds.log 2>&1
+		-rd input=$(BACKEND_DIR)/6_merged.gds -rd output=$(BACKEND_DIR)/6_sealed.gds >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(BACKEND_DIR)/6_filled.gds -rd no_activ \
-		$(BACKEND_DIR)/6_sealed.gds >> $(BACKEND_DIR)/6_gds.log 2>&1
-	$(PYTHON_EXE) scripts/active_fill.py --input $(BACKEND_DIR)/6_filled.gds --def $(LAYOUT_DIR)/6_final.def \
-		--top $(TOP) --output $@ >> $(BACKEND_DIR)/6_gds.log 2>&1
-	@grep -E '^(gds merge|fill)' $(BACKEND_DIR)/6_gds.log
+		$(BACKEND_DIR)/6_sealed.gds >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
+	$(PYTHON_EXE) scripts/density_fill.py --input $(BACKEND_DIR)/6_filled.gds --def $(LAYOUT_DIR)/6_final.def \
+		--top $(TOP) --output $@ >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
+	@grep -E '^(gds merge|fill)' $(GDS_LOG)

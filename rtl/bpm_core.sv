@@ -22,6 +22,7 @@ module bpm_core #(
   output logic        spi_miso
 );
 
+  logic                 test_enable;
   logic                 clk_rst_n;
   logic                 sample_rst_n;
   logic                 flush;
@@ -69,6 +70,7 @@ module bpm_core #(
   logic [7:0]           last_flags;
   logic [2:0][M*18-1:0] last_re;
   logic [2:0][M*18-1:0] last_im;
+  logic                 packer_active;
 
   logic                 results_copy;
   logic [6:0]           results_slot;
@@ -77,6 +79,10 @@ module bpm_core #(
   logic [15:0]          results_read_data;
   logic [15:0]          record_count;
   logic                 port_overrun;
+  logic                 buffer_active;
+  logic                 port_active;
+  logic                 results_enable;
+  logic                 results_clk;
 
   logic                 bus_request;
   logic                 bus_write;
@@ -84,6 +90,11 @@ module bpm_core #(
   logic [15:0]          bus_write_data;
   logic                 bus_read_done;
   logic [15:0]          bus_read_data;
+  logic                 bus_pending;
+  logic                 control_enable;
+  logic                 control_clk;
+
+  assign test_enable = test_mode | scan_en;
 
   // resets and flush
   reset_control u_reset_control (
@@ -253,9 +264,22 @@ module bpm_core #(
     .spacing_error   (spacing_error[2])
   );
 
+  // results branch gate
+  // Every register below this gate must hold while its enable is low, so
+  // each module of the branch reports its own pending work.
+  assign results_enable = |(result_ready & channel_enable) | flush | packer_active
+                        | buffer_active | port_active | results_copy;
+
+  clock_gate u_results_clock_gate (
+    .clk         (clk),
+    .enable      (results_enable),
+    .test_enable (test_enable),
+    .gated_clk   (results_clk)
+  );
+
   // records
   record_packer #(.M(M)) u_record_packer (
-    .clk          (clk),
+    .clk          (results_clk),
     .rst_n        (clk_rst_n),
     .test_mode    (test_mode),
     .flush        (flush),
@@ -273,6 +297,7 @@ module bpm_core #(
     .record_valid (record_valid),
     .record       (record),
     .busy         (packer_busy),
+    .active       (packer_active),
     .last_bunch   (last_bunch),
     .last_flags   (last_flags),
     .last_re      (last_re),
@@ -280,7 +305,7 @@ module bpm_core #(
   );
 
   results_buffer u_results_buffer (
-    .clk          (clk),
+    .clk          (results_clk),
     .rst_n        (clk_rst_n),
     .test_mode    (test_mode),
     .record_valid (record_valid),
@@ -290,11 +315,13 @@ module bpm_core #(
     .read_word    (results_word),
     .copy_done    (results_copy_done),
     .read_data    (results_read_data),
-    .record_count (record_count)
+    .record_count (record_count),
+    .active       (buffer_active)
   );
 
   result_port u_result_port (
     .clk          (clk),
+    .record_clk   (results_clk),
     .rst_n        (clk_rst_n),
     .test_mode    (test_mode),
     .early_valid  (early_valid),
@@ -305,7 +332,8 @@ module bpm_core #(
     .result_valid (result_valid),
     .result_frame (result_frame),
     .result_clk   (result_clk),
-    .overrun      (port_overrun)
+    .overrun      (port_overrun),
+    .active       (port_active)
   );
 
   // host access
@@ -326,8 +354,21 @@ module bpm_core #(
     .bus_read_data  (bus_read_data)
   );
 
+  // control register gate
+  // It is open in reset, so that the configuration loads its nonzero reset
+  // values in a simulator whose reset is low from time zero.
+  assign control_enable = bus_request | bus_pending | (|fifo_overflow) | (|marker_disagree)
+                        | (|spacing_error) | port_overrun | ~clk_rst_n;
+
+  clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   control_registers #(.M(M)) u_control_registers (
-    .clk               (clk),
+    .clk               (control_clk),
     .rst_n             (clk_rst_n),
     .test_mode         (test_mode),
     .bus_request       (bus_request),
@@ -336,6 +377,7 @@ module bpm_core #(
     .bus_write_data    (bus_write_data),
     .bus_read_done     (bus_read_done),
     .bus_read_data     (bus_read_data),
+    .bus_pending       (bus_pending),
     .arm               (arm),
     .capture_reset     (capture_reset),
     .arm_start         (arm_start),

@@ -12,6 +12,7 @@ module control_registers #(
   input  logic [15:0]               bus_write_data,
   output logic                      bus_read_done,
   output logic [15:0]               bus_read_data,
+  output logic                      bus_pending,
 
   // control
   output logic                      arm,
@@ -358,6 +359,8 @@ module control_registers #(
       end
     end
   end
+
+  assign bus_pending = arm_start | direct_done | results_wait | coef_wait;
 
   always_comb begin
     bus_read_done = direct_done;

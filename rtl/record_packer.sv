@@ -23,6 +23,7 @@ module record_packer #(
   output logic                 record_valid,
   output logic [127:0]         record,
   output logic                 busy,
+  output logic                 active,
 
   // last-bunch set
   output logic [11:0]          last_bunch,
@@ -271,6 +272,7 @@ module record_packer #(
     end
   end
 
-  assign busy = |have | abandon_pending;
+  assign busy   = |have | abandon_pending;
+  assign active = busy | flush_last | record_valid;
 
 endmodule

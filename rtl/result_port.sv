@@ -1,5 +1,6 @@
 module result_port (
   input  logic         clk,
+  input  logic         record_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         early_valid,
@@ -10,7 +11,8 @@ module result_port (
   output logic         result_valid,
   output logic         result_frame,
   output logic         result_clk,
-  output logic         overrun
+  output logic         overrun,
+  output logic         active
 );
 
   logic         launch_divider;
@@ -93,7 +95,7 @@ module result_port (
   assign record_to_words   = record_valid & (claimed | start_record);
   assign record_to_waiting = record_valid & ~record_to_words & (~waiting_valid | start_waiting);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining     <= 4'd0;
       first_word    <= 1'b0;
@@ -126,8 +128,10 @@ module result_port (
   // words of the record being sent, the next one on top
   assign words_enable = record_to_words | start_waiting | start_early | (prepare_now & continuing);
 
+  assign active = sending | waiting_valid | claimed | overrun;
+
   clock_gate u_words_clock_gate (
-    .clk         (clk),
+    .clk         (record_clk),
     .enable      (words_enable),
     .test_enable (test_mode),
     .gated_clk   (words_gated_clk)
@@ -151,7 +155,7 @@ module result_port (
 
   // waiting record
   clock_gate u_waiting_clock_gate (
-    .clk         (clk),
+    .clk         (record_clk),
     .enable      (record_to_waiting),
     .test_enable (test_mode),
     .gated_clk   (waiting_gated_clk)

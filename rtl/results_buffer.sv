@@ -9,7 +9,8 @@ module results_buffer (
   input  logic [2:0]   read_word,
   output logic         copy_done,
   output logic [15:0]  read_data,
-  output logic [15:0]  record_count
+  output logic [15:0]  record_count,
+  output logic         active
 );
 
   logic         write_pending;
@@ -75,6 +76,8 @@ module results_buffer (
       end
     end
   end
+
+  assign active = write_pending | read_low | capture_low | record_copied | copy_done;
 
   // record write, two halves
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,8 @@
-"""Fill Activ and GatPoly between the cells, pads and memories of a merged GDS, inside its seal ring."""
+"""Fill Activ and GatPoly between the cells of a merged GDS, and top up the metal fill in the gaps that
+the kit's fill leaves, inside the seal ring."""
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -21,8 +23,22 @@ TILE = (7.0, 5.0)
 ACTIV_BOX = (0.5, 0.8, 3.9, 4.2)
 GATPOLY_BOX = (5.0, 0.8, 6.4, 4.2)
 
-# Fill keeps this far from every cell outline, which covers the kit's spacing to Activ, GatPoly,
-# contacts, NWell and PWell blocks inside the cells (AFil.c, AFil.d, AFil.i, GFil.d, GFil.e).
+# Metal squares of 1.6 um, 0.6 um apart, fit the 2.5 um between the Metal1 rails of two rows, where the
+# kit's fill finds no room, and the gaps between wires. They keep 0.42 um from other metal (MFil.b,
+# M1Fil.c) and 1 um from TRANS (MFil.d).
+METAL_LAYERS = (8, 10, 30, 50, 67)
+METAL_TILE = 2.2
+METAL_SQUARE = 1.6
+METAL_SPACE = 0.42
+TRANS = (26, 0)
+TRANS_SPACE = 1.0
+# Metal1 to Metal4 stay out of the memories, whose LEF obstructs them.
+MEMORY_CELLS = "RM_IHPSG13_*"
+MEMORY_LAYERS = (8, 10, 30, 50)
+
+# Fill of Activ and GatPoly keeps this far from every cell outline and from the seal ring, which covers
+# the kit's spacing to Activ, GatPoly, contacts, implants, NWell and PWell blocks inside them (AFil.c,
+# AFil.d, AFil.i, GFil.d, GFil.e).
 CELL_MARGIN = 1.5
 
 
@@ -45,8 +61,10 @@ def main():
     seal_layer = layout.find_layer(*EDGE_SEAL)
     if seal_layer is None:
         sys.exit("fill: the layout has no seal ring")
-    room = kdb.Region(top.begin_shapes_rec(seal_layer)).holes()
-    room.merge()
+    inner = kdb.Region(top.begin_shapes_rec(seal_layer)).holes()
+    inner.merge()
+    margin = int(round(CELL_MARGIN / dbu))
+    room = inner.sized(-margin)
 
     # outlines of the cells that hold devices, and the keep-out
     device_layers = [layout.find_layer(number, 0) for number in DEVICE_LAYERS]
@@ -60,7 +78,6 @@ def main():
                 not cell.bbox(layer).empty() for layer in device_layers)
         if has_devices[cell.cell_index()]:
             outlines.insert(instance.bbox())
-    margin = int(round(CELL_MARGIN / dbu))
     outlines.size(margin)
     for box in keepout_boxes(args.def_path):
         outlines.insert(box.to_itype(dbu).enlarged(margin, margin))
@@ -75,11 +92,43 @@ def main():
     top.fill_region_multi(room, tile.cell_index(), tile_box, kdb.Vector(tile_box.width(), 0),
                           kdb.Vector(0, tile_box.height()), kdb.Vector(0, 0))
     tiles = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+    print(f"fill: {tiles} tiles of Activ and GatPoly, {room.area() * dbu * dbu * 1e-6:.3f} mm2 of room", flush=True)
+
+    # metal top-up
+    square = kdb.DBox(0, 0, METAL_SQUARE, METAL_SQUARE)
+    pitch = int(round(METAL_TILE / dbu))
+    space = int(round(METAL_SPACE / dbu))
+    memories = kdb.Region()
+    for instance in top.each_inst():
+        if fnmatch.fnmatch(instance.cell.name, MEMORY_CELLS):
+            memories.insert(instance.bbox())
+    keepout = kdb.Region()
+    for box in keepout_boxes(args.def_path):
+        keepout.insert(box.to_itype(dbu))
+    trans = kdb.Region()
+    trans_layer = layout.find_layer(*TRANS)
+    if trans_layer is not None:
+        trans = kdb.Region(top.begin_shapes_rec(trans_layer)).sized(int(round(TRANS_SPACE / dbu)))
+    for number in METAL_LAYERS:
+        metal = kdb.Region()
+        for datatype in (0, 2, 22):
+            layer = layout.find_layer(number, datatype)
+            if layer is not None:
+                metal += kdb.Region(top.begin_shapes_rec(layer))
+        room = inner - metal.sized(space) - keepout - trans
+        if number in MEMORY_LAYERS:
+            room -= memories
+        cell = layout.create_cell(f"metal_fill_{number}")
+        cell.shapes(layout.layer(number, 22)).insert(square)
+        top.fill_region_multi(room, cell.cell_index(), square.to_itype(dbu), kdb.Vector(pitch, 0),
+                              kdb.Vector(0, pitch), kdb.Vector(space, space))
+        count = sum(instance.cell_inst.size() for instance in top.each_inst()
+                    if instance.cell_index == cell.cell_index())
+        print(f"fill: {count} metal squares on layer {number}", flush=True)
 
     save = kdb.SaveLayoutOptions()
     save.write_context_info = False
     layout.write(args.output, save)
-    print(f"fill: {tiles} tiles of Activ and GatPoly, {room.area() * dbu * dbu * 1e-6:.3f} mm2 of room")
 
 
 if __name__ == "__main__":
