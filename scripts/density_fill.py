@@ -8,6 +8,7 @@ import sys
 
 import klayout.db as kdb
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gds_merge import keepout_boxes  # noqa: E402
 
