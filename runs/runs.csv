@@ -7,3 +7,9 @@ t5,trial,3_place,-0.251,-1.142,-0.345,192,,780379,39.84,macro_channels.rst,X til
 t6,trial,3_place,-0.261,-1.105,-0.345,33,,780415,39.84,macro_channels.rst,Y tile 40 um east and results SRAM 40 um higher again
 m1,synth,3_place,-0.245,-1.087,-0.327,36,,776496,39.74,,first run on the shared netlist with the settings of t6
 m2,synth,3_place,-3.084,-4.046,-0.362,31,,783674,39.94,,shared netlist of 04:18 and the constraints with a port budget on result_clk; worst register path +0.50 ns
+b1,synth,4_cts,-12.239,-12.239,0.104,,,808529,40.63,clock_tree_and_routing.rst,first clock tree on the placement of m2 with the result_clk port budget as the worst slack
+b1,synth,5_1_grt,-11.888,-11.888,0.148,199,,816622,40.85,clock_tree_and_routing.rst,global route with repair and antennas and overflow only in the channel between the X and Y tiles
+b1,synth,5_2_route,-11.532,-11.532,0.149,,0,816703,40.85,clock_tree_and_routing.rst,detailed route with every path but the result_clk port met by 0.47 ns
+b2,synth,4_cts,0.389,0.000,0.106,,,805340,40.54,clock_tree_and_routing.rst,b1 repeated after the output delay on result_clk was dropped from the constraints
+b2,synth,5_1_grt,0.454,0.000,0.145,255,,813715,40.77,clock_tree_and_routing.rst,overflow only in the channel between the X and Y tiles with free tracks in every cell
+b2,synth,5_2_route,0.501,0.000,0.147,,0,813807,40.77,clock_tree_and_routing.rst,sign-off timing of the final layout met in func at all corners and missed in shift
