@@ -21,8 +21,14 @@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/3_place.odb flo
 	$(call layout_stage,4_cts,flow/cts.tcl)
 	@grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/4_cts.log
 
+# hold in the shift mode, timed by the shift constraints alone
+$(LAYOUT_DIR)/4_1_shift_hold.odb: private LAYOUT_SDC = constraints/shift.sdc
+$(LAYOUT_DIR)/4_1_shift_hold.odb $(LAYOUT_DIR)/4_1_shift_hold.def &: $(LAYOUT_DIR)/4_cts.odb flow/hold_shift.tcl constraints/shift.sdc
+	$(call layout_stage,4_1_shift_hold,flow/hold_shift.tcl)
+	@grep -E '^worst slack' $(LAYOUT_DIR)/4_1_shift_hold.log
+
 # global route, repair and antennas
-$(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_cts.odb flow/route_global.tcl
+$(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_1_shift_hold.odb flow/route_global.tcl
 	$(call layout_stage,5_1_grt,flow/route_global.tcl)
 	@grep -E '^(worst slack|tns|overflow)' $(LAYOUT_DIR)/5_1_grt.log
 

@@ -165,6 +165,27 @@ foreach inst [$block getInsts] {
     }
 }
 place_bondpad -bond $bond_pad -offset [list 5.0 [expr {-1.0 * $io_offset / 2}]] $pad_cells
+
+# Signal pins move from the pad opening on TopMetal2 to the bond pad's Metal5, the top signal layer,
+# which lies under the same 70 um square. Supply pins stay on TopMetal2 with the grid.
+set pin_layer [$tech findLayer $signal_layer_max]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin $pin_layer {*}$box
+        }
+        $bpin setPlacementStatus "FIRM"
+    }
+}
 remove_io_rows
 
 # keep-out

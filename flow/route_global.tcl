@@ -1,4 +1,4 @@
-set stage_input 4_cts
+set stage_input 4_1_shift_hold
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
