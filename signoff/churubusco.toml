@@ -62,6 +62,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "signoff/views/bondpad_70x70.lib", typical = "signoff/views/bondpad_70x70.lib", fast = "signoff/views/bondpad_70x70.lib" }
+model = ["signoff/views/bondpad_70x70.v"]
 
 [[crossing]]
 scheme = "synchroniser"

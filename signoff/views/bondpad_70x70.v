@@ -1,0 +1,5 @@
+module bondpad_70x70 (
+  inout wire pad
+);
+
+endmodule
