@@ -679,3 +679,9 @@ each window against the ringdown alone. Placement adds scan, repair and clock tr
 the placed count lies above the synthesized one. The planned size of 32,000 is therefore
 corrected to about 40,000 placed standard cells, which the layout confirms (see the README for
 the run).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c779f58. From there on an RTL change needs a reason from a report, a
+review or a failing test, and the change names it.
