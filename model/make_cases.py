@@ -40,6 +40,7 @@ class Case:
         self.samples = []
         self.end_mode = 0
         self.required_events = ()
+        self.channel_events = {}
 
     def calibrate(self, fit_length):
         for channel, name in enumerate(bpm_model.CHANNELS):
@@ -238,18 +239,18 @@ def spacing_edges():
     return case
 
 
-def saturation():
-    rng = random.Random("%d:saturation:spacings" % SEED)
-    case = Case("saturation")
+def saturation(name="saturation", roles=(0, 1, 2)):
+    rng = random.Random("%d:%s:spacings" % (SEED, name))
+    case = Case(name)
     spacings = irregular(rng, 40, 24, 40)
     starts = positions(LEAD_IN, spacings)
     length = starts[-1] + 64
-    case.gain_shifts = [0, 1, 31]
+    case.gain_shifts = [(0, 1, 31)[role] for role in roles]
     case.fit_lengths = [16, 16, 16]
 
     # large, small and full-range weights against templates that barely decay
     shapes = [(2047, 0.995, 0.3, 2047), (1800, 0.99, 0.7, 15), (2047, 0.98, 1.1, 2047)]
-    for channel, (size, decay, turn, weight_range) in enumerate(shapes):
+    for channel, (size, decay, turn, weight_range) in enumerate(shapes[role] for role in roles):
         template = []
         for index in range(256):
             value = cmath.rect(size * decay ** index, turn * index)
@@ -283,7 +284,13 @@ def saturation():
     case.samples = assemble(case.lanes, starts)
     case.required_events = ("amplitude high", "amplitude low", "tail high", "tail low",
                             "phasor high", "phasor low", "negative tie")
+    case.channel_events = {channel: ("phasor high", "phasor low") for channel in range(3) if roles[channel] != 2}
     return case
+
+
+# the same limits with the roles turned, so that the reference channel saturates too
+def saturation_turn():
+    return saturation("saturation_turn", (1, 2, 0))
 
 
 def flush_open():
@@ -301,7 +308,7 @@ def basis_select():
 
 
 BUILDERS = (workload_idle, workload_full, workload_chan_off, fit_length, sustained, markers,
-            markers_chan_off, spacing_edges, saturation, flush_open, basis_select)
+            markers_chan_off, spacing_edges, saturation, saturation_turn, flush_open, basis_select)
 
 
 # model runs and files
@@ -343,6 +350,15 @@ def generate(case):
     missing = [event for event in case.required_events if not chip.events[event]]
     if missing:
         raise RuntimeError("%s: no %s" % (case.name, ", ".join(missing)))
+
+    # each channel on its own, for limits that every channel must reach
+    for channel, events in case.channel_events.items():
+        alone = [(address, 1 << channel if address == bpm_model.ADDRESS_CHANNEL_ENABLE else data)
+                 for address, data in writes]
+        single = bpm_model.run(alone, case.samples, case.end_mode, BASIS_COUNT)
+        missing = [event for event in events if not single.events[event]]
+        if missing:
+            raise RuntimeError("%s: channel %s reaches no %s" % (case.name, bpm_model.CHANNELS[channel], ", ".join(missing)))
     if case.end_mode == 1:
         last = max(n for n, lanes in enumerate(case.samples) if sum(m for m, _ in lanes) >= 2)
         if not 60 <= len(case.samples) - last <= 150:
