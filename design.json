@@ -71,7 +71,9 @@
       "+test=resets",
       "+test=reset_phase",
       "+test=train_reads",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=overflow",
+      "+test=capture_hold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,7 @@ module churubusco_tb;
     string case_folder = "tests/cases";
 
     logic clk = 1'b0;
+    bit clk_stopped = 1'b0;
     logic sample_clk = 1'b0;
     logic rst_n = 1'b1;
     logic [47:0] lanes = '0;
@@ -93,7 +94,8 @@ module churubusco_tb;
         sample_phase = 1.3 + 0.001 * ($urandom % 7000);
         forever begin
             #(period_ns / 2.0);
-            clk = ~clk;
+            if (!clk_stopped || clk)
+                clk = ~clk;
         end
     end
 
@@ -1273,6 +1275,112 @@ module churubusco_tb;
         check_case(item);
     endtask
 
+
+    // FIFO overflow while clk stands still
+    task automatic queue_train(input int bunches);
+        for (int i = 0; i < bunches; i++)
+            queue_marker(3'b111, 19);
+        queue_zeros(280);
+    endtask
+
+    task automatic overflow_train(input bit [2:0] enables, input int stall);
+        string what = $sformatf("enables %03b, clk stopped for %0d periods", enables, stall);
+        bit [15:0] status;
+        int flagged = 0;
+        int late = 0;
+
+        reg_write(CHANNEL_ENABLE, 16'(enables));
+        reg_write(STATUS, STICKY_BITS);
+        loose.delete();
+        arm();
+        queue_train(12);
+        if (stall > 0) begin
+            while (stream.size() > 280 + 20 * 6 + 7)
+                @(posedge sample_clk);
+            clk_stopped = 1'b1;
+            #(stall * period_ns);
+            clk_stopped = 1'b0;
+        end
+        wait_stream_done();
+        reg_write(CONTROL, 16'h0000);
+        wait_idle(what);
+        repeat (40) @(posedge clk);
+
+        foreach (loose[i])
+            if (loose[i][109]) begin
+                flagged++;
+                if (i >= loose.size() - 4)
+                    late++;
+            end
+        if (loose.size() < 8)
+            fail($sformatf("%s: %0d records, expected at least 8", what, loose.size()));
+        if (stall > 0 && flagged == 0)
+            fail($sformatf("%s: no record flags the FIFO overflow", what));
+        if (stall == 0 && flagged != 0)
+            fail($sformatf("%s: %0d records flag a FIFO overflow with clk running", what, flagged));
+        if (late != 0)
+            fail($sformatf("%s: %0d of the last four records flag a FIFO overflow", what, late));
+        reg_read(STATUS, status);
+        if (status[3] !== (stall > 0))
+            fail($sformatf("%s: STATUS %04h, FIFO overflow bit expected %0d", what, status, stall > 0));
+    endtask
+
+    task automatic test_overflow();
+        bit [2:0] enables[5] = '{3'b100, 3'b001, 3'b010, 3'b011, 3'b111};
+        loose_mode = 1'b1;
+        write_words(FIT_LENGTH, '{16'h0008, 16'h0008, 16'h0008});
+        foreach (enables[i]) begin
+            for (int stall = 30; stall < 34; stall++)
+                overflow_train(enables[i], stall);
+            overflow_train(enables[i], 0);
+        end
+        loose_mode = 1'b0;
+    endtask
+
+    // markers during a capture reset open no bunch
+    task automatic test_capture_hold();
+        bit [15:0] count;
+        realtime start;
+        realtime released;
+
+        write_words(FIT_LENGTH, '{16'h0008, 16'h0008, 16'h0008});
+        for (int i = 0; i < 6; i++) begin
+            reg_read(RECORD_COUNT, count);
+            reg_write(CONTROL, 16'h0003);
+            #(1.7 * i);
+
+            // The clearing write is seen at the earliest one clk period after its last sclk rise,
+            // and the sample_clk domain leaves reset two sample_clk edges after that, so a marker
+            // taken at the first sample_clk edge after that period still falls within the reset.
+            fork
+                reg_write(CONTROL, 16'h0001);
+                begin
+                    @(negedge spi_cs_n);
+                    start = $realtime;
+                    forever begin
+                        @(posedge sample_clk);
+                        if ($realtime > start + u_spi.word_done_offset(0) + period_ns)
+                            break;
+                        stream.push_back('{48'h4000_4000_4000, -1});
+                    end
+                end
+            join
+            released = u_spi.last_rise;
+            if (released > start + u_spi.word_done_offset(0) + 0.1 || released < start + u_spi.word_done_offset(0) - 0.1)
+                fail("capture hold: clearing write ended off its expected time");
+            #(400.0);
+            expect_record({12'd0, 8'h40, 108'h0}, -1, $sformatf("capture hold %0d bunch 0", i));
+            expect_record({12'd1, 8'h00, 108'h0}, -1, $sformatf("capture hold %0d bunch 1", i));
+            expect_record({12'd2, 8'h10, 108'h0}, -1, $sformatf("capture hold %0d bunch 2", i));
+            queue_train(3);
+            wait_stream_done();
+            wait_records(2000.0, $sformatf("capture hold %0d", i));
+            reg_check(RECORD_COUNT, count + 16'd3, $sformatf("capture hold %0d record count", i));
+        end
+        reg_write(CONTROL, 16'h0000);
+        wait_idle("capture hold");
+    endtask
+
     // start and verdict
     realtime watchdog_ns = 40_000_000.0;
 
@@ -1289,7 +1397,7 @@ module churubusco_tb;
 
         case (test_name)
             "workload": test_workload();
-            "numeric": test_cases('{"fit_length", "saturation", "basis_select"});
+            "numeric": test_cases('{"fit_length", "saturation", "saturation_turn", "basis_select"});
             "markers": test_cases('{"markers", "markers_chan_off", "spacing_edges"});
             "sustained": test_cases('{"sustained"});
             "flush_open": test_cases('{"flush_open"});
@@ -1298,6 +1406,8 @@ module churubusco_tb;
             "reset_phase": test_reset_phase();
             "train_reads": test_train_reads();
             "reconfig": test_reconfig();
+            "overflow": test_overflow();
+            "capture_hold": test_capture_hold();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
