@@ -14,16 +14,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the kit's views with its I/O cells, which the pad ring places
+# the kit's views with its I/O cells and bond pads, which the pad ring places
 [platform]
 lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 gds = [
     "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
     "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
 ]
 netlist = [
     "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
@@ -56,14 +58,6 @@ reason = "board load of 5 pF on every output pad, within the range of the pad's 
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# bond pads over the I/O cells, from the flow's platform
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = { slow = "signoff/views/bondpad_70x70.lib", typical = "signoff/views/bondpad_70x70.lib", fast = "signoff/views/bondpad_70x70.lib" }
-model = ["signoff/views/bondpad_70x70.v"]
 
 [[crossing]]
 scheme = "synchroniser"

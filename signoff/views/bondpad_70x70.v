@@ -1,5 +1,0 @@
-module bondpad_70x70 (
-  inout wire pad
-);
-
-endmodule
