@@ -70,14 +70,16 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 equiv: $(EQUIV_DIR)/passed
 
-# sign-off on the sources: lock, design and bench
+# sign-off on the sources: lock, design, bench, coverage and mutants
+# The mutants repeat the bench many times, so this step takes more jobs than the others.
 BENCH_OUT := build/signoff/bench
+BENCH_JOBS := -j 8
 
 $(BENCH_OUT).sha256: $(CONFIG) $(LIMITS) design.json $(RTL_FILES) $(BENCH_INPUTS) FORCE
 	$(call stamp,$(shell signoff --version))
 
 $(BENCH_OUT).passed: $(BENCH_OUT).sha256
-	signoff run $(CONFIG) --only lock,design,bench --out $(BENCH_OUT) $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT) $(BENCH_JOBS)
 	touch $@
 
 bench: $(BENCH_OUT).passed

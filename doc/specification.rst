@@ -677,8 +677,8 @@ M     cells  registers
 M = 1 is nearest the planned 32,000 placed standard cells, so M is set to 1. The chip then fits
 each window against the ringdown alone. Placement adds scan, repair and clock tree cells, so
 the placed count lies above the synthesized one. The planned size of 32,000 is therefore
-corrected to about 40,000 placed standard cells, which the layout confirms (see the README for
-the run).
+corrected to 46,000 placed standard cells, the count of layout run f3 without fill, pads and
+antenna diodes.
 
 RTL freeze
 ==========

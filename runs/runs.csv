@@ -13,3 +13,10 @@ b1,synth,5_2_route,-11.532,-11.532,0.149,,0,816703,40.85,clock_tree_and_routing.
 b2,synth,4_cts,0.389,0.000,0.106,,,805340,40.54,clock_tree_and_routing.rst,b1 repeated after the output delay on result_clk was dropped from the constraints
 b2,synth,5_1_grt,0.454,0.000,0.145,255,,813715,40.77,clock_tree_and_routing.rst,overflow only in the channel between the X and Y tiles with free tracks in every cell
 b2,synth,5_2_route,0.501,0.000,0.147,,0,813807,40.77,clock_tree_and_routing.rst,sign-off timing of the final layout met in func at all corners and missed in shift
+f3,synth,3_place,-0.163,-0.973,-0.360,,,613160,35.19,final_layout.rst,frozen RTL (M = 1) with signal pins on the bond pads' Metal5
+f3,synth,4_cts,0.404,0.000,0.129,,,,,final_layout.rst,clock tree and functional repair
+f3,synth,4_1_shift_hold,,,0.097,,,,,final_layout.rst,shift-mode hold repaired under the shift constraints alone (20 buffers)
+f3,synth,5_1_grt,0.067,0.000,0.223,35,,640318,35.95,final_layout.rst,global route with repair and antennas
+f3,synth,5_2_route,0.073,0.000,0.183,,0,640318,35.95,final_layout.rst,detailed route without violations
+f4,synth,5_2_route,-0.752,-3.580,0.099,45,0,,,final_layout.rst,f3 with the shift-hold buffers kept do-not-touch and a 0.1 ns setup margin at global route; scan-input paths break the functional crossing bound; not kept
+f5,synth,5_2_route,-0.752,-3.580,0.099,45,0,,,final_layout.rst,f4 without do-not-touch on the hold buffers; the same misses; not kept
