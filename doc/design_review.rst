@@ -2,11 +2,10 @@
 Churubusco-BPM design review
 =============================
 
-The plan was reviewed against the requirements by reviewers who had no part in it. They worked
-concrete cases through it step by step and reported only the faults that they could show, each
-with its failing case. Findings R1 to R12 come from the first review and S1 to S3 from a second
-review of the fixed plan. Every fault was fixed in the design as the table says. A run marked
-planned does not exist yet.
+The plan was reviewed against the requirements by working concrete cases through it step by step,
+and only faults that could be shown with a failing case were reported. Findings R1 to R12 come
+from the first review and S1 to S3 from a second review of the fixed plan. Every fault was fixed
+in the design as the table says, and every testbench run named below passes on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +37,7 @@ planned does not exist yet.
        write in the next cycle.
      - medium
      - A read of the slot being written waits until both words of the record are written.
-     - testbench r3 run, SPI reads timed onto every phase of the two-word write (planned)
+     - testbench ``train_reads`` run, SPI reads timed onto every phase of the two-word write
    * - R4
      - Result port launched where ``result_clk`` falls and captured one core cycle later leaves
        0.55 ns for all skew. Two pads at 5 pF with 5% OCV take 0.34 ns of it and the test-mode
@@ -74,23 +73,23 @@ planned does not exist yet.
      - Channel enables change only while idle. Arming and the capture reset flush the whole
        channel (both FIFO sides, window control, fitter, accumulators, phasor, bunch count and
        packer).
-     - testbench r7 run (enable writes while armed, capture reset in mid-train, re-arming
-       after a train) and resets run (planned)
+     - testbench ``reconfig`` run (enable writes while armed, re-arming after a train) and
+       ``resets`` run (capture reset in mid-train)
    * - R8
      - A disabled channel's template is reloaded. The memory sits behind the stopped coarse
        gate, so the writes are lost and no error is set.
      - medium
      - The coarse gate opens for the cycles of an SPI access to that channel's memories.
-     - testbench r8 run, load and read back a disabled channel's memories, then enable it and
-       check its records (planned)
+     - testbench ``reconfig`` run, load and read back a disabled channel's memories, then enable
+       it and check its records
    * - R9
      - A record is read during a train. Its halves are read 6.4 µs apart while 40 records are
        written into the ring of 128, so the halves can come from bunches n and n + 128.
      - medium
      - Reading word 0 copies the whole record into a holding register, the last-bunch set is
        copied the same way, and ``RECORD_COUNT`` shows overwrites.
-     - testbench r9 run, records and the last-bunch set read during a minimum-spacing train
-       (planned)
+     - testbench ``train_reads`` run, records and the last-bunch set read during a
+       minimum-spacing train
    * - R10
      - X, reference and results SRAMs placed upright. Their Metal4 supply pins then run
        east-west, parallel to the Metal5 straps, and no via can join them.
@@ -117,8 +116,8 @@ planned does not exist yet.
        tails of the bunches before the flush and was not flagged, so the feedback would use it.
      - high
      - The tail unknown flag is set on the first bunch after every flush.
-     - testbench resets run with a capture reset in mid-train (planned) and the ``flush_open``
-       run
+     - testbench ``resets`` run with a capture reset in mid-train, and the ``flush_open`` and
+       ``capture_hold`` runs
    * - S2
      - The gain shift also scales a_0, and so the tail, so a change in mid-train corrupts every
        later bunch of that train.
@@ -126,7 +125,7 @@ planned does not exist yet.
      - The gain shift is the exponent of the weight table and is set by calibration with it.
        Gain shift and fit length writes while armed or busy are dropped and set the
        configuration error.
-     - testbench spi run, idle-only register checks (planned)
+     - testbench ``spi`` run, idle-only register checks
    * - S3
      - Disarming with a window open could lose the last record, or let an SPI access meet the
        datapath on a coefficient SRAM.
@@ -134,7 +133,7 @@ planned does not exist yet.
      - Disarming finishes the open bunch and sends its record, and busy stays set until then.
        Coefficient memories are accessed only while idle.
      - every testbench case, which ends by disarming and waiting for idle, and the spi run's
-       idle-only checks (planned)
+       idle-only checks
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in
