@@ -96,7 +96,10 @@ def main():
     print(f"fill: {tiles} tiles of Activ and GatPoly, {room.area() * dbu * dbu * 1e-6:.3f} mm2 of room", flush=True)
 
     # metal top-up
-    square = kdb.DBox(0, 0, METAL_SQUARE, METAL_SQUARE)
+    # Every square sits on one grid from the origin, so that all lie on the manufacturing grid and no
+    # two squares from neighbouring gaps come closer than the grid's own spacing.
+    border = (METAL_TILE - METAL_SQUARE) / 2
+    square = kdb.DBox(border, border, border + METAL_SQUARE, border + METAL_SQUARE)
     pitch = int(round(METAL_TILE / dbu))
     space = int(round(METAL_SPACE / dbu))
     memories = kdb.Region()
@@ -121,8 +124,7 @@ def main():
             room -= memories
         cell = layout.create_cell(f"metal_fill_{number}")
         cell.shapes(layout.layer(number, 22)).insert(square)
-        top.fill_region_multi(room, cell.cell_index(), square.to_itype(dbu), kdb.Vector(pitch, 0),
-                              kdb.Vector(0, pitch), kdb.Vector(space, space))
+        top.fill_region(room, cell.cell_index(), kdb.Box(0, 0, pitch, pitch), kdb.Point(0, 0))
         count = sum(instance.cell_inst.size() for instance in top.each_inst()
                     if instance.cell_index == cell.cell_index())
         print(f"fill: {count} metal squares on layer {number}", flush=True)
