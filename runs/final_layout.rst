@@ -26,7 +26,8 @@ routing.
 Sign-off
 --------
 
-The whole run (sign-off configuration of commit 8c4ca32, on build/final3) passed lock, design,
+The whole run (sign-off configuration of commit 8c4ca32, on build/final3, 52 minutes at 8 jobs)
+passed lock, design,
 size, structure, crossings, placement, antenna, bench, grid, parasitics, electrical, corners,
 power, coverage, routing, exceptions, clocks, constrained, sdc, ir, gatesim, mutants and lvs, apart
 from pending rows that no longer had anything to cover. The reset crossings, which had failed on
@@ -59,10 +60,28 @@ Two attempts to keep those buffers (runs f4 and f5, marking them do-not-touch, a
 chain that starts at a register with a short clock path would remove the conflict, and is the next
 step.
 
+DRC
+---
+
+The whole run's DRC of the first GDS of f3 found the project's own metal fill off the 5 nm grid
+(28,140 markers on Metal1 and Metal3 to Metal5) and closer than 0.42 um to other fill squares
+(158 markers of M2Fil.b to M5Fil.b), and two 800 um windows over the keep-out below the Activ
+density of 25% (AFil.g2)::
+
+   rule/metal5_filler_Offgrid: 14980 of '3.1 metal5_filler_Offgrid: ... drawing grid of 5 nm'
+   rule/M2Fil.b: 83 of 'Min. Metal2:filler space = 0.42'
+   rule/AFil.g2: 2 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.'
+
+The fill script placed its squares gap by gap, each at its own offset. It now places every square
+on one grid from the origin (commit cd9c7fc), and the GDS of f3 was rebuilt with it from the
+same DEF. The keep-out carries no Activ, since it is kept for the process monitor, so the two
+windows over it stay below the density until the monitor is in place. The outcome of the DRC run
+on the rebuilt GDS is in the README.
+
 Not run
 -------
 
-DRC of the final GDS was still running when this record was written; its result is in the README.
 The power ratios were measured by the project's script on the same netlist and parasitics (idle
-19.1%, one dipole channel off 72.9%). Run f3 was made in its own layout folder; ``make signoff``
-rebuilds the same stages into ``build/layout``.
+19.1%, one dipole channel off 72.9%), with full load at 15.95 mW against 15.97 mW of standard-cell
+power from sign-off. Run f3 was made in its own layout folder; ``make signoff`` rebuilds the same
+stages into ``build/layout``.
