@@ -30,6 +30,10 @@ GATPOLY_BOX = (5.0, 0.8, 6.4, 4.2)
 METAL_LAYERS = (8, 10, 30, 50, 67)
 METAL_TILE = 2.2
 METAL_SQUARE = 1.6
+# A second pass of 1 um squares (the kit's minimum fill width) on a 1.5 um grid reaches the narrow gaps
+# that the first leaves, which held some 800 um windows under the 25% coverage of MFil.h.
+SMALL_TILE = 1.5
+SMALL_SQUARE = 1.0
 METAL_SPACE = 0.42
 TRANS = (26, 0)
 TRANS_SPACE = 1.0
@@ -98,9 +102,6 @@ def main():
     # metal top-up
     # Every square sits on one grid from the origin, so that all lie on the manufacturing grid and no
     # two squares from neighbouring gaps come closer than the grid's own spacing.
-    border = (METAL_TILE - METAL_SQUARE) / 2
-    square = kdb.DBox(border, border, border + METAL_SQUARE, border + METAL_SQUARE)
-    pitch = int(round(METAL_TILE / dbu))
     space = int(round(METAL_SPACE / dbu))
     memories = kdb.Region()
     for instance in top.each_inst():
@@ -114,20 +115,23 @@ def main():
     if trans_layer is not None:
         trans = kdb.Region(top.begin_shapes_rec(trans_layer)).sized(int(round(TRANS_SPACE / dbu)))
     for number in METAL_LAYERS:
-        metal = kdb.Region()
-        for datatype in (0, 2, 22):
-            layer = layout.find_layer(number, datatype)
-            if layer is not None:
-                metal += kdb.Region(top.begin_shapes_rec(layer))
-        room = inner - metal.sized(space) - keepout - trans
-        if number in MEMORY_LAYERS:
-            room -= memories
-        cell = layout.create_cell(f"metal_fill_{number}")
-        cell.shapes(layout.layer(number, 22)).insert(square)
-        top.fill_region(room, cell.cell_index(), kdb.Box(0, 0, pitch, pitch), kdb.Point(0, 0))
-        count = sum(instance.cell_inst.size() for instance in top.each_inst()
-                    if instance.cell_index == cell.cell_index())
-        print(f"fill: {count} metal squares on layer {number}", flush=True)
+        for size, tile in ((METAL_SQUARE, METAL_TILE), (SMALL_SQUARE, SMALL_TILE)):
+            metal = kdb.Region()
+            for datatype in (0, 2, 22):
+                layer = layout.find_layer(number, datatype)
+                if layer is not None:
+                    metal += kdb.Region(top.begin_shapes_rec(layer))
+            room = inner - metal.sized(space) - keepout - trans
+            if number in MEMORY_LAYERS:
+                room -= memories
+            border = (tile - size) / 2
+            pitch = int(round(tile / dbu))
+            cell = layout.create_cell(f"metal_fill_{number}_{int(round(size * 1000))}")
+            cell.shapes(layout.layer(number, 22)).insert(kdb.DBox(border, border, border + size, border + size))
+            top.fill_region(room, cell.cell_index(), kdb.Box(0, 0, pitch, pitch), kdb.Point(0, 0))
+            count = sum(instance.cell_inst.size() for instance in top.each_inst()
+                        if instance.cell_index == cell.cell_index())
+            print(f"fill: {count} metal squares of {size} um on layer {number}", flush=True)
 
     save = kdb.SaveLayoutOptions()
     save.write_context_info = False
