@@ -76,7 +76,7 @@ The fill script placed its squares gap by gap, each at its own offset. It now pl
 on one grid from the origin (commit cd9c7fc), and the GDS of f3 was rebuilt with it from the
 same DEF. The keep-out carries no Activ, since it is kept for the process monitor, so the two
 windows over it stay below the density until the monitor is in place. Sign-off's DRC of the rebuilt
-GDS (``--only drc``, 44 minutes) found no marker but density: the two Activ windows and 22 windows of
+GDS (``--only drc``, 34 minutes) found no marker but density: the two Activ windows and 22 windows of
 metal coverage between 19.4% and 24.9% (MFil.h, limit 25%), since the squares on one grid fit fewer
 narrow gaps. A second pass of 1 um squares on a 1.5 um grid (commit 363c15e) raised all but nine
 windows above 25% in the kit's density deck run by hand (4.7 minutes). The nine lie over the
