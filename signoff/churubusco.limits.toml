@@ -94,3 +94,8 @@ min = 6250
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 20
+
+# pad-limited die, 2660 um square, set by the 25 pads of the south and east sides
+[[goal]]
+figure = "die_area_um2"
+max = 7075600
