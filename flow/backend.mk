@@ -9,11 +9,12 @@ PYTHON_EXE ?= python3
 
 $(LAYOUT_DIR)/4_cts.odb: private LAYOUT_ENV += PNR_HOOKS=$(PNR_HOOKS)
 
-.PHONY: cts route-global route finish
+.PHONY: cts route-global route eco finish
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 route-global: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_4_eco.odb
 finish: $(FINAL_GDS)
 
 # clock tree and repair
@@ -37,8 +38,26 @@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def &: $(LAYOUT_DIR)/5_1_grt
 	$(call layout_stage,5_2_route,flow/route_detail.tcl)
 	@grep -E '^(worst slack|tns)|Number of violations' $(LAYOUT_DIR)/5_2_route.log | tail -4
 
+# engineering change on the routed database, shift-mode hold first, then functional setup and hold
+# Each step times its mode on extracted wires and changes nothing where that mode meets its margins.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.1
+
+$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_SDC = constraints/shift.sdc
+$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_ENV += ECO_INPUT=5_2_route ECO_STAGE=5_3_eco_shift ECO_REPAIRS=hold \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(LAYOUT_DIR)/5_3_eco_shift.odb $(LAYOUT_DIR)/5_3_eco_shift.def &: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc
+	$(call layout_stage,5_3_eco_shift,flow/eco.tcl)
+	@grep -E '^(before|eco|worst slack|tns)' $(LAYOUT_DIR)/5_3_eco_shift.log
+
+$(LAYOUT_DIR)/5_4_eco.odb: private LAYOUT_ENV += ECO_INPUT=5_3_eco_shift ECO_STAGE=5_4_eco ECO_REPAIRS="setup hold" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(LAYOUT_DIR)/5_4_eco.odb $(LAYOUT_DIR)/5_4_eco.def &: $(LAYOUT_DIR)/5_3_eco_shift.odb flow/eco.tcl
+	$(call layout_stage,5_4_eco,flow/eco.tcl)
+	@grep -E '^(before|eco|worst slack|tns)' $(LAYOUT_DIR)/5_4_eco.log
+
 # fill cells and final database
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/5_4_eco.odb flow/finish.tcl
 	$(call layout_stage,6_final,flow/finish.tcl)
 	@grep -E '^(worst slack|tns)|check_drc' $(LAYOUT_DIR)/6_final.log
 

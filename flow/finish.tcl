@@ -1,4 +1,4 @@
-set stage_input 5_2_route
+set stage_input 5_4_eco
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1

@@ -183,6 +183,55 @@ proc scan_hop {net from_x from_y to_x to_y} {
     return $hop_net
 }
 
+# chain heads
+# A chain whose first register shifts on the rising edge gets a head register on the falling edge of the
+# same clock branch. The tester drives the scan input 1 ns after the clock pin, well before the clock
+# reaches a register behind the channel and memory gates, so a rising-edge first register needs more hold
+# delay than the functional bound on the same input allows. The head captures half a period later and
+# takes a tied-low data input, so it holds zero in the functional mode. Its reset is tied off, because a
+# release from the reset synchronizer would have only half a period to reach it.
+set head_master [[ord::get_db] findMaster $scan_head_cell]
+set head_inverter_master [[ord::get_db] findMaster $scan_head_inverter]
+set tie_low_master [[ord::get_db] findMaster $scan_tie_low]
+set tie_high_master [[ord::get_db] findMaster $scan_tie_high]
+set heads 0
+proc chain_head {chain first} {
+    set head [odb::dbInst_create $::block $::head_master scan_head_$chain]
+    set inverter [odb::dbInst_create $::block $::head_inverter_master scan_head_${chain}_clock]
+    set tie_low [odb::dbInst_create $::block $::tie_low_master scan_head_${chain}_tie_low]
+    set tie_high [odb::dbInst_create $::block $::tie_high_master scan_head_${chain}_tie_high]
+    set clock_net [odb::dbNet_create $::block scan_head_${chain}_clock]
+    set low_net [odb::dbNet_create $::block scan_head_${chain}_low]
+    set high_net [odb::dbNet_create $::block scan_head_${chain}_high]
+    [$inverter findITerm A] connect [[$first findITerm CLK] getNet]
+    [$inverter findITerm Y] connect $clock_net
+    [$tie_low findITerm L_LO] connect $low_net
+    [$tie_high findITerm L_HI] connect $high_net
+    [$head findITerm CLK] connect $clock_net
+    [$head findITerm D] connect $low_net
+    [$head findITerm SCE] connect [[$first findITerm SCE] getNet]
+    [$head findITerm RESET_B] connect $high_net
+    lassign [$first getLocation] x y
+    foreach inst [list $head $inverter $tie_low $tie_high] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    incr ::heads
+    return $head
+}
+
+set chain 0
+set headed {}
+foreach members $ordered {
+    set first [lindex $members 0]
+    if {$first ni $inverted} {
+        set members [linsert $members 0 [chain_head $chain $first]]
+    }
+    lappend headed $members
+    incr chain
+}
+set ordered $headed
+
 # stitch
 # Each chain ends on the input of its scan-out buffer, which the RTL ties low and muxes onto a result pad.
 foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
@@ -214,4 +263,4 @@ foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
     $hook setDoNotTouch 1
     puts "scan: chain [lsearch -exact $scan_out_cells $hook_pattern] from $scan_in to [lindex $hooks 0], [llength $members] registers"
 }
-puts "scan: $hops long hops buffered"
+puts "scan: $hops long hops buffered, $heads chain heads on the falling edge"

@@ -106,6 +106,10 @@ set sample_clock_port sample_clk
 set sync_first_stage *stage1*
 set scan_hop_limit 100.0
 set scan_hop_buffer sg13g2_buf_1
+set scan_head_cell sg13g2_sdfrbpq_1
+set scan_head_inverter sg13g2_inv_2
+set scan_tie_low sg13g2_tielo
+set scan_tie_high sg13g2_tiehi
 
 # placement
 set place_density 0.60
