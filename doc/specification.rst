@@ -392,6 +392,15 @@ their lengths differ by one register at most. They are stitched by location afte
 placement, and placement is then refined with the chains in place. No chain ends on the first
 stage of a synchronizer, because the scan output net would load the stage that has to resolve.
 
+Registers on an inverted clock shift first in their chain. A chain whose first register shifts on
+the rising edge starts at a head register, a scan register on the falling edge of the same clock
+branch with its data input tied low and its reset tied off. The tester drives a scan input 1 ns
+after the clock pin, while the clock reaches a register behind the channel and memory gates about
+2.7 ns after it, so a rising-edge first register would need more than 1.7 ns of hold delay on a
+pin that the functional mode bounds as a converter input. The head register captures half a shift
+period later instead. It holds zero in the functional mode, because its scan enable is low there,
+and it adds one register to the chain's length.
+
 ``scan_en`` is distributed from its pad by a buffer tree with at most eight loads per buffer. In
 test mode every clock gate is held open, every SRAM is deselected, every reset synchronizer is
 bypassed so that ``rst_n`` drives the asynchronous resets from the pin, and ``result_launch_clk``
