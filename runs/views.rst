@@ -74,10 +74,9 @@ fast_1p32V_m40C   1.375 ns                  0.058 ns
 Caveats
 -------
 
-The model writer warns that it leaves out path exceptions with ``-to``. The two-cycle setup on
-``spi_miso`` is therefore not in the models, and the consumer's constraints must repeat it::
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+The model writer warns in each session that it leaves out path exceptions given with ``-through``
+or ``-to``. The two-cycle setup on ``spi_miso`` is therefore not in the models, and the consumer's
+constraints must repeat it.
 
 The models carry the functional constraints' derate of 5% and their input transition of 1 ns. They
 map IOVDD to the core voltage of the corner (1.20 V at the typical corner), not to the I/O supply.
