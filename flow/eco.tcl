@@ -11,9 +11,21 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # extracted wires
+# Sign-off's slow corner is the same extraction with its capacitance scaled by 1.12, so the written
+# file takes that scale before it is read back.
+set capacitance_scale 1.12
 proc extract_and_read {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::layout_dir/$name.spef
+    set file [open $::layout_dir/$name.spef]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale PF" text]} {
+        error "eco: $name.spef has no capacitance unit of 1 PF"
+    }
+    set file [open $::layout_dir/$name.spef w]
+    puts -nonewline $file $text
+    close $file
     read_spef $::layout_dir/$name.spef
 }
 

@@ -19,7 +19,7 @@ set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.04
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report

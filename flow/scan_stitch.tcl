@@ -184,8 +184,8 @@ proc scan_hop {net from_x from_y to_x to_y} {
 }
 
 # chain heads
-# A chain whose first register shifts on the rising edge gets a head register on the falling edge of the
-# same clock branch. The tester drives the scan input 1 ns after the clock pin, well before the clock
+# A chain whose first register shifts on the rising edge gets a head register beside its scan input pad,
+# on the falling edge of a clock branch of the chain's domain. The tester drives the scan input 1 ns after the clock pin, well before the clock
 # reaches a register behind the channel and memory gates, so a rising-edge first register needs more hold
 # delay than the functional bound on the same input allows. The head captures half a period later and
 # takes a tied-low data input, so it holds zero in the functional mode. Its reset is tied off, because a
@@ -195,15 +195,51 @@ set head_inverter_master [[ord::get_db] findMaster $scan_head_inverter]
 set tie_low_master [[ord::get_db] findMaster $scan_tie_low]
 set tie_high_master [[ord::get_db] findMaster $scan_tie_high]
 set heads 0
-proc chain_head {chain first} {
+# the register that a pad's input feeds in the functional mode, through buffers
+proc port_register {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $::scan_masters && [[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+        }
+        if {$depth < 4 && [string match {sg13g2_buf_*} $master]} {
+            set found [port_register [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# The head's clock branch is that of the pad's own port register where it lies in the chain's domain, so
+# that it arrives with the other port registers, and otherwise that of the chain's first register.
+proc head_clock_net {first scan_in} {
+    set branch [[$first findITerm CLK] getNet]
+    set register [port_register [pad_output_net $scan_in] 0]
+    if {$register ne ""} {
+        set register_branch [[$register findITerm CLK] getNet]
+        set source [clock_source $register_branch 0]
+        if {[lindex $source 0] eq [lindex [clock_source $branch 0] 0] && [lindex $source 1] % 2 == 0} {
+            return $register_branch
+        }
+    }
+    return $branch
+}
+
+proc chain_head {chain first scan_in} {
     set head [odb::dbInst_create $::block $::head_master scan_head_$chain]
-    set inverter [odb::dbInst_create $::block $::head_inverter_master scan_head_${chain}_clock]
+    set inverter [odb::dbInst_create $::block $::head_inverter_master scan_head_${chain}_inverter]
     set tie_low [odb::dbInst_create $::block $::tie_low_master scan_head_${chain}_tie_low]
     set tie_high [odb::dbInst_create $::block $::tie_high_master scan_head_${chain}_tie_high]
     set clock_net [odb::dbNet_create $::block scan_head_${chain}_clock]
     set low_net [odb::dbNet_create $::block scan_head_${chain}_low]
     set high_net [odb::dbNet_create $::block scan_head_${chain}_high]
-    [$inverter findITerm A] connect [[$first findITerm CLK] getNet]
+    [$inverter findITerm A] connect [head_clock_net $first $scan_in]
     [$inverter findITerm Y] connect $clock_net
     [$tie_low findITerm L_LO] connect $low_net
     [$tie_high findITerm L_HI] connect $high_net
@@ -211,7 +247,11 @@ proc chain_head {chain first} {
     [$head findITerm D] connect $low_net
     [$head findITerm SCE] connect [[$first findITerm SCE] getNet]
     [$head findITerm RESET_B] connect $high_net
-    lassign [$first getLocation] x y
+    # beside the scan input pad, at the core's edge
+    set pad_box [[[lindex [[[$::block findBTerm $scan_in] getNet] getITerms] 0] getInst] getBBox]
+    set inset [expr {5 * [$::block getDbUnitsPerMicron]}]
+    set x [expr {max([$::core_box xMin] + $inset, min([$::core_box xMax] - $inset, ([$pad_box xMin] + [$pad_box xMax]) / 2))}]
+    set y [expr {max([$::core_box yMin] + $inset, min([$::core_box yMax] - $inset, ([$pad_box yMin] + [$pad_box yMax]) / 2))}]
     foreach inst [list $head $inverter $tie_low $tie_high] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -222,10 +262,10 @@ proc chain_head {chain first} {
 
 set chain 0
 set headed {}
-foreach members $ordered {
+foreach members $ordered scan_in $scan_inputs {
     set first [lindex $members 0]
     if {$first ni $inverted} {
-        set members [linsert $members 0 [chain_head $chain $first]]
+        set members [linsert $members 0 [chain_head $chain $first $scan_in]]
     }
     lappend headed $members
     incr chain
