@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density model test clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density mutant-proofs model test clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -121,11 +121,18 @@ endif
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
+# hand-off views and the pinout
+-include flow/views.mk
+
 # full sign-off and the project's own checks beside it
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release judges the release bars.
+SIGNOFF_ARGS ?=
 signoff:
 	@if [ ! -f flow/backend.mk ]; then echo "signoff: the layout flow has no routing yet, so there is nothing to sign off"; exit 1; fi
 	$(MAKE) --no-print-directory $(ROUTED_DEF) $(FINAL_GDS)
-	status=0; signoff run $(CONFIG) $(SIGNOFF_JOBS) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 CHECKS := xcheck scan-shift gated-share power-ratio current-density
 export SIM_RUN
@@ -149,6 +156,10 @@ power-ratio:
 
 current-density:
 	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
+
+# equivalence proofs of the surviving mutants against the RTL
+mutant-proofs:
+	scripts/mutant_proofs.sh build/mutant_proofs
 
 model:
 	python3 model/test_model.py
