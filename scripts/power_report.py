@@ -330,13 +330,15 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
 
     lines += heading("Core supply current")
     lines += [paragraph(
-        "VDD carries the standard cells and the SRAMs. Its current below is their full-load power over the "
-        "corner's supply voltage, and it is an estimate because it includes the SRAMs."), ""]
+        "VDD carries the standard cells and the SRAMs. Its current below is their power over the corner's "
+        "supply voltage, and it is an estimate because it includes the SRAMs."), ""]
     rows = []
     for corner in CORNERS:
-        core = power[corner]["full"]["cells"] + power[corner]["full"]["sram"]
-        rows.append([CORNER_TITLES[corner], f"{VOLTS[corner]:.2f} V", mw(core), f"{core / VOLTS[corner]:.1f}"])
-    lines += [table(["corner", "VDD", "core power, mW", "VDD current, mA"], rows), ""]
+        core = {window: power[corner][window]["cells"] + power[corner][window]["sram"] for window in ("full", "idle")}
+        rows.append([CORNER_TITLES[corner], f"{VOLTS[corner]:.2f} V", mw(core["full"]),
+                     f"{core['full'] / VOLTS[corner]:.1f}", f"{core['idle'] / VOLTS[corner]:.1f}"])
+    lines += [table(["corner", "VDD", "full-load core power, mW", "full-load current, mA", "idle current, mA"],
+                    rows), ""]
     volts = supply["VDD"]["volts"]
     lines += [paragraph(
         f"The sign-off IR analysis of run {run} took the sign-off power of the full-load window at the "
