@@ -189,7 +189,9 @@ proc scan_hop {net from_x from_y to_x to_y} {
 # reaches a register behind the channel and memory gates, so a rising-edge first register needs more hold
 # delay than the functional bound on the same input allows. The head captures half a period later and
 # takes a tied-low data input, so it holds zero in the functional mode. Its reset is tied off, because a
-# release from the reset synchronizer would have only half a period to reach it.
+# release from the reset synchronizer would have only half a period to reach it. The sample_clk chain gets
+# no head: its tree is shallow enough for shift hold at its first register, and the input pad's slow
+# falling edge would put a falling-edge head 0.9 ns behind the domain's other port registers.
 set head_master [[ord::get_db] findMaster $scan_head_cell]
 set head_inverter_master [[ord::get_db] findMaster $scan_head_inverter]
 set tie_low_master [[ord::get_db] findMaster $scan_tie_low]
@@ -264,7 +266,8 @@ set chain 0
 set headed {}
 foreach members $ordered scan_in $scan_inputs {
     set first [lindex $members 0]
-    if {$first ni $inverted} {
+    set domain [lindex [clock_source [[$first findITerm CLK] getNet] 0] 0]
+    if {$first ni $inverted && $domain ne $sample_clock_port} {
         set members [linsert $members 0 [chain_head $chain $first $scan_in]]
     }
     lappend headed $members
