@@ -152,7 +152,7 @@ gated-share:
 	python3 scripts/gated_share.py $(FINAL_NETLIST)
 
 power-ratio:
-	python3 scripts/power_ratio.py $(FINAL_NETLIST) --def $(ROUTED_DEF)
+	python3 scripts/power_ratio.py $(FINAL_NETLIST) --def $(ROUTED_DEF) --spef build/signoff/churubusco/parasitics/typ_1p20V_25C.spef
 
 current-density:
 	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
