@@ -20,11 +20,44 @@ IOVDD       3.3 V     3.0 V to 3.6 V    5     the pad drivers and receivers
 IOVSS       0 V                         5     pad ground
 =========== ========= ================= ===== =============================
 
-Every supply pad must be bonded. The core current is estimated at about 130 mA (see the
-specification's section Floorplan). Signal pads are 3.3 V CMOS on IOVDD, and every output is a
-16 mA driver. The number of I/O supply pads was derived for a load of 5 pF on each output and
-about 2 nH of bond wire and package per supply pad. A heavier load on the result port, or a
-package with longer bond wires, gives more ground bounce than the pad ring was sized for.
+Every supply pad must be bonded. No supply is switched. Signal pads are 3.3 V CMOS on IOVDD, and
+every output is a 16 mA driver. The position of every pad and bond pad is given in the
+Churubusco-BPM pinout.
+
+Core supply current
+-------------------
+
+The figures below are those of layout run f3. The currents are estimates, because they include the
+SRAMs, whose Liberty holds only a scalar energy per access. They are renewed from the
+Churubusco-BPM power report and the sign-off of the final layout.
+
+================================================ ================================ ========================
+quantity                                         value                            source
+================================================ ================================ ========================
+VDD current, full load, typical corner           26.0 mA                          power report, f3
+VDD current, full load, slow and fast corners    24.3 mA and 30.0 mA              power report, f3
+VDD current, idle, typical corner                2.7 mA                           power report, f3
+current fed into VDD and into VSS                26.2 mA (31.4 mW at 1.2 V)       sign-off IR analysis, f3
+static IR drop                                   2.32 mV on VDD, 2.04 mV on VSS   sign-off IR analysis, f3
+largest current in one grid segment              4.59 mA on VDD, 5.83 mA on VSS   sign-off IR analysis, f3
+worst current density against the DC limits      20.4% (VDD, Via2)                own check on the same
+                                                                                  currents, f3
+================================================ ================================ ========================
+
+The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
+pads' own power, and feeds each net from its six pads on TopMetal2. The current-density check reads
+the current of every grid segment of that analysis against the DC limits of the technology LEF. The
+pads and the core ring were sized for 260 mA per net, about nine times the fast-corner figure. The
+IR analysis does not cover IOVDD and IOVSS.
+
+I/O supply
+----------
+
+The DC current of IOVDD is small, about 12 mA for all outputs at 5 pF by the estimate of the
+Churubusco-BPM specification, section Floorplan. The number of I/O supply pads is set by the
+switching of the outputs instead. It was derived for a load of 5 pF on each
+output and about 2 nH of bond wire and package per supply pad. A heavier load on the result port,
+or a package with longer bond wires, gives more ground bounce than the pad ring was sized for.
 
 Pad order
 =========
@@ -45,33 +78,96 @@ east   IOVSS, IOVDD, VSS, VDD, IOVSS, IOVDD, ``result_data[0]`` to ``result_data
        ``result_valid``, ``result_frame``, ``result_clk``
 ====== ==============================================================================================
 
-The south-east corner of the die holds the foundry's process monitor, which has no pads.
+Process monitor keep-out
+========================
+
+The core leaves a square in its south-east corner for the foundry's process monitor and its supply
+clamps, which the integrator places there. The keep-out is part of the floorplan and is the same in
+every layout run.
+
+================================== ==============================================================
+item                               value
+================================== ==============================================================
+place, die coordinates             x 1,819.68 µm to 2,309.76 µm, y 351.54 µm to 842.94 µm
+size                               490.08 µm × 491.40 µm (1,021 sites by 130 rows of the core)
+blocked for the chip               placement, Metal1 to Metal5 and the vias up to TopVia1
+crossing it                        the TopMetal1 and TopMetal2 straps of VDD and VSS, 5 µm wide,
+                                   joined by TopVia2 where they cross
+strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
+fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
+Activ needed from the monitor      at least 12,000 µm² north of y = 400 µm
+================================== ==============================================================
+
+The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
+VSS from the straps over them with vias of their own from TopMetal1 down. No signal of the chip
+crosses the keep-out. The signal pads beside it on the south and east sides reach the core through
+the margin between the I/O row and the core edge.
+
+The kit's density rule asks for at least 25% Activ in every 800 µm window. With the dense fill on
+run f3, the kit's density deck leaves one window below it, x 1,600 µm to 2,400 µm and
+y 400 µm to 1,200 µm, at 23.1%. That window reaches 25% once the keep-out's part of it holds
+12,000 µm² of Activ, which is 5.5% of that part. The chip's fill cannot make up the difference
+outside the keep-out, so the process monitor must bring at least that much Activ.
 
 Clocks
 ======
 
-``clk`` (137.5 MHz) and ``sample_clk`` (100 MHz) enter on the north side and have no phase
-relation. The three converters must share one sample clock, and ``sample_clk`` is the copy of it
-that they forward with their buses. Route it with the three buses so that at the chip's pins
-every sample and marker changes between 1.0 ns and 4.5 ns after its rising edge.
+==================== ====== ===================== ============================================
+clock                pin    frequency             relation
+==================== ====== ===================== ============================================
+``clk``              north  137.5 MHz (7.2727 ns) none to ``sample_clk``
+``sample_clk``       north  100 MHz (10 ns)       the converters' clock, forwarded with their
+                                                  buses
+``result_clk``       east   68.75 MHz, output     forwarded with the result port
+==================== ====== ===================== ============================================
 
-The result port forwards its own clock. ``result_clk`` (68.75 MHz) leaves beside the data, and the
-receiver samples ``result_data``, ``result_valid`` and ``result_frame`` on its rising edge. At the
-chip's pins the words are stable from 6.5 ns before to 1.0 ns after that edge, so the board
-routes ``result_clk`` with the 18 result lines and keeps their skew inside the receiver's setup
-and hold.
+``clk`` and ``sample_clk`` have no phase relation. The three converters must share one sample
+clock, and ``sample_clk`` is the copy of it that they forward with their buses, so it is routed with
+the three buses. The chip is timed with 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty
+on every clock.
 
-The SPI port is a mode 0 slave up to 10 MHz, oversampled in the ``clk`` domain. ``clk`` must
-therefore run whenever the host uses SPI.
+The result port forwards its own clock. ``result_clk`` leaves beside the data, and the receiver
+samples ``result_data``, ``result_valid`` and ``result_frame`` on its rising edge, so the board
+routes ``result_clk`` with the 18 result lines and keeps their skew inside the receiver's setup and
+hold.
 
-Reset and start-up
+The SPI port is a mode 0 slave, oversampled in the ``clk`` domain. ``clk`` must therefore run
+whenever the host uses SPI.
+
+Timing at the pins
 ==================
+
+Every input is timed with a transition of 1 ns at the pad, and every output with a load of 5 pF.
+
+====================== ===================== ======================================================
+pins                   reference             at the chip's pins
+====================== ===================== ======================================================
+samples and markers    rising ``sample_clk`` change between 1.0 ns and 4.5 ns after the edge
+result outputs         rising ``result_clk`` stable from 6.5 ns before to 1.0 ns after the edge
+``spi_mosi``           rising ``spi_sclk``   stable from 20 ns before to 20 ns after the edge
+``spi_miso``           falling ``spi_sclk``  valid no later than 43 ns after the edge
+``rst_n``              none                  low for at least 100 ns
+``test_mode``          none                  tied low on the board
+``scan_en``            none                  tied low on the board
+====================== ===================== ======================================================
+
+The samples and markers are ``x_sample``, ``y_sample``, ``ref_sample`` and the three markers. The
+result outputs are ``result_data``, ``result_valid`` and ``result_frame``.
+
+The result outputs change on every second rising edge of ``clk``, and ``result_clk`` rises 10.9 ns
+after each change. The limits on ``spi_sclk`` and ``spi_cs_n`` (10 MHz at most, 50 ns high and low,
+50 ns from ``spi_cs_n`` to the first and after the last clock edge, 200 ns between frames) and the
+SPI frame are given in the interface specification, section SPI.
+
+Reset, start-up and arming
+==========================
 
 #. Apply the supplies and start ``clk`` and ``sample_clk``.
 #. Hold ``rst_n`` low for at least 100 ns with both clocks running. The outputs are low while it
-   is low.
+   is low, and SPI frames are ignored.
 #. Release ``rst_n`` with ``spi_cs_n`` high. The ``clk`` domain leaves reset at the second rising
-   ``clk`` edge after the release, and the first SPI frame can start after that edge.
+   ``clk`` edge after the release and the ``sample_clk`` domain at the second rising
+   ``sample_clk`` edge. The first SPI frame can start after that ``clk`` edge.
 #. Read ``ID`` (0xC0B5) and ``BASIS_COUNT`` (M) to confirm the part.
 #. Calibrate as below.
 #. Arm by writing 0x0001 to ``CONTROL``.
@@ -79,8 +175,16 @@ Reset and start-up
 After ``rst_n`` the chip is disarmed, every channel is enabled, the gain shifts are 0 and the fit
 lengths are 256. Arming flushes every channel for 16 ``clk`` cycles, and samples that arrive
 within 300 ns after the flush are lost, so the chip is armed at least 0.5 µs before the first
-marker of a train. After the train, write 0 to the arm bit and wait until ``STATUS`` shows busy
-clear before writing any configuration.
+marker of a train. The first record of a train carries the tail unknown flag.
+
+To end a train, write 0 to the arm bit. The bunch that is open is finished at its next marker or
+at k = 255 and its record is sent, and ``STATUS`` shows busy until then. Wait until busy is clear
+before writing any configuration. Arming again while busy abandons the open bunch.
+
+The capture reset bit of ``CONTROL`` holds the ``sample_clk`` domain in reset and flushes every
+channel for as long as it is set. Any SPI write pair that sets and clears it meets its minimum
+length. The SPI port, the registers, the results buffer and the result port keep working during a
+capture reset.
 
 Calibration
 ===========
@@ -156,10 +260,92 @@ FIFO overflow    samples of an enabled channel were lost              skip the r
 channel disabled at least one channel is disabled                     the disabled channel's amplitudes are zero
 ================ ==================================================== ===============================================
 
-Test mode
-=========
+Test mode and scan
+==================
 
 ``test_mode`` and ``scan_en`` are for the tester only and are tied low on the board. With
-``test_mode`` high, ``x_sample[2:0]``, ``y_sample[2:0]`` and ``ref_sample[1:0]`` become the scan
-inputs and ``result_data[7:0]`` the scan outputs of the eight chains listed in the
-specification's section Scan, and both clocks run at 25 MHz from the tester.
+``test_mode`` high, every clock gate is held open, every SRAM is deselected, the reset
+synchronizers are bypassed so that ``rst_n`` resets every register directly from the pin, and the
+result port's launch clock is ``clk``. ``scan_en`` high makes every scan register take its scan
+input. Eight scan inputs on the converter buses and eight scan outputs on ``result_data[7:0]``
+serve eight chains, which never mix clock domains.
+
+===== ============== ================== ==================== ===================
+chain clock          scan input         scan output          length in run f3
+===== ============== ================== ==================== ===================
+0     ``clk``        ``x_sample[0]``    ``result_data[0]``   472
+1     ``clk``        ``x_sample[1]``    ``result_data[1]``   472
+2     ``clk``        ``x_sample[2]``    ``result_data[2]``   472
+3     ``clk``        ``y_sample[0]``    ``result_data[3]``   473, 1 on the
+                                                             falling edge
+4     ``clk``        ``y_sample[1]``    ``result_data[4]``   472
+5     ``clk``        ``y_sample[2]``    ``result_data[5]``   472
+6     ``clk``        ``ref_sample[0]``  ``result_data[6]``   473
+7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   510
+===== ============== ================== ==================== ===================
+
+The lengths are the registers of each chain in the routed netlist of run f3, as the project's scan
+shift simulation traced them. That simulation shifted a pattern through every chain of f3 at
+25 MHz and found it at each scan output after the chain's length, with no bit wrong. A register on
+the falling edge shifts first in its chain and adds half a cycle, so chain 3 returns its pattern
+after 472 cycles.
+
+Run f3 predates the head registers. In later layouts each chain of ``clk`` whose first register
+shifts on the rising edge starts with a head register on the falling edge, which adds one register
+to that chain. These lengths are therefore renewed from the final netlist.
+
+The other pins are held during shift as the scan shift simulation holds them.
+
+================================ ======================================================
+pin                              during shift
+================================ ======================================================
+``test_mode``, ``scan_en``       high
+``clk``, ``sample_clk``          25 MHz (40 ns) from the tester, rising together
+``rst_n``                        high, because it resets every register directly
+``spi_cs_n``                     high
+``spi_sclk``, ``spi_mosi``       low
+markers, unused sample bits      low
+================================ ======================================================
+
+The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
+rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
+Sign-off of run f3 found shift-mode hold missed at 6 ends, worst by 1.235 ns at the slow corner
+from ``y_sample[1]`` into the first register of chain 4, and removal from ``rst_n`` missed at 2 ends
+by up to 0.018 ns. Shifting is therefore not signed off on f3. The head registers were added for
+this hold at the scan inputs.
+
+Hand-off views
+==============
+
+The views are written from the final database into ``build/views`` and are not kept in the
+repository. ``make signoff`` builds them after the sign-off run, and ``make views`` builds them
+alone. Both take the layout from ``LAYOUT_DIR`` (``build/layout``) and the parasitics from
+``SIGNOFF_PARASITICS`` (``build/signoff/churubusco/parasitics``). Where sign-off's SPEF of a corner
+is missing, the router extracts that corner with the platform's rules, which read the slow corner
+optimistic.
+
+====================================== ======================================================
+file                                   view
+====================================== ======================================================
+``churubusco.gds``, ``.gds.sha256``    copy of the final GDS and its checksum
+``churubusco.lef``                     abstract, with the pins on the bond pads' TopMetal2
+``churubusco.v``                       netlist without supply pins
+``churubusco_pg.v``                    netlist with supply pins
+``churubusco_func.sdc``                functional constraints on the final netlist
+``churubusco_shift.sdc``               shift constraints on the final netlist
+``churubusco_<corner>.lib``            timing model of each corner
+``churubusco_<corner>.spef``           parasitics of each corner
+====================================== ======================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM has no
+view at -40 C, so its -55 C view stands in at the fast corner.
+
+``make views-check`` loads every view in the tool that reads it and stops on an error.
+``make pinout LAYOUT_RUN=<run>`` writes the Churubusco-BPM pinout from the final DEF and netlist.
+The Churubusco-BPM power report is written from the layout folder, its sign-off folder and the run
+name.
+
+The timing models leave out path exceptions given with ``-through`` or ``-to``. The two-cycle setup
+on ``spi_miso`` is therefore not in the models, and the integrator's constraints must repeat it.
+The models carry the functional constraints' derate of 5% and input transition of 1 ns, and they
+map IOVDD to the core voltage of the corner, not to the I/O supply.
