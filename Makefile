@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density mutant-proofs model test clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -156,6 +156,11 @@ power-ratio:
 
 current-density:
 	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
+
+# power report of the final layout, named after its run (LAYOUT_RUN=name)
+power-report:
+	@if [ -z "$(LAYOUT_RUN)" ]; then echo "power-report: give the layout's run name as LAYOUT_RUN"; exit 1; fi
+	python3 scripts/power_report.py $(LAYOUT_DIR) build/signoff/churubusco $(LAYOUT_RUN)
 
 # equivalence proofs of the surviving mutants against the RTL
 mutant-proofs:
