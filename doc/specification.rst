@@ -398,8 +398,9 @@ branch with its data input tied low and its reset tied off. The tester drives a 
 after the clock pin, while the clock reaches a register behind the channel and memory gates about
 2.7 ns after it, so a rising-edge first register would need more than 1.7 ns of hold delay on a
 pin that the functional mode bounds as a converter input. The head register captures half a shift
-period later instead. It holds zero in the functional mode, because its scan enable is low there,
-and it adds one register to the chain's length.
+period later instead. It holds zero in the functional mode, because its scan enable is low there.
+A bit passes the head and the chain's first register in the same shift cycle, so the head adds a
+register to the chain but no cycle to the shift.
 
 ``scan_en`` is distributed from its pad by a buffer tree with at most eight loads per buffer. In
 test mode every clock gate is held open, every SRAM is deselected, every reset synchronizer is
