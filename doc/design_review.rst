@@ -134,7 +134,47 @@ in the design as the table says, and every testbench run named below passes on t
        Coefficient memories are accessed only while idle.
      - every testbench case, which ends by disarming and waiting for idle, and the spi run's
        idle-only checks
+   * - S4
+     - The head registers have no reset, and each is clocked through its first register's fine
+       gate. In a four-state run of the routed netlist of run e9 in the functional mode, all six
+       heads still hold X after ``rst_n`` and 5 µs idle, although the specification states that a
+       head holds zero in the functional mode and that ``rst_n`` resets every register. The X
+       stops at the first register's scan multiplexer.
+     - low
+     - open
+     - nothing yet. A four-state netlist run through reset and an idle spell shows it.
+   * - S5
+     - Chain 7 starts at ``u_channel_ref.u_fifo.g_read_sync[0].u_sync.stage1``, which shifts on
+       the rising edge of ``sample_clk``, and has no head register, against the specification's
+       section Scan. Its shift hold is met by delay cells on ``ref_sample[1]`` instead (0.76 ns
+       slow, 0.83 ns fast), and the functional capture of that pin keeps 3.82 ns of setup like its
+       neighbours.
+     - low
+     - open
+     - nothing. The CI floorplan check holds only the chain count and each chain's clock domain.
+   * - S6
+     - The engineering-change stages time the slow corner alone, where hold is easiest. On run e9
+       the functional stage measured 0.186 ns of hold and the shift stage 0.211 ns, so neither
+       repaired anything against the 0.1 ns hold margin. Sign-off's fast corner has 0.033 ns in
+       both modes, on the scan path from ``u_channel_x.u_fifo.u_overflow_sync.stage1`` to
+       ``u_channel_x.u_memory.coef_read_data[60]``.
+     - low
+     - open
+     - sign-off slack at the fast corner, which requires only a positive hold slack
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in
 the same path.
+
+Findings S4 to S6 come from a review of the scan head registers, the clock tree's skew bound of
+0.3 ns and the engineering-change stages after routing (commits 80c8a95, 57ee4a1, 64e175f and
+61e0e16), worked on the routed netlist and sign-off timing of run e9. All three are open. The
+following were found sound. The scan shift simulation passes on all eight chains, chains 0 to 6
+hold 473 or 474 registers, and no chain ends on a synchronizer's first stage. Between each head
+and its first register, hold and setup keep at least 17 ns in the shift mode and 0.8 ns in the
+functional mode at the slow and fast corners. No scan enable buffer drives more than eight loads,
+every head counts as gated, and the shift port skew of ``clk`` is 0.96 ns against its bound of
+1.2 ns. The worst hold slack rose from 0.011 ns to 0.033 ns with the wider skew bound. An
+engineering change forced with wider margins inserted 589 hold buffers and routed 1,122 nets
+again, ten clock leaves among them, and left every net routed, a legal placement and no router
+violation.
