@@ -255,7 +255,7 @@ Resets
 ===================== ============================================= ==================================
 reset                 scope                                         minimum length
 ===================== ============================================= ==================================
-``rst_n`` low         both domains, every register                  100 ns
+``rst_n`` low         both domains, every register of the RTL       100 ns
 capture reset bit     ``sample_clk`` domain, and a flush of every   16 ``clk`` and 4 ``sample_clk``
                       channel in the ``clk`` domain                 cycles (met by any SPI write pair)
 arming                a flush of every channel, both domains        internal pulse of 16 ``clk`` cycles
@@ -392,15 +392,22 @@ their lengths differ by one register at most. They are stitched by location afte
 placement, and placement is then refined with the chains in place. No chain ends on the first
 stage of a synchronizer, because the scan output net would load the stage that has to resolve.
 
-Registers on an inverted clock shift first in their chain. A chain whose first register shifts on
-the rising edge starts at a head register, a scan register on the falling edge of the same clock
-branch with its data input tied low and its reset tied off. The tester drives a scan input 1 ns
+Registers on an inverted clock shift first in their chain. A ``clk`` chain whose first register
+shifts on the rising edge starts at a head register, a scan register on the falling edge of the
+same clock branch with its data input tied low and its reset tied off. The tester drives a scan input 1 ns
 after the clock pin, while the clock reaches a register behind the channel and memory gates about
 2.7 ns after it, so a rising-edge first register would need more than 1.7 ns of hold delay on a
 pin that the functional mode bounds as a converter input. The head register captures half a shift
-period later instead. It holds zero in the functional mode, because its scan enable is low there.
-A bit passes the head and the chain's first register in the same shift cycle, so the head adds a
-register to the chain but no cycle to the shift.
+period later instead. A bit passes the head and the chain's first register in the same shift
+cycle, so the head adds a register to the chain but no cycle to the shift.
+
+The head takes no reset, because a release from the reset synchronizer would have only half a core
+period to reach it. In the functional mode it holds an unknown value until its clock branch first
+runs and zero after that. Its output reaches only the scan data input of the chain's first
+register, which ignores it while ``scan_en`` is low. The ``sample_clk`` chain has no head: its
+tree is shallow enough for shift hold at its first register with delay cells on the scan input,
+and a falling-edge head there would arrive through the input pad's slow falling edge, 0.9 ns
+behind the domain's other port registers.
 
 ``scan_en`` is distributed from its pad by a buffer tree with at most eight loads per buffer. In
 test mode every clock gate is held open, every SRAM is deselected, every reset synchronizer is
