@@ -20,3 +20,10 @@ f3,synth,5_1_grt,0.067,0.000,0.223,35,,640318,35.95,final_layout.rst,global rout
 f3,synth,5_2_route,0.073,0.000,0.183,,0,640318,35.95,final_layout.rst,detailed route without violations
 f4,synth,5_2_route,-0.752,-3.580,0.099,45,0,,,final_layout.rst,f3 with the shift-hold buffers kept do-not-touch and a 0.1 ns setup margin at global route; scan-input paths break the functional crossing bound; not kept
 f5,synth,5_2_route,-0.752,-3.580,0.099,45,0,,,final_layout.rst,f4 without do-not-touch on the hold buffers; the same misses; not kept
+e1,synth,5_2_route,0.452,0.000,0.143,78,0,,,closure.rst,head registers on the falling edge at the start of the clk chains and the engineering-change stages; sign-off slack passes (setup 0.460 ns and hold 0.035 ns) but an instance and a net shared a name
+e3,synth,6_final,0.210,0.000,0.196,13,0,,,closure.rst,wire values fitted to sign-off's extraction and a setup margin of 0.04 ns at global route; the functional change stage mended -0.042 ns; sign-off slack passes (0.220 and 0.028 ns)
+e5,synth,6_final,0.388,0.000,0.221,,0,,,closure.rst,heads beside their pads; sign-off port skew fails on the sample_clk chain's head; idle 17.6% and channel off 72.3%
+e6,synth,6_final,0.361,0.000,0.163,2,0,,,closure.rst,tree built without insertion-delay balance; idle 16.5% and channel off 72.0% but sign-off port skew fails in both modes; not kept
+e8,synth,6_final,0.394,0.000,0.142,4,0,,,closure.rst,no head on the sample_clk chain and decap cells beside the keep-out; sign-off slack and clocks pass; idle 18.4% and channel off 72.7%
+e9,synth,6_final,0.408,0.000,0.148,0,0,,,closure.rst,tree skew bound 0.3 ns; sign-off slack (0.530 and 0.033 ns) and clocks pass; idle 17.9% and channel off 72.2%
+e10,synth,6_final,0.371,0.000,0.204,,0,,,closure.rst,tree skew bound 0.45 ns; sign-off slack and clocks pass; idle 18.5% and channel off 72.4%; not kept

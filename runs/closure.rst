@@ -1,0 +1,128 @@
+Timing closure after run f3
+===========================
+
+Run f3 (frozen RTL c779f58) missed functional setup at the slow corner by 0.013 ns, shift-mode
+hold at six scan-input ends by up to 1.235 ns and shift-mode removal of ``rst_n`` by 0.018 ns.
+The runs below took the same RTL through the changed flow, each in its own layout folder, and
+timed them with sign-off's slack, clocks and electrical checks (``--only``, sign-off 1.6d).
+
+Shift hold at the scan inputs
+-----------------------------
+
+Diagnosis. Every failing end was the first register of a ``clk`` chain, whose scan data pin the
+input pad drives::
+
+   hold/shift/slow   -1.235 ns  y_sample[1] to u_channel_y.u_memory.coef_read_data[12]/SCD, 6 ends
+
+The tester drives the pin 1.0 ns after the clock, while the register's clock passes the channel's
+coarse gate, the datapath gate and the coefficient memory's read gate and arrives 2.68 ns after it.
+In the functional mode the same pin is a converter input, bounded at 7.2 ns from its 4.5 ns input
+delay, so the hold buffers that shift needs (about 1.7 ns) break that bound, as runs f4 and f5
+showed.
+
+Fix. A chain whose first register shifts on the rising edge now starts at a head register on the
+falling edge of a clock branch of its domain (commit 80c8a95, placed beside the pad in 57ee4a1).
+Shift hold at the head then has half a shift period, and the functional bound sees only the wire
+from the pad. The head's data input is tied low and its reset tied off, since a release from the
+reset synchronizer would have half a core period to reach it (run e1 at placement: recovery
+-1.76 ns with the reset connected). The sample_clk chain keeps its first register at its head
+(64e175f): run e5 gave its falling-edge head an arrival 0.95 ns from the domain's mean, through
+the input pad's slow falling edge, and sign-off's port skew bound is 0.5 ns.
+
+The scan-out side was read in the same reports: the last register of each chain reaches its
+result pad through the test-mode mux with 1.39 ns or more of output setup slack and 2.07 ns or
+more of output hold slack in shift (run e9).
+
+Removal of rst_n in shift
+-------------------------
+
+The miss of f3 was on a chain of repair buffers that the functional setup repair had strung on
+``rst_n`` for its 7.2 ns bound. With the wire values below, repair builds a shorter and slower
+tree, and the engineering-change stage times shift-mode hold and removal on extracted wires after
+routing. Removal in shift is 0.28 ns or more at every corner in run e9.
+
+Functional setup and the wire values
+------------------------------------
+
+``runs/rc_correlation.rst`` compares the flow's wire values with sign-off's extraction of f3. The
+platform gives each cut 2 ohm where sign-off extracts 20, and sign-off's slow corner scales the
+extracted capacitance by 1.12. The flow now sets the fitted per-layer values, repairs at global
+route to a setup margin of 0.04 ns, and scales its own extraction by 1.12 in the
+engineering-change stage (57ee4a1). The worst path of f3 stayed inside the X subtractor and did
+not cross the channel between the X and Y tiles, so the channel was left as it is. Global-route
+overflow fell from 35 congested cells in f3 to 0 to 13 in these runs.
+
+Engineering-change stage
+------------------------
+
+Two stages run between detailed routing and finishing (``flow/eco.tcl``). The first reads the
+shift constraints, the second the functional ones. Each extracts the routed wires, and where its
+mode misses the margin (setup 0.05 ns, hold 0.1 ns at the slow corner) it repairs with incremental
+global routing, takes out the wires of every net whose pins changed or moved, and routes them
+again. Where nothing misses it writes the database unchanged. In run e3 the functional stage found
+setup at -0.042 ns (at a head's scan data pin), resized one cell, added 29 hold buffers and
+rerouted 66 nets, to 0.131 ns. In run e9 neither stage had anything to repair.
+
+Results
+-------
+
+============ ============ ============ ============ ============ ==========================
+run          setup (ns)   hold (ns)    shift hold   clocks       note
+============ ============ ============ ============ ============ ==========================
+f3           -0.013       0.037        -1.235       pass         before
+e1           0.460        0.035        0.035        not run      heads on the first register's branch
+e3           0.220        0.028        0.065        not run      fitted wire values
+e5           pass         pass         pass         fail         head of the sample_clk chain 0.95 ns late
+e8           0.590        0.011        0.011        pass         tree skew bound 0.15 ns
+e9           0.530        0.033        0.033        pass         tree skew bound 0.30 ns
+============ ============ ============ ============ ============ ==========================
+
+Setup and hold are the worst over both modes and all three corners from sign-off's slack check.
+
+Power ratios
+------------
+
+Diagnosis is in ``runs/power_breakdown.rst`` (layout f3). In idle the channels' coarse clock gates
+stay open for the whole window, because each channel reads its FIFO for markers, so 0.86 mW of
+``clk`` and 0.43 mW of ``sample_clk`` power below those gates runs in idle. The clock trunks and
+the branches to the 37 ungated registers draw 1.02 mW in every window, a third of idle power. The
+fine gates work: 0.4 uW is spent below them in idle.
+
+The ratios below come from the project's script (``scripts/power_ratio.py``) on each run's final
+netlist with the flow's own extraction at the typical corner (``--no-signoff``), except f3, whose
+figures use sign-off's extraction.
+
+======= ========= ============= ============================================================
+run     idle      channel off   change
+======= ========= ============= ============================================================
+f3      19.1%     73.0%         before
+e5      17.6%     72.3%         fitted wire values (fewer repair and tree buffers)
+e6      16.5%     72.0%         tree built without insertion-delay balance; fails port skew
+e8      18.4%     72.7%         tree skew bound 0.15 ns, with decap cells and no sample_clk head
+e9      17.9%     72.2%         tree skew bound 0.30 ns (kept)
+e10     18.5%     72.4%         tree skew bound 0.45 ns
+======= ========= ============= ============================================================
+
+Three tree settings were tried on top of the two rounds of clock gating that took idle from 43% to
+19% before f3. A tree without insertion-delay balance (e6) saved the most, but left the ungated
+port registers up to 1.3 ns early against their domain's mean, which fails sign-off's port skew
+in both modes, so it was not kept. A looser skew bound (e9) kept every check and gained half a
+point of idle. At 0.45 ns (e10) the gain did not repeat, which puts the run-to-run spread of the
+figures at about half a point.
+
+Neither ratio is met. By the breakdown, only closing each channel's coarse gates while the
+channel has no work would bring idle under the limit (about 11%). That needs the capture side to
+write a channel's FIFO only from a marker until its window closes, so that the ``clk`` branch can
+stop once the FIFO and the pipeline have drained. It is a change of the clocking architecture,
+with its own review, and was not made here.
+
+Density
+-------
+
+After the dense fill of ``scripts/density_fill.py`` (``runs/density_fill.rst``), one 800 um Activ
+window over the keep-out stayed at 23.1% (limit 25%), because fill keeps 1.5 um from every cell
+and the window's rows beside the keep-out had too few gaps for it. Decap cells now fill the free
+sites within 400 um of the keep-out before detailed routing (19,384 cells, with no router
+violation), and their Activ lies in those rows. The kit's density deck on the GDS of run e9
+(``--density_only``, 2 threads, 366 s) found no violation, with 37.6% Activ over the die. The keep-out
+holds no fill below TopMetal1. The full DRC is part of the whole sign-off run below.
