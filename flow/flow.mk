@@ -15,7 +15,7 @@ define layout_stage
 		echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: floorplan place-global place layout-picture
+.PHONY: floorplan place-global place layout-picture final-picture
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place-global: $(LAYOUT_DIR)/3_gpl.odb
@@ -45,3 +45,10 @@ layout-picture: $(LAYOUT_DIR)/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/picture.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/picture.png -colors 16 PNG8:$(LAYOUT_PICTURE)
+
+# the same view of the finished layout, for the README
+FINAL_PICTURE := doc/layout.png
+final-picture: $(LAYOUT_DIR)/6_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/final_picture.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
+	convert $(LAYOUT_DIR)/final_picture.png -colors 16 PNG8:$(FINAL_PICTURE)
