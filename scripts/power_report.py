@@ -119,7 +119,8 @@ def run_breakdown(args, netlist, def_file, spef):
     reuse = {"none": "none", "vcd": "vcd", "reports": "tables"}[args.reuse]
     command = [sys.executable, os.path.join(ROOT, "scripts", "power_breakdown.py"), netlist, "--def", def_file,
                "--spef", spef, "--out", out, "--reuse", reuse, "--keep-vcd",
-               "--sim-timeout", str(args.sim_timeout), "--power-timeout", str(args.power_timeout)]
+               "--sim-timeout", str(args.sim_timeout), "--power-timeout", str(args.power_timeout),
+               "--tolerance", str(args.split_tolerance)]
     status, text = power_ratio.run(command, os.path.join(args.out, "breakdown.log"),
                                    args.sim_timeout * 2 + args.power_timeout * len(WINDOWS))
     if status != 0 or "power breakdown: done" not in text:
@@ -390,6 +391,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--tolerance", type=float, default=0.10, help="allowed difference from sign-off at full load")
     parser.add_argument("--min-annotated", type=float, default=0.95)
+    parser.add_argument("--split-tolerance", type=float, default=0.001,
+                        help="allowed difference of the breakdown's sums from the timer's groups")
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--power-timeout", type=int, default=1800)
     args = parser.parse_args()
