@@ -110,11 +110,30 @@ in both modes, so it was not kept. A looser skew bound (e9) kept every check and
 point of idle. At 0.45 ns (e10) the gain did not repeat, which puts the run-to-run spread of the
 figures at about half a point.
 
-Neither ratio is met. By the breakdown, only closing each channel's coarse gates while the
-channel has no work would bring idle under the limit (about 11%). That needs the capture side to
-write a channel's FIFO only from a marker until its window closes, so that the ``clk`` branch can
-stop once the FIFO and the pipeline have drained. It is a change of the clocking architecture,
-with its own review, and was not made here.
+By the breakdown, only closing each channel's coarse gates while the channel has no work could
+bring idle under the limit. That change was built as a prototype on a branch of its own, which
+was not merged (branch ``activity-gating-prototype``, run a3). The write pointer of each
+channel's FIFO moves only within the existing write span around a marker, a pending flag on the
+write side is synchronized on the ungated ``clk``, and each coarse gate opens on channel enable
+and activity (the pending flag, an entry at the FIFO head, a flush, the window control's and the
+datapath's enables) or an SPI access. Every bench run and the channel bench passed with the ports
+bit-identical to the model, the record latency stayed at 14.37 cycles and the phasor latency at
+10, and sign-off's structure, crossings, slack, clocks and electrical checks passed on its layout.
+
+======= ========= ============= ===========================================================
+run     idle      channel off   change
+======= ========= ============= ===========================================================
+a0      17.9%     72.2%         the flow of e9 on the same branch, as reference
+a3      9.6%      72.7%         coarse gates on activity as well as enable
+======= ========= ============= ===========================================================
+
+Idle then meets its limit, and channel off misses by a little more, because the two running
+channels are busy for the whole window and the constant part grew by about 0.12 mW. Mutants, the
+netlist simulations, the RTL comparison, DRC and LVS were not run on the prototype, no bench run
+stops ``clk`` outside a write span, where the overflow behaviour changed, and the specification,
+interface, clock gating table and design review would all need the change. Release 1.0 keeps the
+gating of the frozen RTL, so both ratios stay open with the figures of run r1 (idle 18.0%, one
+channel off 72.3%, by the project's script on sign-off's extraction).
 
 Density
 -------
