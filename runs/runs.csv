@@ -27,3 +27,5 @@ e6,synth,6_final,0.361,0.000,0.163,2,0,,,closure.rst,tree built without insertio
 e8,synth,6_final,0.394,0.000,0.142,4,0,,,closure.rst,no head on the sample_clk chain and decap cells beside the keep-out; sign-off slack and clocks pass; idle 18.4% and channel off 72.7%
 e9,synth,6_final,0.408,0.000,0.148,0,0,,,closure.rst,tree skew bound 0.3 ns; sign-off slack (0.530 and 0.033 ns) and clocks pass; idle 17.9% and channel off 72.2%
 e10,synth,6_final,0.371,0.000,0.204,,0,,,closure.rst,tree skew bound 0.45 ns; sign-off slack and clocks pass; idle 18.5% and channel off 72.4%; not kept
+a3,synth,6_final,0.507,0.000,0.011,,0,,,closure.rst,prototype of channel clock gating on activity on an unmerged branch; bench and sign-off structure crossings slack clocks electrical pass; idle 9.6% and channel off 72.7%
+r1,synth,6_final,0.408,0.000,0.148,0,0,,35.09,release.rst,release build of commit 472d269 from a clean clone; SIGNOFF PASS (setup 0.530 ns and hold 0.033 ns); idle 18.0% and channel off 72.3% on sign-off's extraction
