@@ -416,7 +416,7 @@ def main():
         windows = result["windows"]
         power = {"typ": {window: parts(logs[window]["ideal"]) for window in WINDOWS}}
         annotation = {"min": min(logs[window]["annotated"] for window in WINDOWS)}
-        check_split(power, breakdown_split(result), 0.001)
+        check_split(power, breakdown_split(result), args.split_tolerance)
 
         # other corners from the same VCDs
         jobs = {}
