@@ -27,21 +27,20 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of layout run f3. The currents are estimates, because they include the
-SRAMs, whose Liberty holds only a scalar energy per access. They are renewed from the
-Churubusco-BPM power report and the sign-off of the final layout.
+The figures below are those of release run r1. The currents are estimates, because they include
+the SRAMs, whose Liberty holds only a scalar energy per access.
 
 ================================================ ================================ ========================
 quantity                                         value                            source
 ================================================ ================================ ========================
-VDD current, full load, typical corner           26.0 mA                          power report, f3
-VDD current, full load, slow and fast corners    24.3 mA and 30.0 mA              power report, f3
-VDD current, idle, typical corner                2.7 mA                           power report, f3
-current fed into VDD and into VSS                26.2 mA (31.4 mW at 1.2 V)       sign-off IR analysis, f3
-static IR drop                                   2.32 mV on VDD, 2.04 mV on VSS   sign-off IR analysis, f3
-largest current in one grid segment              4.59 mA on VDD, 5.83 mA on VSS   sign-off IR analysis, f3
-worst current density against the DC limits      20.4% (VDD, Via2)                own check on the same
-                                                                                  currents, f3
+VDD current, full load, typical corner           25.8 mA                          power report, r1
+VDD current, full load, slow and fast corners    24.1 mA and 29.8 mA              power report, r1
+VDD current, idle, typical corner                2.5 mA                           power report, r1
+current fed into VDD and into VSS                25.9 mA (31.1 mW at 1.2 V)       sign-off IR analysis, r1
+static IR drop                                   2.27 mV on VDD, 1.94 mV on VSS   sign-off IR analysis, r1
+largest current in one grid segment              4.48 mA on VDD, 5.70 mA on VSS   sign-off IR analysis, r1
+worst current density against the DC limits      24.0% (VSS, Via1)                own check on the same
+                                                                                  currents, r1
 ================================================ ================================ ========================
 
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
@@ -95,7 +94,7 @@ crossing it                        the TopMetal1 and TopMetal2 straps of VDD and
                                    joined by TopVia2 where they cross
 strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
 fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
-Activ needed from the monitor      at least 12,000 µm² north of y = 400 µm
+Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r1)
 ================================== ==============================================================
 
 The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
@@ -103,11 +102,10 @@ VSS from the straps over them with vias of their own from TopMetal1 down. No sig
 crosses the keep-out. The signal pads beside it on the south and east sides reach the core through
 the margin between the I/O row and the core edge.
 
-The kit's density rule asks for at least 25% Activ in every 800 µm window. With the dense fill on
-run f3, the kit's density deck leaves one window below it, x 1,600 µm to 2,400 µm and
-y 400 µm to 1,200 µm, at 23.1%. That window reaches 25% once the keep-out's part of it holds
-12,000 µm² of Activ, which is 5.5% of that part. The chip's fill cannot make up the difference
-outside the keep-out, so the process monitor must bring at least that much Activ.
+The kit's density rule asks for at least 25% Activ in every 800 µm window. Decap cells fill the
+free sites of the rows within 400 µm of the keep-out, so that the windows over it reach the rule
+with the keep-out empty. Sign-off's DRC of release run r1, density included, found no marker. A
+monitor that brings Activ of its own keeps those windows above the rule.
 
 Clocks
 ======
@@ -271,28 +269,25 @@ input. Eight scan inputs on the converter buses and eight scan outputs on ``resu
 serve eight chains, which never mix clock domains.
 
 ===== ============== ================== ==================== ===================
-chain clock          scan input         scan output          length in run f3
+chain clock          scan input         scan output          registers in r1
 ===== ============== ================== ==================== ===================
-0     ``clk``        ``x_sample[0]``    ``result_data[0]``   472
-1     ``clk``        ``x_sample[1]``    ``result_data[1]``   472
-2     ``clk``        ``x_sample[2]``    ``result_data[2]``   472
-3     ``clk``        ``y_sample[0]``    ``result_data[3]``   473, 1 on the
-                                                             falling edge
-4     ``clk``        ``y_sample[1]``    ``result_data[4]``   472
-5     ``clk``        ``y_sample[2]``    ``result_data[5]``   472
-6     ``clk``        ``ref_sample[0]``  ``result_data[6]``   473
+0     ``clk``        ``x_sample[0]``    ``result_data[0]``   473
+1     ``clk``        ``x_sample[1]``    ``result_data[1]``   473
+2     ``clk``        ``x_sample[2]``    ``result_data[2]``   473
+3     ``clk``        ``y_sample[0]``    ``result_data[3]``   473
+4     ``clk``        ``y_sample[1]``    ``result_data[4]``   473
+5     ``clk``        ``y_sample[2]``    ``result_data[5]``   473
+6     ``clk``        ``ref_sample[0]``  ``result_data[6]``   474
 7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   510
 ===== ============== ================== ==================== ===================
 
-The lengths are the registers of each chain in the routed netlist of run f3, as the project's scan
-shift simulation traced them. That simulation shifted a pattern through every chain of f3 at
-25 MHz and found it at each scan output after the chain's length, with no bit wrong. A register on
-the falling edge shifts first in its chain and adds half a cycle, so chain 3 returns its pattern
-after 472 cycles.
-
-Run f3 predates the head registers. In later layouts each chain of ``clk`` whose first register
-shifts on the rising edge starts with a head register on the falling edge, which adds one register
-to that chain. These lengths are therefore renewed from the final netlist.
+The counts are the registers of each chain in the routed netlist of release run r1, as the
+project's scan shift simulation traced them. Each ``clk`` chain holds one register on the falling
+edge, which shifts first: a head register beside the scan input pad on chains 0, 1, 2, 4, 5 and 6,
+and the divider of ``result_clk`` on chain 3. A bit passes that register and the next one in the
+same cycle, so a pattern returns after one cycle less than the register count: 472 cycles on
+chains 0 to 5, 473 on chain 6 and 510 on chain 7. The simulation shifted a pattern through every
+chain of r1 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
 The other pins are held during shift as the scan shift simulation holds them.
 
@@ -309,10 +304,8 @@ markers, unused sample bits      low
 
 The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
 rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
-Sign-off of run f3 found shift-mode hold missed at 6 ends, worst by 1.235 ns at the slow corner
-from ``y_sample[1]`` into the first register of chain 4, and removal from ``rst_n`` missed at 2 ends
-by up to 0.018 ns. Shifting is therefore not signed off on f3. The head registers were added for
-this hold at the scan inputs.
+Sign-off of release run r1 met the shift mode at every corner, with 3.001 ns of setup (slow),
+0.033 ns of hold (fast) and 0.282 ns of removal (slow) at the worst ends.
 
 Hand-off views
 ==============

@@ -7,26 +7,26 @@ SRAMs, and its pad power from the I/O ring. Power is saved by stopping clocks al
 gates follow the valid bits of the channel pipelines, and a disabled channel's coarse gates stop its
 clock branches and deselect its SRAMs.
 
-The figures are those of layout run f3, taken in the three windows of the workload run at the slow,
+The figures are those of layout run r1, taken in the three windows of the workload run at the slow,
 typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit e16598d. It is
-regenerated for every signed-off layout and is not edited by hand.
+folder, its sign-off folder and the run name, and this version was written from the build of commit 472d269 with
+the generator of commit 66af2ab. It is regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
 delays, cut into one VCD per window at the run's FIGURE lines. Every window is then timed at every
 corner from the same VCDs, with the layout, the functional constraints with ideal clocks, the
 sign-off extraction of that corner and the kit's Liberty of that corner for cells, pads and SRAMs.
 
-=================== ========================================================
+=================== ============================================================
 input               file
-=================== ========================================================
-netlist             ``build/final3/6_final.v``
-layout              ``build/final3/6_final.def``
-parasitics, slow    ``build/signoff/final3/parasitics/slow_1p08V_125C.spef``
-parasitics, typical ``build/signoff/final3/parasitics/typ_1p20V_25C.spef``
-parasitics, fast    ``build/signoff/final3/parasitics/fast_1p32V_m40C.spef``
-sign-off report     ``build/signoff/final3/report.json``
-=================== ========================================================
+=================== ============================================================
+netlist             ``build/layout/6_final.v``
+layout              ``build/layout/6_final.def``
+parasitics, slow    ``build/signoff/churubusco/parasitics/slow_1p08V_125C.spef``
+parasitics, typical ``build/signoff/churubusco/parasitics/typ_1p20V_25C.spef``
+parasitics, fast    ``build/signoff/churubusco/parasitics/fast_1p32V_m40C.spef``
+sign-off report     ``build/signoff/churubusco/report.json``
+=================== ============================================================
 
 Windows
 =======
@@ -54,13 +54,13 @@ net that it drives.
 ================ ===== ====================== =========
 part, mW         idle  one dipole channel off full load
 ================ ===== ====================== =========
-clock tree       1.825 3.796                  4.950
-registers        0.803 4.600                  6.363
-logic            0.399 3.162                  4.523
-standard cells   3.027 11.558                 15.836
+clock tree       1.629 3.507                  4.690
+registers        0.801 4.579                  6.346
+logic            0.368 3.165                  4.534
+standard cells   2.798 11.252                 15.570
 SRAMs (estimate) 0.258 10.324                 15.385
-pads             5.080 12.451                 13.247
-total (estimate) 8.364 34.333                 44.468
+pads             5.076 12.447                 13.244
+total (estimate) 8.132 34.024                 44.199
 ================ ===== ====================== =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -76,11 +76,11 @@ comparison.
 ===================================== =========== ====== ======= ====== ======
 ratio                                 limit       slow   typical fast   result
 ===================================== =========== ====== ======= ====== ======
-idle over full load                   15% or less 19.26% 19.12%  18.93% missed
-one dipole channel off over full load 72% or less 73.14% 72.98%  72.93% missed
+idle over full load                   15% or less 18.13% 17.97%  17.93% missed
+one dipole channel off over full load 72% or less 72.42% 72.27%  72.28% missed
 ===================================== =========== ====== ======= ====== ======
 
-Of the 3,816 flip-flops of the routed netlist, 3,779 have at least one clock gate between their
+Of the 3,822 flip-flops of the routed netlist, 3,785 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
 
 Corners
@@ -90,40 +90,40 @@ The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C and the f
 and -40 C. The kit's fast SRAM view is characterized at -55 C, so the fast SRAM figures are taken 15
 C colder than those of the cells and pads.
 
-================ ===== ======= ======
+================ ===== ======= =====
 idle, mW         slow  typical fast
-================ ===== ======= ======
-clock tree       1.501 1.825   2.180
-registers        0.692 0.803   0.963
-logic            0.340 0.399   0.496
-standard cells   2.533 3.027   3.639
+================ ===== ======= =====
+clock tree       1.337 1.629   1.974
+registers        0.694 0.801   0.963
+logic            0.316 0.368   0.457
+standard cells   2.347 2.798   3.394
 SRAMs (estimate) 0.338 0.258   0.371
-pads             4.151 5.080   6.155
-total (estimate) 7.022 8.364   10.165
-================ ===== ======= ======
+pads             4.147 5.076   6.152
+total (estimate) 6.831 8.132   9.917
+================ ===== ======= =====
 
 ========================== ====== ======= ======
 one dipole channel off, mW slow   typical fast
 ========================== ====== ======= ======
-clock tree                 3.090  3.796   4.583
-registers                  3.973  4.600   5.522
-logic                      2.556  3.162   3.914
-standard cells             9.619  11.558  14.019
+clock tree                 2.851  3.507   4.262
+registers                  3.959  4.579   5.504
+logic                      2.562  3.165   3.913
+standard cells             9.372  11.252  13.679
 SRAMs (estimate)           8.816  10.324  13.672
-pads                       10.163 12.451  15.101
-total (estimate)           28.598 34.333  42.793
+pads                       10.159 12.447  15.100
+total (estimate)           28.347 34.024  42.451
 ========================== ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       4.019  4.950   5.989
-registers        5.482  6.363   7.640
-logic            3.651  4.523   5.593
-standard cells   13.152 15.836  19.222
+clock tree       3.807  4.690   5.697
+registers        5.472  6.346   7.629
+logic            3.662  4.534   5.600
+standard cells   12.941 15.570  18.926
 SRAMs (estimate) 13.132 15.385  20.369
-pads             10.812 13.247  16.068
-total (estimate) 37.096 44.468  55.659
+pads             10.809 13.244  16.066
+total (estimate) 36.882 44.199  55.361
 ================ ====== ======= ======
 
 Core supply current
@@ -135,20 +135,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 26.284                   24.3                  2.7
-typical 1.20 V 31.221                   26.0                  2.7
-fast    1.32 V 39.591                   30.0                  3.0
+slow    1.08 V 26.073                   24.1                  2.5
+typical 1.20 V 30.955                   25.8                  2.5
+fast    1.32 V 39.294                   29.8                  2.9
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run f3 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r1 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 31.400    26.2        6    2.32           4.59
-VSS 31.400    26.2        6    2.04           5.83
+VDD 31.100    25.9        6    2.27           4.48
+VSS 31.100    25.9        6    1.94           5.70
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -160,9 +160,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   15.967   15.836      -0.8%
-SRAMs (estimate) 15.385   15.385      -0.0%
-pads             13.246   13.247      +0.0%
+standard cells   15.699   15.570      -0.8%
+SRAMs (estimate) 15.386   15.385      -0.0%
+pads             13.242   13.244      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

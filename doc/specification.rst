@@ -702,3 +702,11 @@ RTL freeze
 
 The RTL is frozen at commit c779f58. From there on an RTL change needs a reason from a report, a
 review or a failing test, and the change names it.
+
+Release
+=======
+
+Release 1.0 is commit 472d269, the layout flow of the RTL of commit c779f58. Its build from a clean
+checkout (layout run r1) passed the whole sign-off and its release bars. The idle and
+channel-off power targets of the section Power targets are not met by that release (18.0% and
+72.3% of full load).
