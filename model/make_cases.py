@@ -178,8 +178,10 @@ def workload_full():
 
 
 def workload_chan_off():
-    rng = random.Random("%d:workload_chan_off:spacings" % SEED)
-    case = train_case("workload_chan_off", [16] * 40 + irregular(rng, 40))
+    # the same train as full load (samples, markers and spacings), with the Y channel disabled, so
+    # that the ratio measures one channel's absence at the same traffic
+    case = workload_full()
+    case.name = "workload_chan_off"
     case.enables = 0x5
     return case
 
