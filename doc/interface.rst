@@ -215,4 +215,11 @@ capture reset with a bunch open                 the bunch is abandoned and flagg
 together                                        bunches are accepted after it is cleared
 record read of a slot that is being overwritten each read of word 0 is one consistent record;
 by a train                                      words 1 to 7 come from the same copy
+coefficient write or read to an enabled channel served; the channel's coarse clock gate opens
+whose clock branch is stopped between trains    for the access, as for a disabled channel
+``clk`` stopped while samples arrive outside a  no FIFO overflow: outside a write span nothing is
+write span (no marker or disagreement in the    written, so neither ``STATUS`` [3] nor a record
+last 263 samples)                               flag is set
+``clk`` stopped within a write span until the   FIFO overflow: ``STATUS`` [3] and the overflow
+FIFO is full                                    flag of the open bunch are set, as before
 =============================================== =================================================

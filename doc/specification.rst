@@ -125,7 +125,8 @@ short window     the window held fewer samples than the fit length
 clipped          the window reached k = 255 without a marker
 spacing error    the next marker came with S below 16, or a marker with S of 8 or less was ignored
 marker disagree  a bus's marker differed from the vote on a sample of the bunch (enabled channels)
-FIFO overflow    a sample FIFO of an enabled channel overflowed during the bunch
+FIFO overflow    a sample FIFO of an enabled channel overflowed during the bunch (possible only
+                 within a write span, see Channel activity)
 channel disabled at least one channel was disabled
 ================ ====================================================================================
 
@@ -321,9 +322,11 @@ each channel pipeline stage           fine   the valid bit of the stage before i
 accumulators of each channel          fine   the product stage's valid bit, for k < L only
 other register banks                  fine   their own load enable (FIFO entries, packer,
                                              results buffer, result port, SPI, registers)
-a channel's ``clk`` branch            coarse the channel enable, or an SPI access to the
+a channel's ``clk`` branch            coarse the channel enable together with the channel's
+                                             activity (see below), or an SPI access to the
                                              channel's memories
-a channel's ``sample_clk`` branch     coarse the channel enable
+a channel's ``sample_clk`` branch     coarse the channel enable together with the FIFO's write
+                                             span or its pending flag
 marker capture registers (three)      none   never gated, because the vote needs all three
 ===================================== ====== ====================================================
 
@@ -331,11 +334,42 @@ The fine gates of a channel sit below its coarse gate. A disabled channel's SRAM
 deselected (memory enable low), so a stopped channel draws only leakage and the clock of its
 marker capture register.
 
-When the chip is armed and no train arrives, the following keep running: the capture registers
-and FIFO write sides, the FIFO read sides and the window control (which track the sample index
-and drop every sample), the reset, FIFO and SPI synchronizers, and the clock trunk up to every
-gate. The tail subtractors, fitters, tail updaters, packer and result port get no valid bit and
-stay gated.
+Channel activity
+~~~~~~~~~~~~~~~~
+
+A sample FIFO writes an entry, and moves its write pointer, only within a write span: from a
+sample that carries a marker or a marker disagreement to 263 samples after it, which covers the
+seven dropped samples and the longest window (256 samples). Outside a span nothing is written,
+so the read side has nothing to pop and the window control nothing to drop. A FIFO overflow is
+therefore possible only within a span.
+
+The FIFO's write side keeps a pending flag (a register in the ``sample_clk`` domain), set from
+the first write of a span until the write pointer equals the read pointer as the write side's
+synchronizer sees it, so that the read side has popped every entry that was written. The flag
+crosses to ``clk`` through a two-stage synchronizer clocked by the free-running ``clk``, ahead
+of the channel's coarse gate.
+
+An enabled channel's ``sample_clk`` branch runs while its FIFO is within a span or its pending
+flag is set. Its ``clk`` branch runs while any of these holds: the synchronized pending flag,
+an entry at the FIFO head not yet popped, an overflow pulse in flight, a flush, the window
+control's own clock enable (a window or a closing bunch in progress, a result or a flag pulse
+still set, a marker or disagreement at the head), the datapath's branch enable, the phasor
+update, or the fitter busy. An SPI access to the channel's memories opens the ``clk`` branch
+whether the channel is enabled or not.
+
+Every such condition is set while the channel has work and is cleared by the channel's own
+clocked state, so a branch stops only when its registers are at rest, and the first marker
+after a stop is held in the FIFO until the branch opens. The first marker after a stop is
+popped up to about six ``clk`` cycles later than with the branch running; the FIFO (eight
+entries) absorbs that delay without overflow, and the record latency and phasor loop, which are
+measured inside a train, are unchanged. A marker that arrives in the cycle in which the branch
+closes sets the pending flag again and reopens it. Scan shift (test mode) holds every gate open.
+
+When the chip is armed and no train arrives, the following keep running: the marker capture
+registers, the marker vote, each channel's enable synchronizer, pending-flag synchronizer and
+coarse gates, the reset and SPI synchronizers, and the clock trunks up to every coarse gate.
+The channels' ``clk`` and ``sample_clk`` branches, the sample capture registers, the packer and
+the result port stay stopped.
 
 Power targets
 -------------
@@ -356,8 +390,8 @@ flops behind gates     85% or more               project script on the final net
 
 The full-load window is a train of 40 bunches at the minimum spacing followed by 40 at irregular
 spacing, with all three channels enabled. The idle window has the chip armed and the converters
-running with no marker. The channel-off window repeats a train of the same kind with one dipole
-channel disabled. A flop counts as gated when at least one clock gate, fine or coarse, lies
+running with no marker. The channel-off window replays the same train as the full-load window
+(the same samples, markers and spacings) with one dipole channel (Y) disabled. A flop counts as gated when at least one clock gate, fine or coarse, lies
 between its clock pin and the clock port.
 
 The channel-off target sets a budget for the logic that no channel owns. With one dipole channel

@@ -40,15 +40,38 @@ module bpm_channel #(
 
   assign test_enable = test_mode | scan_en;
 
-  // coarse gates, the core clock also opens for host accesses to the tables
+  // coarse gates
+  // An enabled channel's branches run only while it has work: from the first write of a FIFO
+  // write span until every entry is popped and the window, datapath and overflow pulse are at
+  // rest. Between trains both branches stop. The core clock also opens for host accesses to the
+  // tables, whether the channel is enabled or not.
   logic access_active;
   logic core_clk;
   logic sample_enable;
   logic converter_clk;
+  logic write_pending;
+  logic fifo_pending;
+  logic read_active;
+  logic window_active;
+  logic window_busy;
+  logic datapath_enable;
+  logic update_sum;
+  logic fit_busy;
+  logic core_active;
+
+  sync_cell u_pending_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (write_pending),
+    .q     (fifo_pending)
+  );
+
+  assign core_active = fifo_pending | read_active | window_active | datapath_enable | update_sum |
+                       fit_busy | flush;
 
   clock_gate u_clk_gate (
     .clk         (clk),
-    .enable      (enable | coef_request | access_active),
+    .enable      ((enable & core_active) | coef_request | access_active),
     .test_enable (test_enable),
     .gated_clk   (core_clk)
   );
@@ -62,7 +85,7 @@ module bpm_channel #(
 
   clock_gate u_sample_clk_gate (
     .clk         (sample_clk),
-    .enable      (sample_enable),
+    .enable      (sample_enable & (sample_request | write_pending)),
     .test_enable (test_enable),
     .gated_clk   (converter_clk)
   );
@@ -90,11 +113,12 @@ module bpm_channel #(
     .head_marker    (head_marker),
     .head_disagree  (head_disagree),
     .overflow       (overflow),
-    .span_active    (sample_request)
+    .span_active    (sample_request),
+    .write_pending  (write_pending),
+    .read_active    (read_active)
   );
 
   // window control
-  logic        fit_busy;
   logic        template_read;
   logic [7:0]  template_index;
   logic        sample_load;
@@ -106,7 +130,6 @@ module bpm_channel #(
   logic        window_bunch_open;
   logic        window_disagree;
   logic        window_spacing;
-  logic        window_busy;
 
   window_control u_window (
     .clk             (core_clk),
@@ -134,15 +157,14 @@ module bpm_channel #(
     .open_bunch      (open_bunch),
     .marker_disagree (window_disagree),
     .spacing_error   (window_spacing),
-    .busy            (window_busy)
+    .busy            (window_busy),
+    .active          (window_active)
   );
 
   // datapath branch clock
   // The enable is a register, so the branch clock starts one edge after it rises. A marker opens
   // it eight samples ahead of the first pop, and it stays open until the phasor write. A flush
   // clears the phasor at once, so the flush opens the gate directly.
-  logic update_sum;
-  logic datapath_enable;
   logic datapath_clk;
 
   always_ff @(posedge core_clk or negedge clk_rst_n) begin

@@ -14,7 +14,9 @@ module sample_fifo (
   output logic        head_marker,
   output logic        head_disagree,
   output logic        overflow,
-  output logic        span_active
+  output logic        span_active,
+  output logic        write_pending,
+  output logic        read_active
 );
 
   function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
@@ -38,13 +40,20 @@ module sample_fifo (
   logic        overflow_toggle_seen;
 
   // write side
+  // The write pointer moves only within a write span (see below), so between trains no entry is
+  // published and the read side has nothing to do. A FIFO overflow is likewise possible only
+  // within a span.
   logic [3:0] write_binary;
   logic       full;
   logic       write_enable;
+  logic       span_start;
+  logic [8:0] span_count;
 
   assign write_binary = gray_to_binary(write_gray);
   assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
-  assign write_enable = write_valid & ~full;
+  assign span_start = write_marker | write_disagree;
+  assign span_active = span_start | (span_count != 9'd0);
+  assign write_enable = write_valid & span_active & ~full;
 
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
@@ -54,7 +63,7 @@ module sample_fifo (
       if (write_enable) begin
         write_gray <= binary_to_gray(write_binary + 4'd1);
       end
-      if (write_valid && full) begin
+      if (write_valid && span_active && full) begin
         overflow_toggle <= ~overflow_toggle;
       end
     end
@@ -63,16 +72,12 @@ module sample_fifo (
   // write span
   // A marker is followed by seven dropped samples and at most 256 window samples, and no other
   // sample is read. Entries are written only from a marker or a disagreement to 263 samples after
-  // it, which also clears the flags of every entry before the writes stop. Outside the span the
-  // entries keep zero flags and stale samples, which no stage reads.
-  logic       span_start;
+  // it, which also clears the flags of every entry before the writes stop. Outside the span
+  // nothing is written and the write pointer stands still.
   logic       span_store;
   logic       span_clk;
-  logic [8:0] span_count;
 
-  assign span_start = write_marker | write_disagree;
-  assign span_active = span_start | (span_count != 9'd0);
-  assign span_store = write_enable & span_active;
+  assign span_store = write_enable;
 
   clock_gate u_span_gate (
     .clk         (sample_clk),
@@ -125,6 +130,19 @@ module sample_fifo (
     assign entry[i] = stored;
   end
 
+  // write-side activity
+  // Pending is set from the first write of a span until the read pointer, as the write side sees
+  // it, has caught up with every entry written. The channel's clk branch opens on it (through a
+  // synchronizer on the free-running clk) and its sample_clk branch stays open while it is set,
+  // so that the read pointer's synchronizer follows every pop before the branch stops.
+  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= span_active | (write_gray != read_gray_sync);
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_read_sync
     sync_cell u_sync (
       .clk   (sample_clk),
@@ -135,6 +153,8 @@ module sample_fifo (
   end
 
   // read side
+  logic overflow_change;
+
   for (genvar i = 0; i < 4; i++) begin : g_write_sync
     sync_cell u_sync (
       .clk   (clk),
@@ -172,8 +192,10 @@ module sample_fifo (
     end
   end
 
+  // read-side activity: an entry not yet popped, or an overflow pulse in flight
+  assign read_active = (read_gray != write_gray_sync) | overflow_change | overflow;
+
   // overflow pulse
-  logic overflow_change;
   logic overflow_clk;
 
   assign overflow_change = overflow_toggle_sync != overflow_toggle_seen;

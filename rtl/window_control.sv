@@ -24,7 +24,8 @@ module window_control (
   output logic [11:0] open_bunch,
   output logic        marker_disagree,
   output logic        spacing_error,
-  output logic        busy
+  output logic        busy,
+  output logic        active
 );
 
   typedef enum logic [1:0] {
@@ -90,6 +91,8 @@ module window_control (
 
   assign window_enable = flush | busy | result_valid | marker_disagree | spacing_error |
                          (head_valid & (head_marker | head_disagree));
+
+  assign active = window_enable;
 
   clock_gate u_window_gate (
     .clk         (clk),
