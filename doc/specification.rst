@@ -734,8 +734,10 @@ antenna diodes.
 RTL freeze
 ==========
 
-The RTL is frozen at commit c779f58. From there on an RTL change needs a reason from a report, a
-review or a failing test, and the change names it.
+The RTL was frozen at commit c779f58. From there on an RTL change needs a reason from a report, a
+review or a failing test, and the change names it. The channels' activity gating (commit 263641d)
+is such a change: its reason is the power breakdown of layout run f3, which showed each channel's
+coarse gates open for the whole idle window.
 
 Release
 =======
