@@ -302,23 +302,35 @@ def breakdown(args, windows):
             raise CheckError(f"{name} falls in no branch")
 
     kinds = {}
+    timer_clock = set()
     for row in cell_rows[WINDOWS[0]]:
         cell = row["cell"]
+        if "outputs" not in row:
+            raise CheckError(f"{WINDOWS[0]}.cells.tsv has no output counts, rerun the power runs")
+        outputs = int(row["outputs"])
+        if not PAD.match(cell) and not cell.startswith("RM_") and outputs > 0 and int(row["clock_outputs"]) == outputs:
+            timer_clock.add(row["instance"])
         if PAD.match(cell):
             kinds[row["instance"]] = "pad"
         elif cell.startswith("RM_"):
             kinds[row["instance"]] = "macro"
+        elif outputs == 0:
+            kinds[row["instance"]] = "no output"
         elif row["instance"] in clock_cells:
             kinds[row["instance"]] = "clock"
         elif REGISTER.match(cell):
             kinds[row["instance"]] = "register"
         else:
             kinds[row["instance"]] = "logic"
+    # the walk must reach exactly the cells whose outputs the timer takes for clock pins
+    for names, label in ((timer_clock - set(clock_cells), "the timer's clock network, not the walk"),
+                         (set(clock_cells) - timer_clock, "the walk, not the timer's clock network")):
+        if names:
+            shown = ", ".join(sorted(names)[:5])
+            raise CheckError(f"{len(names)} cells in {label}: {shown}")
     owner = resolve_owners(owner_rows, kinds)
 
     def unit(name):
-        if name == "(fill)":
-            return "fill cells"
         return unit_of_name(name) or owner.get(name) or "top level"
 
     gate_chain = {}
@@ -360,7 +372,9 @@ def breakdown(args, windows):
             if kind in ("pad", "macro"):
                 continue
             total += watts
-            if kind == "clock":
+            if kind == "no output":
+                power["no output"] += watts
+            elif kind == "clock":
                 node = clock_cells[name]
                 power["clock " + node.branch] += watts
                 if name in side_trunk:
@@ -382,11 +396,12 @@ def breakdown(args, windows):
         if abs(total - reported) > args.tolerance * reported:
             raise CheckError(f"{window}: cells sum to {1e3 * total:.4f} mW, the power report gives {1e3 * reported:.4f} mW")
         clock_sum = sum(value for key, value in power.items() if key.startswith("clock "))
-        if abs(clock_sum - groups["Clock"]) > args.tolerance * reported:
-            raise CheckError(f"{window}: clock tree cells sum to {1e3 * clock_sum:.4f} mW, "
-                             f"the power report's clock group to {1e3 * groups['Clock']:.4f} mW")
+        bare = power["no output"]
+        if abs(clock_sum + bare - groups["Clock"]) > args.tolerance * reported:
+            raise CheckError(f"{window}: clock tree cells and cells without outputs sum to "
+                             f"{1e3 * (clock_sum + bare):.4f} mW, the power report's clock group to {1e3 * groups['Clock']:.4f} mW")
         check[window] = {"cells_mw": 1e3 * total, "report_mw": 1e3 * reported,
-                         "clock_mw": 1e3 * clock_sum, "report_clock_mw": 1e3 * groups["Clock"],
+                         "clock_mw": 1e3 * clock_sum, "no_output_mw": 1e3 * bare, "report_clock_mw": 1e3 * groups["Clock"],
                          "propagated_mw": 1e3 * sum(logs[window]["propagated"][group] for group in CELL_GROUPS)}
         parts[window] = {key: 1e3 * value for key, value in power.items()}
         units[window] = {key: [1e3 * value for value in values] for key, values in by_unit.items()}
@@ -493,6 +508,14 @@ def format_report(result, directions):
         lines.append(f"{window} / full {100 * ideal:.2f}% (limit {100 * limit:.0f}%), with propagated clocks {100 * propagated:.2f}%")
 
     lines.append("")
+    lines.append("window      clock tree mW  no output mW     sum mW  clock group mW  difference")
+    for window in DISPLAY:
+        item = check[window]
+        together = item["clock_mw"] + item["no_output_mw"]
+        lines.append(f"{window:10s} {item['clock_mw']:14.6f} {item['no_output_mw']:13.6f} {together:10.6f} "
+                     f"{item['report_clock_mw']:15.6f} {100 * (together / item['report_clock_mw'] - 1):+10.5f}%")
+
+    lines.append("")
     lines.append(f"{'part':44s}" + "".join(f"{TITLES[w] + ' mW':>15s}{'%':>7s}" for w in DISPLAY))
 
     def row(label, values):
@@ -502,6 +525,7 @@ def format_report(result, directions):
         row("clock " + branch, {w: result["parts"][w].get("clock " + branch, 0.0) for w in DISPLAY})
     for clock in ("clk", "sample_clk"):
         row(f"  of the trunk, {clock} buffers to no channel gate", {w: result["parts"][w].get("side trunk " + clock, 0.0) for w in DISPLAY})
+    row("cells without outputs (decap, antenna, fill)", {w: result["parts"][w].get("no output", 0.0) for w in DISPLAY})
     names = sorted({unit for w in DISPLAY for unit in result["units"][w]})
     for index, label in ((0, "registers"), (1, "logic")):
         for name in names:

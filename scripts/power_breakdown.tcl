@@ -39,11 +39,13 @@ report_activity_annotation
 puts "power ideal"
 report_power -digits 6
 
-# power of each cell
+# power of each cell, with its outputs and how many of them carry a clock
+# The timer puts a cell in its clock group when every output is a clock pin, so the decap, antenna and
+# fill cells, which have no output, land there too. The counts let the breakdown follow that rule.
 set scene [sta::cmd_scene]
 set fill_power {0.0 0.0 0.0 0.0}
 set table [open $out_dir/$window.cells.tsv w]
-puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+puts $table "instance\tcell\toutputs\tclock_outputs\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach inst [sta::network_leaf_instances] {
     set cell [get_property $inst ref_name]
     set power [sta::instance_power $inst $scene]
@@ -51,9 +53,16 @@ foreach inst [sta::network_leaf_instances] {
         set fill_power [lmap sum $fill_power value $power {expr {$sum + $value}}]
         continue
     }
-    puts $table [join [list [clean_name $inst] $cell {*}$power] \t]
+    set outputs [output_pins $inst]
+    set clocks 0
+    foreach pin $outputs {
+        if {[sta::is_clock $pin]} {
+            incr clocks
+        }
+    }
+    puts $table [join [list [clean_name $inst] $cell [llength $outputs] $clocks {*}$power] \t]
 }
-puts $table [join [list "(fill)" sg13g2_fill {*}$fill_power] \t]
+puts $table [join [list "(fill)" sg13g2_fill 0 0 {*}$fill_power] \t]
 close $table
 
 # clock trees

@@ -216,20 +216,27 @@ def parts(groups):
 def breakdown_split(result):
     split = {}
     for window in WINDOWS:
-        clock = sum(value for key, value in result["parts"][window].items() if key.startswith("clock "))
+        parts = result["parts"][window]
+        tree = sum(value for key, value in parts.items() if key.startswith("clock "))
         registers = sum(values[0] for values in result["units"][window].values())
         logic = sum(values[1] for values in result["units"][window].values())
-        split[window] = {"clock": clock, "registers": registers, "logic": logic}
+        split[window] = {"clock": tree + parts.get("no output", 0.0), "tree": tree,
+                         "no output": parts.get("no output", 0.0), "registers": registers, "logic": logic}
     return split
 
 
 def check_split(power, split, tolerance):
+    worst = {}
     for window in WINDOWS:
         typ = power["typ"][window]
+        worst[window] = 0.0
         for part in ("clock", "registers", "logic"):
-            if abs(split[window][part] - typ[part]) > tolerance * typ["cells"]:
+            difference = abs(split[window][part] - typ[part])
+            if difference > tolerance * typ["cells"]:
                 raise CheckError(f"{window}: the breakdown's {part} ({split[window][part]:.4f} mW) differs from "
                                  f"the power report's group ({typ[part]:.4f} mW)")
+            worst[window] = max(worst[window], difference / typ["cells"])
+    return worst
 
 
 # document
@@ -260,7 +267,8 @@ def heading(text):
     return [text, "=" * len(text), ""]
 
 
-def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation):
+def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
+              split_tolerance):
     typ = power["typ"]
     title = "Churubusco-BPM power report"
     lines = ["=" * len(title), title, "=" * len(title), ""]
@@ -294,16 +302,20 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
     lines += heading("Typical corner")
     lines += [paragraph(
         "Standard-cell power is split as the timer groups it. The clock tree holds the clock buffers, "
-        "inverters and clock gates, the registers hold the flip-flops with the internal power of their clock "
-        "pins, and the logic holds every other standard cell. Each cell's power contains the switching of "
-        "the net that it drives."), ""]
+        "inverters, clock gates and the clock mux, the registers hold the flip-flops with the internal power "
+        "of their clock pins, and the logic holds every other standard cell. Each cell's power contains the "
+        "switching of the net that it drives. The timer counts a cell in the clock tree when every output of "
+        "it carries a clock, which holds for cells without an output as well, so the clock tree row also "
+        f"contains the leakage of the decap, antenna and fill cells ({mw(split['idle']['no output'])} mW "
+        "at the typical corner)."), ""]
     rows = [[label] + [mw(typ[window][key]) for window in ORDER] for label, key in PARTS]
     lines += [table(["part, mW"] + [TITLES[window] for window in ORDER], rows), ""]
     lines += [paragraph(
         "At the typical corner the power was also summed cell by cell, with the clock tree found by following "
-        "each clock from its pad through buffers and gates. Those sums agree with the groups above within "
-        f"0.1% in every window. In every run at least {percent(annotation['min'], 2)} of the pins took their "
-        "activity from the VCD."), ""]
+        "each clock from its pad through buffers, inverters, gates and the mux, and the cells without an "
+        "output added to it. The generator stops if a sum differs from its group by more than "
+        f"{percent(split_tolerance, 2)} of the standard-cell power. In every run at least "
+        f"{percent(annotation['min'], 2)} of the pins took their activity from the VCD."), ""]
 
     lines += heading("Ratios")
     lines += [paragraph(
@@ -416,7 +428,8 @@ def main():
         windows = result["windows"]
         power = {"typ": {window: parts(logs[window]["ideal"]) for window in WINDOWS}}
         annotation = {"min": min(logs[window]["annotated"] for window in WINDOWS)}
-        check_split(power, breakdown_split(result), args.split_tolerance)
+        split = breakdown_split(result)
+        agreement = check_split(power, split, args.split_tolerance)
 
         # other corners from the same VCDs
         jobs = {}
@@ -451,7 +464,8 @@ def main():
     inputs = [("netlist", netlist), ("layout", def_file)] + \
              [(f"parasitics, {CORNER_TITLES[corner]}", spefs[corner]) for corner in CORNERS] + \
              [("sign-off report", os.path.join(args.signoff, "report.json"))]
-    write_doc(args.doc, args.run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation)
+    write_doc(args.doc, args.run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
+              args.split_tolerance)
 
     print(f"run {args.run}, commit {commit}")
     print(f"{'corner':6s} {'window':9s} {'clock':>8s} {'regs':>8s} {'logic':>8s} {'cells':>8s} {'sram':>8s} {'pads':>8s}")
@@ -462,6 +476,11 @@ def main():
                                                          ("clock", "registers", "logic", "cells", "sram", "pads")))
     for window, limit in LIMITS.items():
         print(f"{window} / full at typ {100 * ratios['typ'][window]:.2f}% (limit {100 * limit:.0f}%)")
+    for window in ORDER:
+        item = split[window]
+        print(f"split at typ {window:9s} clock tree {item['tree']:.6f} + no output {item['no output']:.6f} "
+              f"= {item['clock']:.6f} mW against {power['typ'][window]['clock']:.6f} mW, "
+              f"largest difference {100 * agreement[window]:.5f}% of cells")
     print(f"gated share {100 * gated['share']:.2f}%")
     print(f"wrote {args.doc}")
     print("power report: done")
