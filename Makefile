@@ -158,11 +158,9 @@ current-density:
 	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
 
 # power report of the final layout, named after its run (LAYOUT_RUN=name)
-# The clock tree that the breakdown walks reads 0.9% below the timer's clock group in idle on run r1,
-# a difference that was not traced, so the split is held to 1% of the groups.
 power-report:
 	@if [ -z "$(LAYOUT_RUN)" ]; then echo "power-report: give the layout's run name as LAYOUT_RUN"; exit 1; fi
-	python3 scripts/power_report.py $(LAYOUT_DIR) build/signoff/churubusco $(LAYOUT_RUN) --split-tolerance 0.01
+	python3 scripts/power_report.py $(LAYOUT_DIR) build/signoff/churubusco $(LAYOUT_RUN)
 
 # equivalence proofs of the surviving mutants against the RTL
 mutant-proofs:
