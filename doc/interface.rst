@@ -216,7 +216,8 @@ together                                        bunches are accepted after it is
 record read of a slot that is being overwritten each read of word 0 is one consistent record;
 by a train                                      words 1 to 7 come from the same copy
 coefficient write or read to an enabled channel served; the channel's coarse clock gate opens
-whose clock branch is stopped between trains    for the access, as for a disabled channel
+whose clock branch is stopped, while the chip   for the access, as for a disabled channel
+is idle
 ``clk`` stopped while samples arrive outside a  no FIFO overflow: outside a write span nothing is
 write span (no marker or disagreement in the    written, so neither ``STATUS`` [3] nor a record
 last 263 samples)                               flag is set

@@ -345,31 +345,40 @@ therefore possible only within a span.
 
 The FIFO's write side keeps a pending flag (a register in the ``sample_clk`` domain), set from
 the first write of a span until the write pointer equals the read pointer as the write side's
-synchronizer sees it, so that the read side has popped every entry that was written. The flag
-crosses to ``clk`` through a two-stage synchronizer clocked by the free-running ``clk``, ahead
-of the channel's coarse gate.
+synchronizer sees it, so that the read side has popped every entry that was written. On the read
+side, the synchronizers of the write pointer and of the overflow toggle are clocked by the
+free-running ``clk``, ahead of the channel's coarse gate, so a new entry or an overflow is seen
+while the branch is stopped.
 
 An enabled channel's ``sample_clk`` branch runs while its FIFO is within a span or its pending
-flag is set. Its ``clk`` branch runs while any of these holds: the synchronized pending flag,
-an entry at the FIFO head not yet popped, an overflow pulse in flight, a flush, the window
-control's own clock enable (a window or a closing bunch in progress, a result or a flag pulse
-still set, a marker or disagreement at the head), the datapath's branch enable, the phasor
-update, or the fitter busy. An SPI access to the channel's memories opens the ``clk`` branch
-whether the channel is enabled or not.
+flag is set. Its ``clk`` branch runs while any of these holds: an entry that the read side sees
+and has not popped, an overflow pulse in flight, the window control's own clock enable (a window
+or a closing bunch in progress, a result or a flag pulse still set, a marker or disagreement at
+the head), the datapath's branch enable, the phasor update, or the fitter busy. A flush and an
+SPI access to the channel's memories open the ``clk`` branch whether the channel is enabled or
+not, so that a flush also clears a disabled channel's read side.
 
 Every such condition is set while the channel has work and is cleared by the channel's own
-clocked state, so a branch stops only when its registers are at rest, and the first marker
-after a stop is held in the FIFO until the branch opens. The first marker after a stop is
-popped up to about six ``clk`` cycles later than with the branch running; the FIFO (eight
-entries) absorbs that delay without overflow, and the record latency and phasor loop, which are
-measured inside a train, are unchanged. A marker that arrives in the cycle in which the branch
-closes sets the pending flag again and reopens it. Scan shift (test mode) holds every gate open.
+clocked state, so a branch stops only when its registers are at rest. The first entry after a
+stop opens the ``clk`` branch in the cycle in which the write pointer's synchronizer shows it, so
+the first marker after a stop is popped on the same edge as with the branch running, and the
+FIFO fills no further than it does in a running train. A marker that arrives in the cycle in
+which a branch closes opens it again. The record latency and the phasor loop are unchanged.
+Scan shift (test mode) holds every gate open.
+
+The two coarse gates of a channel are the exception to the rule that each enable is registered:
+their enables are combinations of registers of the channel and of the free-running
+synchronizers, timed as clock-gating checks of the gate cells.
+
+A write span is counted in written samples, so while ``clk`` is stopped and the FIFO is full the
+span is stretched, and a marker that meets a full FIFO starts no span. Both need ``clk`` to be
+stopped, which lies outside normal operation.
 
 When the chip is armed and no train arrives, the following keep running: the marker capture
-registers, the marker vote, each channel's enable synchronizer, pending-flag synchronizer and
-coarse gates, the reset and SPI synchronizers, and the clock trunks up to every coarse gate.
-The channels' ``clk`` and ``sample_clk`` branches, the sample capture registers, the packer and
-the result port stay stopped.
+registers, the marker vote, each channel's enable synchronizer, the write pointer's and overflow
+toggle's synchronizers and the coarse gates, the reset and SPI synchronizers, and the clock
+trunks up to every coarse gate. The channels' ``clk`` and ``sample_clk`` branches, the sample
+capture registers, the packer and the result port stay stopped.
 
 Power targets
 -------------

@@ -43,14 +43,14 @@ module bpm_channel #(
   // coarse gates
   // An enabled channel's branches run only while it has work: from the first write of a FIFO
   // write span until every entry is popped and the window, datapath and overflow pulse are at
-  // rest. Between trains both branches stop. The core clock also opens for host accesses to the
-  // tables, whether the channel is enabled or not.
+  // rest. Between trains both branches stop. A flush and the host's accesses to the tables open
+  // the core clock whether the channel is enabled or not, so that a flush also reaches a disabled
+  // channel's read side.
   logic access_active;
   logic core_clk;
   logic sample_enable;
   logic converter_clk;
   logic write_pending;
-  logic fifo_pending;
   logic read_active;
   logic window_active;
   logic window_busy;
@@ -59,19 +59,11 @@ module bpm_channel #(
   logic fit_busy;
   logic core_active;
 
-  sync_cell u_pending_sync (
-    .clk   (clk),
-    .rst_n (clk_rst_n),
-    .d     (write_pending),
-    .q     (fifo_pending)
-  );
-
-  assign core_active = fifo_pending | read_active | window_active | datapath_enable | update_sum |
-                       fit_busy | flush;
+  assign core_active = read_active | window_active | datapath_enable | update_sum | fit_busy;
 
   clock_gate u_clk_gate (
     .clk         (clk),
-    .enable      ((enable & core_active) | coef_request | access_active),
+    .enable      ((enable & core_active) | flush | coef_request | access_active),
     .test_enable (test_enable),
     .gated_clk   (core_clk)
   );
@@ -101,6 +93,7 @@ module bpm_channel #(
     .sample_clk     (converter_clk),
     .sample_rst_n   (sample_rst_n),
     .clk            (core_clk),
+    .free_clk       (clk),
     .clk_rst_n      (clk_rst_n),
     .test_enable    (test_enable),
     .flush          (flush),

@@ -2,6 +2,7 @@ module sample_fifo (
   input  logic        sample_clk,
   input  logic        sample_rst_n,
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        clk_rst_n,
   input  logic        test_enable,
   input  logic        flush,
@@ -132,9 +133,8 @@ module sample_fifo (
 
   // write-side activity
   // Pending is set from the first write of a span until the read pointer, as the write side sees
-  // it, has caught up with every entry written. The channel's clk branch opens on it (through a
-  // synchronizer on the free-running clk) and its sample_clk branch stays open while it is set,
-  // so that the read pointer's synchronizer follows every pop before the branch stops.
+  // it, has caught up with every entry written. The channel's sample_clk branch stays open while it
+  // is set, so that the read pointer's synchronizer follows every pop before the branch stops.
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
       write_pending <= 1'b0;
@@ -153,11 +153,13 @@ module sample_fifo (
   end
 
   // read side
+  // The write pointer's and the overflow toggle's synchronizers run on the free-running clk, so a
+  // new entry or an overflow opens the channel's clk branch on the cycle in which it is seen.
   logic overflow_change;
 
   for (genvar i = 0; i < 4; i++) begin : g_write_sync
     sync_cell u_sync (
-      .clk   (clk),
+      .clk   (free_clk),
       .rst_n (clk_rst_n),
       .d     (write_gray[i]),
       .q     (write_gray_sync[i])
@@ -165,7 +167,7 @@ module sample_fifo (
   end
 
   sync_cell u_overflow_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (clk_rst_n),
     .d     (overflow_toggle),
     .q     (overflow_toggle_sync)
