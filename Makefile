@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -189,6 +189,10 @@ test: model
 		echo "passed channel bench: $$(grep -m1 'phasor_latency_cycles' $$log)"; \
 	else echo "failed channel bench ($$log)"; failed=$$((failed + 1)); fi; \
 	[ $$failed -eq 0 ]
+
+# the channel against release 1.0's channel around quiet gaps, with synchronizers as built and late
+wake-compare:
+	scripts/wake_compare.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) build/signoff $(LAYOUT_DIR)
