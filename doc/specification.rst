@@ -327,6 +327,8 @@ a channel's ``clk`` branch            coarse the channel enable together with th
                                              channel's memories
 a channel's ``sample_clk`` branch     coarse the channel enable together with the FIFO's write
                                              span or its pending flag
+a channel's synchronizer branch       coarse the channel enable, or a flush (the FIFO's write
+                                             pointer and overflow synchronizers)
 marker capture registers (three)      none   never gated, because the vote needs all three
 ===================================== ====== ====================================================
 
@@ -346,9 +348,9 @@ therefore possible only within a span.
 The FIFO's write side keeps a pending flag (a register in the ``sample_clk`` domain), set from
 the first write of a span until the write pointer equals the read pointer as the write side's
 synchronizer sees it, so that the read side has popped every entry that was written. On the read
-side, the synchronizers of the write pointer and of the overflow toggle are clocked by the
-free-running ``clk``, ahead of the channel's coarse gate, so a new entry or an overflow is seen
-while the branch is stopped.
+side, the synchronizers of the write pointer and of the overflow toggle are clocked by a
+``clk`` branch of their own, which stops only while the channel is disabled and no flush is in
+progress, so a new entry or an overflow is seen while the channel's ``clk`` branch is stopped.
 
 An enabled channel's ``sample_clk`` branch runs while its FIFO is within a span or its pending
 flag is set. Its ``clk`` branch runs while any of these holds: an entry that the read side sees
@@ -367,16 +369,16 @@ which a branch closes opens it again. The record latency and the phasor loop are
 Scan shift (test mode) holds every gate open.
 
 The two coarse gates of a channel are the exception to the rule that each enable is registered:
-their enables are combinations of registers of the channel and of the free-running
-synchronizers, timed as clock-gating checks of the gate cells.
+their enables are combinations of registers of the channel and of its synchronizers, timed as
+clock-gating checks of the gate cells.
 
 A write span is counted in written samples, so while ``clk`` is stopped and the FIFO is full the
 span is stretched, and a marker that meets a full FIFO starts no span. Both need ``clk`` to be
 stopped, which lies outside normal operation.
 
 When the chip is armed and no train arrives, the following keep running: the marker capture
-registers, the marker vote, each channel's enable synchronizer, the write pointer's and overflow
-toggle's synchronizers and the coarse gates, the reset and SPI synchronizers, and the clock
+registers, the marker vote, each enabled channel's enable synchronizer, the write pointer's and
+overflow toggle's synchronizers and the coarse gates, the reset and SPI synchronizers, and the clock
 trunks up to every coarse gate. The channels' ``clk`` and ``sample_clk`` branches, the sample
 capture registers, the packer and the result port stay stopped.
 

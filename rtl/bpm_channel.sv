@@ -61,6 +61,20 @@ module bpm_channel #(
 
   assign core_active = read_active | window_active | datapath_enable | update_sum | fit_busy;
 
+  // synchronizer branch
+  // The FIFO's write pointer and overflow synchronizers must follow the write side while the core
+  // branch is stopped, so they get a branch of their own that stops only for a disabled channel.
+  // A flush opens it too, so that the read side of a disabled channel is cleared to the write
+  // side's reset pointer.
+  logic sync_clk;
+
+  clock_gate u_sync_clk_gate (
+    .clk         (clk),
+    .enable      (enable | flush),
+    .test_enable (test_enable),
+    .gated_clk   (sync_clk)
+  );
+
   clock_gate u_clk_gate (
     .clk         (clk),
     .enable      ((enable & core_active) | flush | coef_request | access_active),
@@ -93,7 +107,7 @@ module bpm_channel #(
     .sample_clk     (converter_clk),
     .sample_rst_n   (sample_rst_n),
     .clk            (core_clk),
-    .free_clk       (clk),
+    .sync_clk       (sync_clk),
     .clk_rst_n      (clk_rst_n),
     .test_enable    (test_enable),
     .flush          (flush),

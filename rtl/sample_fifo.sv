@@ -2,7 +2,7 @@ module sample_fifo (
   input  logic        sample_clk,
   input  logic        sample_rst_n,
   input  logic        clk,
-  input  logic        free_clk,
+  input  logic        sync_clk,
   input  logic        clk_rst_n,
   input  logic        test_enable,
   input  logic        flush,
@@ -153,13 +153,14 @@ module sample_fifo (
   end
 
   // read side
-  // The write pointer's and the overflow toggle's synchronizers run on the free-running clk, so a
-  // new entry or an overflow opens the channel's clk branch on the cycle in which it is seen.
+  // The write pointer's and the overflow toggle's synchronizers run on a clock that stops only for
+  // a disabled channel, so a new entry or an overflow opens the channel's clk branch on the cycle
+  // in which it is seen.
   logic overflow_change;
 
   for (genvar i = 0; i < 4; i++) begin : g_write_sync
     sync_cell u_sync (
-      .clk   (free_clk),
+      .clk   (sync_clk),
       .rst_n (clk_rst_n),
       .d     (write_gray[i]),
       .q     (write_gray_sync[i])
@@ -167,7 +168,7 @@ module sample_fifo (
   end
 
   sync_cell u_overflow_sync (
-    .clk   (free_clk),
+    .clk   (sync_clk),
     .rst_n (clk_rst_n),
     .d     (overflow_toggle),
     .q     (overflow_toggle_sync)
