@@ -218,9 +218,40 @@ proc port_register {net depth} {
     return ""
 }
 
+# whether a clock net is reached through a multiplexer (the result port's launch clock)
+proc through_mux {net depth} {
+    if {$depth > 40 || $net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[string match *_mux* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                return [through_mux [$input getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return 0
+}
+
 # The head's clock branch is that of the pad's own port register where it lies in the chain's domain, so
-# that it arrives with the other port registers, and otherwise that of the chain's first register.
-proc head_clock_net {first scan_in} {
+# that it arrives with the other port registers, and otherwise that of the chain's first register. A
+# first register on the result port's launch clock lends no branch, since a head there would time its
+# scan input against the launch clock in the functional mode: the next register on clk does.
+proc head_clock_net {members scan_in} {
+    set first [lindex $members 0]
+    foreach member $members {
+        if {![through_mux [[$member findITerm CLK] getNet] 0]} {
+            set first $member
+            break
+        }
+    }
     set branch [[$first findITerm CLK] getNet]
     set register [port_register [pad_output_net $scan_in] 0]
     if {$register ne ""} {
@@ -233,7 +264,8 @@ proc head_clock_net {first scan_in} {
     return $branch
 }
 
-proc chain_head {chain first scan_in} {
+proc chain_head {chain members scan_in} {
+    set first [lindex $members 0]
     set head [odb::dbInst_create $::block $::head_master scan_head_$chain]
     set inverter [odb::dbInst_create $::block $::head_inverter_master scan_head_${chain}_inverter]
     set tie_low [odb::dbInst_create $::block $::tie_low_master scan_head_${chain}_tie_low]
@@ -241,7 +273,7 @@ proc chain_head {chain first scan_in} {
     set clock_net [odb::dbNet_create $::block scan_head_${chain}_clock]
     set low_net [odb::dbNet_create $::block scan_head_${chain}_low]
     set high_net [odb::dbNet_create $::block scan_head_${chain}_high]
-    [$inverter findITerm A] connect [head_clock_net $first $scan_in]
+    [$inverter findITerm A] connect [head_clock_net $members $scan_in]
     [$inverter findITerm Y] connect $clock_net
     [$tie_low findITerm L_LO] connect $low_net
     [$tie_high findITerm L_HI] connect $high_net
@@ -268,7 +300,7 @@ foreach members $ordered scan_in $scan_inputs {
     set first [lindex $members 0]
     set domain [lindex [clock_source [[$first findITerm CLK] getNet] 0] 0]
     if {$first ni $inverted && $domain ne $sample_clock_port} {
-        set members [linsert $members 0 [chain_head $chain $first $scan_in]]
+        set members [linsert $members 0 [chain_head $chain $members $scan_in]]
     }
     lappend headed $members
     incr chain
