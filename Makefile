@@ -176,6 +176,13 @@ BENCH_FILES := $(call design_list,["bench"]["files"])
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# the activity gating bench, registered as an extra bench in the sign-off configuration
+# Its RTL runs define GATING_PROBE, which also reads the channels' gate enables through the hierarchy.
+GATING_TOP := gating_tb
+gating_list = $(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(GATING_TOP)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(1)"]))')
+GATING_FILES := $(call gating_list,files)
+GATING_RUNS := $(call gating_list,plusargs)
+
 test: model
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
@@ -188,6 +195,12 @@ test: model
 	if $(SIM_RUN) $(RTL_FILES) tb/channel_tb.sv --top channel_tb > $$log 2>&1 && grep -q 'phasor_latency_cycles' $$log; then \
 		echo "passed channel bench: $$(grep -m1 'phasor_latency_cycles' $$log)"; \
 	else echo "failed channel bench ($$log)"; failed=$$((failed + 1)); fi; \
+	for run in $(GATING_RUNS); do \
+		log=$(SIM_DIR)/gating_$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
+		if $(SIM_RUN) -DGATING_PROBE $(RTL_FILES) $(GATING_FILES) --top $(GATING_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed gating $$run"; \
+		else echo "failed gating $$run ($$log)"; failed=$$((failed + 1)); fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # the channel against release 1.0's channel around quiet gaps, with synchronizers as built and late

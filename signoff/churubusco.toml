@@ -113,3 +113,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# activity gating at the pins: markers around each branch close, quiet stretches, table access,
+# enables and resets with the gates closed, and clk stopped outside and within a write span
+[[extra_bench]]
+top = "gating_tb"
+files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/gating_tb.sv"]
+plusargs = ["+test=close", "+test=quiet", "+test=access", "+test=enables", "+test=resets", "+test=overflow"]
+timescale = "1ns/1ps"
