@@ -5,9 +5,9 @@ Churubusco-BPM design review
 The plan was reviewed against the requirements by working concrete cases through it step by step,
 and only faults that could be shown with a failing case were reported. Findings R1 to R12 come
 from the first review and S1 to S3 from a second review of the fixed plan. Each of these was fixed
-in the design as the table says, and every testbench run named below passes on the frozen RTL.
-S4 to S6 come from a review of the layout's scan heads and change stages, described after the
-table.
+in the design as the table says, and every testbench run named below passes on the RTL of
+release 1.1. S4 to S6 come from a review of the layout's scan heads and change stages, and A1 to
+A5 from a review of the channels' activity gating, both described after the table.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,54 @@ table.
      - low
      - open
      - sign-off slack at the fast corner, which requires only a positive hold slack
+   * - A1
+     - A channel's first marker after a stop woke it through three synchronizers in series: the
+       pending flag to ``clk``, then the write pointer behind the opened gate, then the read
+       pointer back to ``sample_clk``. With each crossing taking its late outcome, the write side
+       counted eight unread entries at the ninth write, so the window's first sample was lost,
+       the record flagged an overflow and the next records of the train had wrong amplitudes.
+     - medium
+     - The write pointer's and the overflow toggle's synchronizers run on the free-running
+       ``clk`` and the pending flag's synchronizer is gone, so a new entry opens the branch in
+       the cycle in which it is seen and the first marker is popped on the same edge as in
+       release 1.0 (commit 32ddea2).
+     - ``make wake-compare``: 22 clock phases with synchronizers as built and one stage late,
+       bit-exact against release 1.0's channel, worst fill 4 of 8 (5 late); it fails all 44 runs
+       on commit 263641d
+   * - A2
+     - A channel disabled across an arming flush kept its read pointer, because the closed gate
+       hid the flush, while its ``sample_clk`` side was reset. Enabled again while disarmed, the
+       next marker gave up to three false overflow pulses and set ``STATUS`` [3]. Release 1.0
+       gave one, so finding R7's fix did not reach a disabled channel.
+     - low
+     - A flush opens the channel's ``clk`` branch whether the channel is enabled or not
+       (commit 32ddea2).
+     - gating bench, run ``test=rearm``
+   * - A3
+     - The channel bench holds its resets low from time zero, so in the RTL simulation
+       ``span_count`` stays unknown until the first marker and the coarse gate enables are unknown
+       in about a third of its cycles. Its train never stops a branch, so its pass shows nothing
+       about the gating.
+     - low
+     - none in the design. The channel bench is part of the released testbench and is not
+       changed. The stop and wake cases are in the gating bench and the wake comparison.
+     - gating bench (every run), ``make wake-compare``
+   * - A4
+     - The new row of the interface's Requests that meet said that a coefficient access to a
+       stopped channel is served between trains. While the chip is armed the access is dropped
+       and sets the configuration error, as the RTL does.
+     - low
+     - The row says "while the chip is idle".
+     - testbench ``spi`` run (coefficient write and read while armed, gates stopped)
+   * - A5
+     - The specification said that every clock gate enable is registered, but the new coarse
+       gate enables combine registers of the channel. It also gave the write span as 263 samples,
+       while the span counts written samples, so a full FIFO stretches it and a marker that meets
+       a full FIFO starts no span, as in release 1.0.
+     - low
+     - The specification's Channel activity states both. The coarse enables are timed as
+       clock-gating checks.
+     - sign-off slack (clock-gating setup and hold at every corner)
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in
@@ -185,3 +233,22 @@ every head counts as gated, and the shift port skew of ``clk`` is 0.96 ns agains
 engineering change forced with wider margins inserted 589 hold buffers and routed 1,122 nets
 again, ten clock leaves among them, and left every net routed, a legal placement and no router
 violation.
+
+Findings A1 to A5 come from a review of the channels' activity gating (commit 263641d) against
+the specification, worked cycle by cycle in both clock domains and each simulated at channel
+level against release 1.0's channel. These were found sound: a marker at each offset around the
+closing edge of either branch (the marker vote runs on the free-running ``sample_clk``, so the
+gate opens for the marker's own write); the first sample after a gate opens (all four pointers
+are equal at a stop and stay equal); the record latency and phasor loop after a stop, at
+spacings of 9 to 55 samples (155 results on the same edges as release 1.0); a coefficient access
+to an enabled channel with both gates closed; an enable change at 0 to 350 samples into a span,
+then arming; ``rst_n`` alone with the gates closed; a capture reset or arming during a train and
+up to 300 samples after its last marker; ``clk`` stopped outside a span (no overflow) and inside
+one (overflow flagged); scan shift with every gate closed (the test enable opens both gates, and
+the new registers are on ``clk`` and on the channel's ``sample_clk`` branch, so no chain mixes
+domains); a lone marker disagreement; the span's last sample and the clip at k = 255; the fitter,
+update and phasor write after the last pop; and every gate enable that depends on a register
+behind the same gate (each such term is set only while the gate is open, and outside events
+arrive through free-running logic, so nothing locks up). Gate-level and four-state runs and the
+timing of the new enable paths were not part of the review; sign-off's gatesim and slack cover
+them.
