@@ -165,7 +165,11 @@ table.
        both modes, on the scan path from ``u_channel_x.u_fifo.u_overflow_sync.stage1`` to
        ``u_channel_x.u_memory.coef_read_data[60]``.
      - low
-     - open
+     - The tree, routing and change stages time the slow and fast corners together, with the
+       fast Liberty of the cells and the SRAM, and repair hold at both to 0.05 ns, which binds at
+       the fast corner. Setup is still repaired where it binds, at the slow corner. A change
+       stage with nothing under its margins at either corner copies its input unchanged. Run h1
+       gave 0.070 ns of fast-corner hold in both modes at sign-off.
      - sign-off slack at the fast corner, which requires only a positive hold slack
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
@@ -175,7 +179,7 @@ the same path.
 Findings S4 to S6 come from a review of the scan head registers, the clock tree's skew bound of
 0.3 ns and the engineering-change stages after routing (commits 80c8a95, 57ee4a1, 64e175f and
 61e0e16), worked on the routed netlist and sign-off timing of run e9. S4 and S5 were settled in the
-specification, and S6 is open. The
+specification, and S6 in the layout flow. The
 following were found sound. The scan shift simulation passes on all eight chains, chains 0 to 6
 hold 473 or 474 registers, and no chain ends on a synchronizer's first stage. Between each head
 and its first register, hold and setup keep at least 17 ns in the shift mode and 0.8 ns in the

@@ -26,7 +26,7 @@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/3_place.odb flo
 $(LAYOUT_DIR)/4_1_shift_hold.odb: private LAYOUT_SDC = constraints/shift.sdc
 $(LAYOUT_DIR)/4_1_shift_hold.odb $(LAYOUT_DIR)/4_1_shift_hold.def &: $(LAYOUT_DIR)/4_cts.odb flow/hold_shift.tcl constraints/shift.sdc
 	$(call layout_stage,4_1_shift_hold,flow/hold_shift.tcl)
-	@grep -E '^worst slack' $(LAYOUT_DIR)/4_1_shift_hold.log
+	@grep -E '^worst slack min' $(LAYOUT_DIR)/4_1_shift_hold.log
 
 # global route, repair and antennas
 $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_1_shift_hold.odb flow/route_global.tcl
@@ -36,12 +36,16 @@ $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_1_shift_h
 # detailed route
 $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def &: $(LAYOUT_DIR)/5_1_grt.odb flow/route_detail.tcl
 	$(call layout_stage,5_2_route,flow/route_detail.tcl)
-	@grep -E '^(worst slack|tns)|Number of violations' $(LAYOUT_DIR)/5_2_route.log | tail -4
+	@grep -E '^(worst slack|tns)|Number of violations' $(LAYOUT_DIR)/5_2_route.log | tail -6
 
 # engineering change on the routed database, shift-mode hold first, then functional setup and hold
-# Each step times its mode on extracted wires and changes nothing where that mode meets its margins.
+# Each step times its mode on extracted wires, setup at the slow corner and hold at the slow and fast
+# corners, and changes nothing where that mode meets its margins.
+# The hold margin binds at the fast corner. Sign-off only asks for positive hold, but it extracts the
+# wires again, and the nets that a change routes anew come out of the router with other lengths than
+# the repair assumed, so 0.05 ns is kept in hand.
 ECO_SETUP_MARGIN := 0.05
-ECO_HOLD_MARGIN := 0.1
+ECO_HOLD_MARGIN := 0.05
 
 $(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_SDC = constraints/shift.sdc
 $(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_ENV += ECO_INPUT=5_2_route ECO_STAGE=5_3_eco_shift ECO_REPAIRS=hold \

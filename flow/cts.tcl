@@ -1,4 +1,5 @@
 set stage_input 3_place
+set with_fast_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # router hooks
@@ -22,9 +23,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # repair against the built tree
-# Hold is kept 0.1 ns clear, because hold into the SRAMs is judged at the fast corner and this session
-# times the slow one alone.
-set hold_margin 0.1
+# Setup binds at the slow corner and hold at the fast one. Hold is kept 0.05 ns clear at both, because
+# sign-off times the extracted wires, which the placement's estimates only approach, and the change
+# stages after routing repair what is left on the same extraction as sign-off.
+set hold_margin 0.05
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
@@ -33,15 +35,14 @@ detailed_placement
 check_placement -verbose
 check_supplies
 
-# timing at the slow corner
+# timing, setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
+report_corner_slacks
 report_tns -digits 3
-report_worst_slack -min -digits 3
-report_clock_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/4_cts_endpoints.txt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/4_cts_paths.txt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/4_cts_hold.txt
+report_clock_latency -corner slow -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $layout_dir/reports/4_cts_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/4_cts_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/4_cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/4_cts_limits.txt
 
 save_stage 4_cts

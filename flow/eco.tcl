@@ -1,4 +1,5 @@
 set stage_input $::env(ECO_INPUT)
+set with_fast_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -10,39 +11,20 @@ set repairs $::env(ECO_REPAIRS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# extracted wires
-# Sign-off's slow corner is the same extraction with its capacitance scaled by 1.12, so the written
-# file takes that scale before it is read back.
-set capacitance_scale 1.12
-proc extract_and_read {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::layout_dir/$name.spef
-    set file [open $::layout_dir/$name.spef]
-    set text [read $file]
-    close $file
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale PF" text]} {
-        error "eco: $name.spef has no capacitance unit of 1 PF"
-    }
-    set file [open $::layout_dir/$name.spef w]
-    puts -nonewline $file $text
-    close $file
-    read_spef $::layout_dir/$name.spef
-}
-
-proc worst_slacks {} {
-    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
+# Setup is judged at the slow corner and hold at both, where the fast one binds.
 extract_and_read ${stage}_before
-lassign [worst_slacks] setup_before hold_before
-puts "before: setup [format %.3f $setup_before] hold [format %.3f $hold_before]"
-report_checks -path_delay min_max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/${stage}_before.txt
+set setup_before [worst_slack -max -corner slow]
+set hold_slow_before [worst_slack -min -corner slow]
+set hold_fast_before [worst_slack -min -corner fast]
+puts [format "before: setup %.3f hold slow %.3f hold fast %.3f" $setup_before $hold_slow_before $hold_fast_before]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/${stage}_before.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $layout_dir/reports/${stage}_before.txt
 
 set failing 0
 if {"setup" in $repairs && $setup_before < $setup_margin} {
     set failing 1
 }
-if {"hold" in $repairs && $hold_before < $hold_margin} {
+if {"hold" in $repairs && min($hold_slow_before, $hold_fast_before) < $hold_margin} {
     set failing 1
 }
 
@@ -101,17 +83,21 @@ if {$failing} {
     detailed_route -output_drc $layout_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $layout_dir/reports/${stage}_antennas.txt
     check_supplies
+    save_stage $stage
+    extract_and_read $stage
 } else {
+    # An unchanged stage copies its input, so that nothing differs but the name.
     puts "eco: nothing to repair"
+    foreach suffix {odb def} {
+        file copy -force $layout_dir/$::env(ECO_INPUT).$suffix $layout_dir/$stage.$suffix
+    }
+    file rename -force $layout_dir/${stage}_before.spef $layout_dir/$stage.spef
 }
 
-save_stage $stage
-
-# timing at the slow corner on extracted wires
-extract_and_read $stage
-report_worst_slack -max -digits 3
+# timing on extracted wires, setup at the slow corner and hold at the fast one
+report_corner_slacks
 report_tns -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/${stage}_endpoints.txt
-report_checks -path_delay min_max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/${stage}_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $layout_dir/reports/${stage}_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/${stage}_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $layout_dir/reports/${stage}_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/${stage}_limits.txt

@@ -1,4 +1,5 @@
 set stage_input 5_4_eco
+set with_fast_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -19,15 +20,12 @@ check_antennas -report_file $layout_dir/reports/6_final_antennas.txt
 save_stage 6_final
 write_verilog -remove_cells [list $bond_pad $corner_cell {*}$io_fillers {*}$fill_cells] $layout_dir/6_final.v
 
-# timing at the slow corner on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/6_final.spef
-read_spef $layout_dir/6_final.spef
-report_worst_slack -max -digits 3
+# timing on extracted wires, setup at the slow corner and hold at the fast one
+extract_and_read 6_final
+report_corner_slacks
 report_tns -digits 3
-report_worst_slack -min -digits 3
-report_clock_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/6_final_endpoints.txt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_paths.txt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_hold.txt
+report_clock_latency -corner slow -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $layout_dir/reports/6_final_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/6_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/6_final_limits.txt

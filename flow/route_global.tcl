@@ -1,4 +1,5 @@
 set stage_input 4_1_shift_hold
+set with_fast_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -14,8 +15,8 @@ set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
 set congestion_report $layout_dir/reports/5_1_grt_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion_report
 
-# repair on global routes
-set hold_margin 0.1
+# repair on global routes, setup at the slow corner and hold at the fast one, as after the tree
+set hold_margin 0.05
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -31,15 +32,14 @@ check_antennas -report_file $layout_dir/reports/5_1_grt_antennas.txt
 check_placement -verbose
 check_supplies
 
-# timing at the slow corner
+# timing, setup at the slow corner and hold at the fast one
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
+report_corner_slacks
 report_tns -digits 3
-report_worst_slack -min -digits 3
-report_clock_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format end > $layout_dir/reports/5_1_grt_endpoints.txt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_paths.txt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_hold.txt
+report_clock_latency -corner slow -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $layout_dir/reports/5_1_grt_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 > $layout_dir/reports/5_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/5_1_grt_limits.txt
 
 # overflow

@@ -10,6 +10,11 @@ set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+# The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner, as at sign-off.
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set design churubusco
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 

@@ -135,6 +135,38 @@ interface, clock gating table and design review would all need the change. Relea
 gating of the frozen RTL, so both ratios stay open with the figures of run r1 (idle 18.0%, one
 channel off 72.3%, by the project's script on sign-off's extraction).
 
+Hold at the fast corner
+-----------------------
+
+Release 1.0 kept 0.033 ns of hold at sign-off's fast corner in both modes, which nothing in the
+flow designed (review finding S6). The tree, routing and change stages timed the slow corner
+alone and held hold 0.1 ns clear there in place of the fast corner.
+
+From the clock tree on, each stage now loads the slow and fast corners together, with the cells'
+and the SRAM's fast Liberty (its -55 C view, as at sign-off) and wire values at 0.88 / 1.12 of
+the slow ones. Each change stage reads its extraction for each corner with sign-off's scales of
+1.12 and 0.88. Hold is repaired at both corners to 0.05 ns, and the fast corner binds. Setup is
+repaired as before and binds at the slow corner. A change stage in which neither corner misses
+its margins copies its input database unchanged. Run h1 (this branch's RTL, commit 263641d) took
+the same netlist through the changed stages, beside run base with the flow as it was:
+
+======= ============ ============ ============ ============ ==========================
+run     setup (ns)   hold, slow   hold, fast   hold, fast   clocks and electrical
+        slow         (ns)         func (ns)    shift (ns)
+======= ============ ============ ============ ============ ==========================
+base    0.573        0.180        0.041        0.041        pass
+h1      0.435        0.212        0.070        0.070        pass
+======= ============ ============ ============ ============ ==========================
+
+The flow's last report of h1 gave 0.066 ns at the fast corner, 4 ps under sign-off's, and its
+change stages had nothing to repair. Forced to a margin of 0.1 ns on the same routed database,
+the shift stage added 506 hold buffers, routed 922 nets again without router violations and
+reached 0.100 ns. The two modes' fast-corner figures agree because the worst path in both is
+the same one, from ``u_result_port.clock_running`` to the scan data pin of
+``u_record_packer.last_re[14]``, which the functional mode times too.
+With both corners loaded, the generated clocks of the result port took their fast latency in
+this flow, so the hold paths into ``result_launch_clk`` matched a fast-corner-only session.
+
 Density
 -------
 

@@ -29,3 +29,5 @@ e9,synth,6_final,0.408,0.000,0.148,0,0,,,closure.rst,tree skew bound 0.3 ns; sig
 e10,synth,6_final,0.371,0.000,0.204,,0,,,closure.rst,tree skew bound 0.45 ns; sign-off slack and clocks pass; idle 18.5% and channel off 72.4%; not kept
 a3,synth,6_final,0.507,0.000,0.011,,0,,,closure.rst,prototype of channel clock gating on activity on an unmerged branch; bench and sign-off structure crossings slack clocks electrical pass; idle 9.6% and channel off 72.7%
 r1,synth,6_final,0.408,0.000,0.148,0,0,,35.09,release.rst,release build of commit 472d269 from a clean clone; SIGNOFF PASS (setup 0.530 ns and hold 0.033 ns); idle 18.0% and channel off 72.3% on sign-off's extraction
+base,synth,6_final,0.435,0.000,0.161,22,0,,,closure.rst,the flow of release 1.0 on the activity-gating RTL of commit 263641d; sign-off slack (0.573 and 0.041 ns at the fast corner) clocks and electrical pass
+h1,synth,6_final,0.286,0.000,0.066,18,0,,,closure.rst,tree routing and change stages time and repair hold at the slow and fast corners to 0.05 ns; sign-off hold 0.070 ns at the fast corner in both modes; clocks and electrical pass
