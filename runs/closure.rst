@@ -167,6 +167,63 @@ the same one, from ``u_result_port.clock_running`` to the scan data pin of
 With both corners loaded, the generated clocks of the result port took their fast latency in
 this flow, so the hold paths into ``result_launch_clk`` matched a fast-corner-only session.
 
+Constant clock power
+--------------------
+
+With the channels' branches gated on activity (commit 263641d) idle is no longer the binding ratio,
+and channel off is 0.2 points under its limit. The part of the clock tree that switches in every
+window, the two trunks and the branches to the ungated registers, drew 0.97 mW after the tree of
+run h1 and 0.95 mW after routing. The figures below are from ``scripts/power_breakdown.py`` at the
+typical corner, at the tree stage on the flow's placement estimates written as a SPEF, and after
+routing on the flow's extraction (``6_final.spef``). The ratios are from ``scripts/power_ratio.py``
+on the same inputs.
+
+The tree of h1 feeds the three coarse gates of each clock early and reaches the shallow groups (the
+results, control and SPI gates on ``clk``, the capture gates on ``sample_clk``) and the ungated
+registers through one shared line of buffers, up to nine in series, that balances all of them
+against the channels' deep subtrees. The first design gave each shallow group its own chain of
+``buf_2`` stages, below its gate where it has one, so that the trunk could feed every group early
+(runs t2 and t3, the latter with chains below the gates only). The trunk lost 0.07 mW, but the
+ungated registers, which sit in five places across the core and must keep their latency for the
+reset synchronizers' removal paths, the scan paths out of them and the shift-mode port skew, then
+needed a distribution of their own, which cost more than the shared line had:
+
+======= =========== =========== ============ ============ ========== =========
+run     clk trunk   clk         sample_clk   sample_clk   idle       channel
+        (mW)        ungated     trunk (mW)   ungated      ratio      off ratio
+                    (mW)                     (mW)
+======= =========== =========== ============ ============ ========== =========
+h1      0.399       0.164       0.225        0.183        9.62%      71.86%
+t2      0.329       0.291       0.219        0.183        9.9%       71.9%
+t3      0.362       0.275       0.197        0.192        10.1%      71.9%
+r2      0.319       0.164       0.192        0.175        9.01%      71.68%
+======= =========== =========== ============ ============ ========== =========
+
+That design was not kept. In every run most of the constant part is the large buffers and their
+wires, not the count of stages: a ``buf_16`` in the always-on part draws 0.04 to 0.055 mW whether it
+drives one load or four, and a ``buf_8`` about 0.017 mW. Run r2 keeps the tree of h1 and sizes the
+twelve ``buf_16`` of the always-on part (seven on ``clk``, five on ``sample_clk``) down to ``buf_8``
+after the tree is built. Their nets carry at most 0.3 pF, and the slew at their loads rises to at
+most 0.24 ns at the slow corner. After routing:
+
+======= =========== =========== ============ ============ ========== =========
+run     clk trunk   clk         sample_clk   sample_clk   idle       channel
+        (mW)        ungated     trunk (mW)   ungated      ratio      off ratio
+                    (mW)                     (mW)
+======= =========== =========== ============ ============ ========== =========
+h1      0.385       0.168       0.214        0.185        9.7%       71.7%
+r2      0.305       0.169       0.178        0.172        9.1%       71.6%
+======= =========== =========== ============ ============ ========== =========
+
+The constant part falls by 0.13 mW, 13%, and the cell power of the three windows by 0.08 to
+0.10 mW. Sign-off passes slack, clocks and electrical on r2: setup 0.552 ns at the slow corner, hold
+0.079 ns at the fast corner in both modes, removal 0.296 ns (0.235 ns on h1). The resized buffers
+lie mostly on the line to the ungated registers, which now arrive about 0.38 ns later at the slow
+corner against 0.1 ns for the channels' registers. The falling-edge ``result_clk`` divider is the
+furthest register from the mean in shift mode, at 1.137 ns against the bound of 1.2 ns (0.99 ns on
+h1, at a scan head). That margin was not widened. Setting the ungated registers' latency apart
+from the rest, as a tree with latency targets per group would, was not built.
+
 Density
 -------
 

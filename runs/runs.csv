@@ -31,3 +31,6 @@ a3,synth,6_final,0.507,0.000,0.011,,0,,,closure.rst,prototype of channel clock g
 r1,synth,6_final,0.408,0.000,0.148,0,0,,35.09,release.rst,release build of commit 472d269 from a clean clone; SIGNOFF PASS (setup 0.530 ns and hold 0.033 ns); idle 18.0% and channel off 72.3% on sign-off's extraction
 base,synth,6_final,0.435,0.000,0.161,22,0,,,closure.rst,the flow of release 1.0 on the activity-gating RTL of commit 263641d; sign-off slack (0.573 and 0.041 ns at the fast corner) clocks and electrical pass
 h1,synth,6_final,0.286,0.000,0.066,18,0,,,closure.rst,tree routing and change stages time and repair hold at the slow and fast corners to 0.05 ns; sign-off hold 0.070 ns at the fast corner in both modes; clocks and electrical pass
+t2,synth,4_cts,0.522,0.000,0.046,,,,,closure.rst,buf_2 delay chains for the shallow clock groups and the ungated registers ahead of the tree; constant clock power up 0.05 mW; idle 9.9% and channel off 71.9%; not kept
+t3,synth,4_cts,0.536,0.000,0.051,,,,,closure.rst,the chains of t2 below the shallow gates only; constant clock power up 0.05 mW; idle 10.1% and channel off 71.9%; not kept
+r2,synth,6_final,0.350,0.000,0.080,18,0,,,closure.rst,always-on clock buffers sized from buf_16 to buf_8; constant clock power down 0.13 mW; idle 9.1% and channel off 71.6%; sign-off slack clocks and electrical pass
