@@ -461,6 +461,22 @@ module gating_tb;
                            what, core_gate, sample_gate));
     endtask
 
+    wire [15:0] fifo_pointers[3] = '{
+        {dut.u_core.u_channel_x.u_fifo.write_gray, dut.u_core.u_channel_x.u_fifo.write_gray_sync,
+         dut.u_core.u_channel_x.u_fifo.read_gray, dut.u_core.u_channel_x.u_fifo.read_gray_sync},
+        {dut.u_core.u_channel_y.u_fifo.write_gray, dut.u_core.u_channel_y.u_fifo.write_gray_sync,
+         dut.u_core.u_channel_y.u_fifo.read_gray, dut.u_core.u_channel_y.u_fifo.read_gray_sync},
+        {dut.u_core.u_channel_ref.u_fifo.write_gray, dut.u_core.u_channel_ref.u_fifo.write_gray_sync,
+         dut.u_core.u_channel_ref.u_fifo.read_gray, dut.u_core.u_channel_ref.u_fifo.read_gray_sync}};
+
+    task automatic probe_flushed(input string what);
+        @(negedge clk);
+        for (int c = 0; c < 3; c++)
+            if (fifo_pointers[c] != 16'h0000)
+                fail($sformatf("probe: %s: channel %0d FIFO pointers (write, write synchronized, read, read synchronized) %h, expected 0000",
+                               what, c, fifo_pointers[c]));
+    endtask
+
     function automatic string probe_lengths(input int c);
         string text = "";
         int length;
@@ -475,6 +491,9 @@ module gating_tb;
     endtask
 
     task automatic probe_closed(input string what, input bit [2:0] channels = 3'b111);
+    endtask
+
+    task automatic probe_flushed(input string what);
     endtask
 
     function automatic string probe_lengths(input int c);
@@ -762,6 +781,66 @@ module gating_tb;
         status_check(16'h0008, "clk stopped within a write span", 16'h00FC);
     endtask
 
+    // X and the reference disabled across an arming flush, enabled again while disarmed, then markers
+    // Each round drives the first marker one sample later after the last sclk rise of the enable
+    // write, so that the markers cover the 15 cycles in which a read side that the flush missed
+    // would still be catching up with the write side.
+    localparam int REARM_ROUNDS = 8;
+    localparam realtime REARM_FIRST_NS = 10.0;
+    localparam realtime SELECT_GAP_NS = 300.0;
+
+    task automatic test_rearm();
+        bench_case train = load_case("rearm_train");
+        bench_case partial = load_case("rearm_partial");
+        bench_case idle = load_case("rearm_idle");
+        bit [15:0] disabled;
+        realtime lag;
+        string round_name;
+        if (train == null || partial == null || idle == null)
+            return;
+
+        apply_config(train);
+        reg_write(STATUS, STICKY_BITS);
+        arm();
+        play(train);
+        finish_case(train);
+        disabled = written(partial, CHANNEL_ENABLE);
+
+        for (int round = 0; round < REARM_ROUNDS; round++) begin
+            lag = REARM_FIRST_NS + 10.0 * round;
+            round_name = $sformatf("round %0d (marker %0.0f ns after the enable write)", round, lag);
+
+            // disabled at rest, through the flush and a train
+            reg_write(CHANNEL_ENABLE, disabled);
+            arm();
+            probe_flushed({round_name, " after arming with channels disabled"});
+            play(partial);
+            finish_case(partial);
+            status_check(16'h0000, {round_name, " before the markers"});
+
+            // enabled while disarmed, the markers timed from the write's last sclk rise
+            // The frame must start on the sample_clk edge, so the wait covers the gap between frames.
+            #(SELECT_GAP_NS);
+            @(posedge sample_clk);
+            fork
+                reg_write(CHANNEL_ENABLE, 16'h0007);
+                begin
+                    repeat (32) @(posedge spi_sclk);
+                    #(lag - 1.0);
+                    queue_case(idle);
+                end
+            join
+            wait_stream_done();
+            status_check(16'h0000, {round_name, " after the markers"});
+
+            // armed again, every channel exact
+            arm();
+            play(train);
+            finish_case(train);
+        end
+        status_check(16'h0000, "after the last train");
+    endtask
+
     // start and verdict
     realtime watchdog_ns = 5_000_000.0;
 
@@ -778,6 +857,7 @@ module gating_tb;
             "enables": test_enables();
             "resets": test_resets();
             "overflow": test_overflow();
+            "rearm": test_rearm();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -155,6 +155,38 @@ def overflow_inside():
     return fill(case, markers, markers[-1] + 64)
 
 
+# A train writes from its first marker to 263 samples after its last, so these spacings leave every
+# FIFO pointer one entry past zero, and the read side of a re-enabled channel then has the most
+# to catch up if a flush missed it.
+REARM_SPACINGS = (20, 23, 18, 21, 16, 23)
+REARM_DISABLED = 0x2
+
+
+def rearm_train():
+    case = base_case("rearm_train")
+    markers = [LEAD_IN]
+    for spacing in REARM_SPACINGS:
+        markers.append(markers[-1] + spacing)
+    assert (markers[-1] - markers[0] + CLIP_GAP) % 16 == 1
+    return fill(case, markers, markers[-1] + 64)
+
+
+# the train that runs with X and the reference disabled across the arming flush
+def rearm_partial():
+    case = base_case("rearm_partial")
+    case.enables = REARM_DISABLED
+    markers = [LEAD_IN, LEAD_IN + 18, LEAD_IN + 18 + 22]
+    return fill(case, markers, markers[-1] + 64)
+
+
+# markers that arrive while the chip is disarmed, so no record is expected
+def rearm_idle():
+    case = base_case("rearm_idle")
+    case.disarmed = True
+    markers = [0, 19]
+    return fill(case, markers, markers[-1] + 16)
+
+
 BUILDERS = (
     close_sweep,
     quiet_gaps,
@@ -166,6 +198,9 @@ BUILDERS = (
     access_tables,
     overflow_outside,
     overflow_inside,
+    rearm_train,
+    rearm_partial,
+    rearm_idle,
 )
 
 
@@ -182,8 +217,9 @@ def build(output, quiet=False):
         records = [record.word() for record in chip.records]
 
         # A record is complete when every enabled channel has closed its window, so with no channel
-        # enabled none is emitted. The model still emits them, so they are dropped here.
-        if case.enables == 0:
+        # enabled none is emitted, and no bunch opens while the chip is disarmed. The model still
+        # emits them, so they are dropped here.
+        if case.enables == 0 or getattr(case, "disarmed", False):
             records = []
         last_bunch = chip.last_bunch_words()
         folder = output / case.name
