@@ -115,7 +115,8 @@ from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
 # activity gating at the pins: markers around each branch close, quiet stretches, table access,
-# enables and resets with the gates closed, and clk stopped outside and within a write span
+# enables and resets with the gates closed, clk stopped outside and within a write span, and a channel
+# disabled across an arming flush and enabled again while disarmed
 [[extra_bench]]
 top = "gating_tb"
 files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/gating_tb.sv"]
