@@ -34,3 +34,8 @@ h1,synth,6_final,0.286,0.000,0.066,18,0,,,closure.rst,tree routing and change st
 t2,synth,4_cts,0.522,0.000,0.046,,,,,closure.rst,buf_2 delay chains for the shallow clock groups and the ungated registers ahead of the tree; constant clock power up 0.05 mW; idle 9.9% and channel off 71.9%; not kept
 t3,synth,4_cts,0.536,0.000,0.051,,,,,closure.rst,the chains of t2 below the shallow gates only; constant clock power up 0.05 mW; idle 10.1% and channel off 71.9%; not kept
 r2,synth,6_final,0.350,0.000,0.080,18,0,,,closure.rst,always-on clock buffers sized from buf_16 to buf_8; constant clock power down 0.13 mW; idle 9.1% and channel off 71.6%; sign-off slack clocks and electrical pass
+g1,synth,6_final,0.435,0.000,0.161,22,0,,35.13,power_recovery.rst,activity gating with the pending flag's synchronizer (commit 263641d) on the flow of release 1.0; sign-off slack clocks and electrical pass; idle 9.6% and channel off 71.8% on sign-off's extraction
+g2,synth,6_final,0.150,0.000,0.237,1,0,,35.11,power_recovery.rst,write pointer and overflow synchronizers on the free-running clk (review finding A1); sign-off slack clocks and electrical pass; idle 11.3% and channel off 72.1%
+g3,synth,6_final,-2.165,-2.165,-2.558,15,0,,35.11,power_recovery.rst,synchronizers on a branch that stops for a disabled channel; a scan head on the result port's launch clock fails setup and hold in the functional mode; idle 11.8% and channel off 72.1%
+g4,synth,6_final,0.355,0.000,0.190,33,0,,35.11,power_recovery.rst,scan head clock branch from the chain's next clk register; sign-off slack clocks and electrical pass; idle 11.8% and channel off 71.7%
+g5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,power_recovery.rst,g4 with the fast-corner hold repair and the always-on clock buffers at buf_8; sign-off slack (0.496 and 0.076 ns) clocks and electrical pass; idle 11.2% and channel off 71.7%; release candidate
