@@ -201,6 +201,9 @@ test: model
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed gating $$run"; \
 		else echo "failed gating $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
+	if WAKE_OUT=$(SIM_DIR)/wake_compare scripts/wake_compare.sh > $(SIM_DIR)/wake_compare.log 2>&1; then \
+		echo "passed wake comparison: $$(tail -1 $(SIM_DIR)/wake_compare.log)"; \
+	else echo "failed wake comparison ($(SIM_DIR)/wake_compare.log)"; failed=$$((failed + 1)); fi; \
 	[ $$failed -eq 0 ]
 
 # the channel against release 1.0's channel around quiet gaps, with synchronizers as built and late
