@@ -278,6 +278,10 @@ class Chip:
         self.emit(record)
 
     def emit(self, record):
+        # a record is complete when every enabled channel has closed its window, so with every
+        # channel disabled none is emitted
+        if self.enables == 0:
+            return
         self.records.append(record)
         self.last_record = record
 

@@ -216,9 +216,8 @@ def build(output, quiet=False):
         chip = bpm_model.run(writes, case.samples, case.end_mode, BASIS_COUNT)
         records = [record.word() for record in chip.records]
 
-        # A record is complete when every enabled channel has closed its window, so with no channel
-        # enabled none is emitted, and no bunch opens while the chip is disarmed. The model still
-        # emits them, so they are dropped here.
+        # No bunch opens while the chip is disarmed, which the model does not follow, so those
+        # records are dropped here. With no channel enabled the model emits none itself.
         if case.enables == 0 or getattr(case, "disarmed", False):
             records = []
         last_bunch = chip.last_bunch_words()
