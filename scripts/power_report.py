@@ -275,8 +275,9 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
     lines += [paragraph(
         "The Churubusco-BPM draws its core power from VDD, which feeds the standard cells and the seven "
         "SRAMs, and its pad power from the I/O ring. Power is saved by stopping clocks alone: fine clock "
-        "gates follow the valid bits of the channel pipelines, and a disabled channel's coarse gates stop its "
-        "clock branches and deselect its SRAMs."), ""]
+        "gates follow the valid bits of the channel pipelines, each channel's coarse gates stop its clock "
+        "branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs "
+        "are deselected."), ""]
     lines += [paragraph(
         f"The figures are those of layout run {run}, taken in the three windows of the workload run at the "
         "slow, typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout "
@@ -297,7 +298,8 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
     lines += [paragraph(
         "The full-load window is a train of 40 bunches at the minimum spacing and 40 at irregular spacing "
         "with every channel enabled. The idle window has the chip armed and the converters running with no "
-        "marker. The channel-off window repeats such a train with one dipole channel disabled."), ""]
+        "marker. The channel-off window replays the full-load train with one dipole channel (Y) "
+        "disabled."), ""]
 
     lines += heading("Typical corner")
     lines += [paragraph(
