@@ -78,3 +78,38 @@ The lock, design, bench, coverage and mutants checks were run again with the ben
 (``build/mutants_final``). The bench and coverage passed, and the mutants check caught 28 of the
 30 drawn over all modules (26 needed) and 19 of the 20 in control logic (14 needed), with 3, 22
 and 103 left as survivors. Sign-off's own analysis does not read the proofs.
+
+Release 1.1
+-----------
+
+With the channels' activity gating the draw changed. The sign-off run of release run r3 caught 27
+of the 30 mutants drawn over all modules (26 needed) and 18 of the 20 in control logic (14
+needed), with the locked bench and the gating bench together. Mutants 3, 22 and 103 survive as
+before. Mutant 1 is now a different change, and mutant 105 is new:
+
+======= =========================================== ============================================
+mutant  change                                      outcome
+======= =========================================== ============================================
+1       reference FIFO's ``write_pending`` never    survives every run; a miter of
+        reset                                       ``bpm_channel`` with free clocks and resets
+                                                    tells it apart in 11 s; open
+105     ``fit_busy`` stuck at 1 in the reference    survives sign-off's runs; caught by the gate
+        channel's ``core_active``                   probe of ``make test``
+======= =========================================== ============================================
+
+Mutant 105 holds the reference channel's ``clk`` branch open whenever the channel is enabled.
+That changes power and no port, so no run of sign-off's benches can see it. The gating bench's
+RTL runs in ``make test`` define ``GATING_PROBE``, which reads the gate enables through the
+hierarchy, and on a copy of the RTL with the mutation the runs ``close``, ``quiet``, ``access``
+and ``resets`` fail 4, 4, 10 and 6 of the probe's checks. The probe is compiled out for the
+netlists and for sign-off, so sign-off counts the mutant as a survivor.
+
+Mutant 1 leaves the write side's pending flag without reset. From reset the flag is written on
+the first edge of the channel's ``sample_clk`` branch, and a capture reset comes with a flush of
+the read side, which brings the read pointer back to the write side's, so the flag falls again
+within a few edges. Every bench run, the gating bench with its probe (``close``, ``quiet``,
+``access``, ``resets``) and the wake comparison pass on a copy of the RTL with the mutation. The
+miter of ``scripts/mutant_proofs.sh`` with the FIFO unboxed found a difference in 11 s
+(``Networks are NOT EQUIVALENT``), but it lets the ``sample_clk`` reset and the flush act
+independently, which the chip never does, and its counterexample was not traced. No test catches
+the mutant and no proof was added, so it stays open.
