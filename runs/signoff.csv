@@ -1,23 +1,23 @@
 name,figure,value
 churubusco,bench_bunch_rate_khz,6250
-churubusco,bench_chan_off_end_ns,1.52549e+06
-churubusco,bench_chan_off_start_ns,1.50189e+06
+churubusco,bench_chan_off_end_ns,1.34271e+06
+churubusco,bench_chan_off_start_ns,1.31869e+06
 churubusco,bench_full_end_ns,1.1223e+06
 churubusco,bench_full_start_ns,1.09828e+06
 churubusco,bench_idle_end_ns,86494
 churubusco,bench_idle_start_ns,66504
 churubusco,bench_record_latency_cycles,14.37
-churubusco,cell_area_um2,636816
+churubusco,cell_area_um2,642722
 churubusco,core_area_um2,3.83651e+06
 churubusco,die_area_um2,7.0756e+06
-churubusco,excepted_endpoints,886
+churubusco,excepted_endpoints,892
 churubusco,exceptions,18
-churubusco,hold_slack_ns,0.032962
+churubusco,hold_slack_ns,0.076426
 churubusco,max_delays_ns,7.2
 churubusco,multicycles,3
 churubusco,period_ns,7.2727
-churubusco,power_mw,44.3275
-churubusco,setup_slack_ns,0.529607
-churubusco,synth_cells,39248
-churubusco,timed_endpoints,23705
-churubusco,wire_length_um,2.27618e+06
+churubusco,power_mw,44.1006
+churubusco,setup_slack_ns,0.496211
+churubusco,synth_cells,39377
+churubusco,timed_endpoints,23729
+churubusco,wire_length_um,2.32258e+06
