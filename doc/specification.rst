@@ -756,4 +756,10 @@ Release
 Release 1.0 is commit 472d269, the layout flow of the RTL of commit c779f58. Its build from a clean
 checkout (layout run r1) passed the whole sign-off and its release bars. The idle and
 channel-off power targets of the section Power targets are not met by that release (18.0% and
-72.3% of full load).
+72.3% of full load, the latter with the channel-off train of that release).
+
+Release 1.1 is commit c22bba2. It adds the channels' activity gating (section Channel activity),
+measures the channel-off window on the full-load train, and lays the design out with hold repaired
+at the fast corner and smaller always-on clock buffers. Its build from a clean checkout (layout
+run r3) passed the whole sign-off and its release bars, and meets every power target of the
+section Power targets: idle is 11.2% and one dipole channel off 71.7% of full load.
