@@ -400,6 +400,21 @@ module gating_tb;
     int close_lengths[3][int];
 
 `ifdef GATING_PROBE
+    // A random start draws a register apart from the level of its asynchronous reset, and a
+    // derived reset drawn low never falls, so the registers behind closed clock gates would keep
+    // their drawn values through rst_n. Each derived reset is held high for the first 0.5 ns and then
+    // released, so that one whose driver is low falls and clears its registers, as the level does
+    // in silicon.
+    initial begin
+        force dut.u_core.clk_rst_n = 1'b1;
+        force dut.u_core.sample_rst_n = 1'b1;
+        force dut.u_core.u_result_port.forward_rst_n = 1'b1;
+        #0.5;
+        release dut.u_core.clk_rst_n;
+        release dut.u_core.sample_rst_n;
+        release dut.u_core.u_result_port.forward_rst_n;
+    end
+
     wire [2:0] core_gate = {dut.u_core.u_channel_ref.u_clk_gate.enable, dut.u_core.u_channel_y.u_clk_gate.enable,
                             dut.u_core.u_channel_x.u_clk_gate.enable};
     wire [2:0] sample_gate = {dut.u_core.u_channel_ref.u_sample_clk_gate.enable,
