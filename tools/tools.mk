@@ -21,6 +21,10 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify -DFUNCTIONAL $(SIM_MODELS)
 SIM_VERSION = $(shell $(SIM) --version)
+# one thread a run, for many runs side by side
+SIM_RUN_ONE = $(SIM) sim --threads 1 --build-threads 1 -nospecify -DFUNCTIONAL $(SIM_MODELS)
+# a start state of the design drawn at random from seed SEED, in two states
+SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(TOP)
 
 # equivalence
 EQUIV := eqcheck
