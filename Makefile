@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -135,7 +135,7 @@ signoff:
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 CHECKS := xcheck scan-shift gated-share power-ratio current-density
-export SIM_RUN
+export SIM_RUN SIM_RUN_ONE SIM_RANDOM_START
 
 checks:
 	@failed=0; for check in $(CHECKS); do \
@@ -205,6 +205,10 @@ test: model
 		echo "passed wake comparison: $$(tail -1 $(SIM_DIR)/wake_compare.log)"; \
 	else echo "failed wake comparison ($(SIM_DIR)/wake_compare.log)"; failed=$$((failed + 1)); fi; \
 	[ $$failed -eq 0 ]
+
+# the released and gating benches from random start states, with the listed misses of tb/pending
+random-starts:
+	python3 scripts/random_starts.py
 
 # the channel against release 1.0's channel around quiet gaps, with synchronizers as built and late
 wake-compare:
