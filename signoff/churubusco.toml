@@ -119,6 +119,6 @@ to_ns = "full_end_ns"
 # disabled across an arming flush and enabled again while disarmed
 [[extra_bench]]
 top = "gating_tb"
-files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/gating_tb.sv"]
+files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/cell_probe.sv", "tests/gating_tb.sv"]
 plusargs = ["+test=close", "+test=quiet", "+test=access", "+test=enables", "+test=resets", "+test=overflow", "+test=rearm"]
 timescale = "1ns/1ps"

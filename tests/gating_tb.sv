@@ -390,7 +390,7 @@ module gating_tb;
         reg_write(STATUS, STICKY_BITS);
     endtask
 
-    // gate probe, for RTL runs only: netlists have no channel hierarchy
+    // gate probe
     int core_closes[3] = '{0, 0, 0};
     int core_opens[3] = '{0, 0, 0};
     int sample_opens[3] = '{0, 0, 0};
@@ -399,35 +399,25 @@ module gating_tb;
     int shortest_close[3] = '{0, 0, 0};
     int close_lengths[3][int];
 
-`ifdef GATING_PROBE
-    // A random start draws a register apart from the level of its asynchronous reset, and a
-    // derived reset drawn low never falls, so the registers behind closed clock gates would keep
-    // their drawn values through rst_n. Each derived reset is held high for the first 0.5 ns and then
-    // released, so that one whose driver is low falls and clears its registers, as the level does
-    // in silicon.
-    initial begin
-        force dut.u_core.clk_rst_n = 1'b1;
-        force dut.u_core.sample_rst_n = 1'b1;
-        force dut.u_core.u_result_port.forward_rst_n = 1'b1;
-        #0.5;
-        release dut.u_core.clk_rst_n;
-        release dut.u_core.sample_rst_n;
-        release dut.u_core.u_result_port.forward_rst_n;
-    end
-
-    wire [2:0] core_gate = {dut.u_core.u_channel_ref.u_clk_gate.enable, dut.u_core.u_channel_y.u_clk_gate.enable,
-                            dut.u_core.u_channel_x.u_clk_gate.enable};
-    wire [2:0] sample_gate = {dut.u_core.u_channel_ref.u_sample_clk_gate.enable,
-                              dut.u_core.u_channel_y.u_sample_clk_gate.enable,
-                              dut.u_core.u_channel_x.u_sample_clk_gate.enable};
-    wire [2:0] sync_gate = {dut.u_core.u_channel_ref.u_sync_clk_gate.enable, dut.u_core.u_channel_y.u_sync_clk_gate.enable,
-                            dut.u_core.u_channel_x.u_sync_clk_gate.enable};
+    bit [2:0] core_gate;
+    bit [2:0] sample_gate;
+    bit [2:0] sync_gate;
     bit [2:0] core_seen = '1;
     bit [2:0] sample_seen = '1;
     bit probing = 1'b0;
+    string channel_names[3] = '{"x", "y", "ref"};
+
+    task automatic read_gates();
+        for (int c = 0; c < 3; c++) begin
+            core_gate[c] = cell_probe::enable({"u_core.u_channel_", channel_names[c], ".u_clk_gate.u_cell"});
+            sample_gate[c] = cell_probe::enable({"u_core.u_channel_", channel_names[c], ".u_sample_clk_gate.u_cell"});
+            sync_gate[c] = cell_probe::enable({"u_core.u_channel_", channel_names[c], ".u_sync_clk_gate.u_cell"});
+        end
+    endtask
 
     // the latch takes the enable at the rising edge, so it is read in the low phase before it
     always @(negedge clk) begin
+        read_gates();
         if (probing) begin
             for (int c = 0; c < 3; c++) begin
                 if (core_seen[c] && !core_gate[c]) begin
@@ -451,6 +441,7 @@ module gating_tb;
     end
 
     always @(negedge sample_clk) begin
+        read_gates();
         if (probing)
             for (int c = 0; c < 3; c++)
                 if (!sample_seen[c] && sample_gate[c])
@@ -471,11 +462,24 @@ module gating_tb;
 
     task automatic probe_closed(input string what, input bit [2:0] channels = 3'b111);
         @(negedge clk);
+        read_gates();
         if ((core_gate & channels) != 3'b000 || (sample_gate & channels) != 3'b000)
             fail($sformatf("probe: %s: clk gate enables %03b, sample_clk gate enables %03b, expected closed",
                            what, core_gate, sample_gate));
     endtask
 
+    function automatic string probe_lengths(input int c);
+        string text = "";
+        int length;
+        if (close_lengths[c].first(length))
+            do
+                text = {text, $sformatf(" %0d:%0d", length, close_lengths[c][length])};
+            while (close_lengths[c].next(length));
+        return text;
+    endfunction
+
+    // FIFO pointers, for RTL runs only: no other run keeps the channel hierarchy
+`ifdef GATING_PROBE
     wire [15:0] fifo_pointers[3] = '{
         {dut.u_core.u_channel_x.u_fifo.write_gray, dut.u_core.u_channel_x.u_fifo.write_gray_sync,
          dut.u_core.u_channel_x.u_fifo.read_gray, dut.u_core.u_channel_x.u_fifo.read_gray_sync},
@@ -491,29 +495,9 @@ module gating_tb;
                 fail($sformatf("probe: %s: channel %0d FIFO pointers (write, write synchronized, read, read synchronized) %h, expected 0000",
                                what, c, fifo_pointers[c]));
     endtask
-
-    function automatic string probe_lengths(input int c);
-        string text = "";
-        int length;
-        if (close_lengths[c].first(length))
-            do
-                text = {text, $sformatf(" %0d:%0d", length, close_lengths[c][length])};
-            while (close_lengths[c].next(length));
-        return text;
-    endfunction
 `else
-    task automatic probe_start();
-    endtask
-
-    task automatic probe_closed(input string what, input bit [2:0] channels = 3'b111);
-    endtask
-
     task automatic probe_flushed(input string what);
     endtask
-
-    function automatic string probe_lengths(input int c);
-        return "";
-    endfunction
 `endif
 
     // a marker at and around the cycle in which each clk branch closes after a clipped bunch
@@ -530,7 +514,6 @@ module gating_tb;
         probe_start();
         play(item);
         finish_case(item);
-`ifdef GATING_PROBE
         item.markers(found);
         for (int c = 0; c < 3; c++) begin
             $display("probe: channel %0d clk branch closed %0d times for %0d markers after a clip, closed cycles before reopening (cycles:count)%s",
@@ -540,7 +523,6 @@ module gating_tb;
             if (!close_lengths[c].exists(1))
                 fail($sformatf("probe: channel %0d never reopened one cycle after closing", c));
         end
-`endif
     endtask
 
     // first bunches after quiet stretches, with their record latency
@@ -564,13 +546,11 @@ module gating_tb;
             fail($sformatf("%0d first records after a quiet stretch timed, expected 9", timed_count));
         else if (worst_latency > 20.0)
             fail($sformatf("record latency %0.2f clk cycles after a quiet stretch, above 20", worst_latency));
-`ifdef GATING_PROBE
         for (int c = 0; c < 3; c++) begin
             $display("probe: channel %0d clk branch closed %0d times", c, core_closes[c]);
             if (core_closes[c] < 9)
                 fail($sformatf("probe: channel %0d closed %0d times, expected a close in every quiet stretch", c, core_closes[c]));
         end
-`endif
     endtask
 
     // SPI access to the tables and registers of enabled channels whose gates are closed
@@ -686,12 +666,10 @@ module gating_tb;
             play(item);
             finish_case(item);
             status_check(16'h0000, {names[n], " status"}, 16'h000C);
-`ifdef GATING_PROBE
             for (int c = 0; c < 3; c++)
                 if (!masks[n][c] && (core_opens[c] != 0 || sample_opens[c] != 0 || sync_cycles[c] != 0))
                     fail($sformatf("probe: disabled channel %0d opened its clk gate %0d times, its sample_clk gate %0d times and its synchronizer gate for %0d cycles in %s",
                                    c, core_opens[c], sample_opens[c], sync_cycles[c], names[n]));
-`endif
             #(SETTLE_NS);
         end
     endtask

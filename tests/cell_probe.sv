@@ -1,0 +1,68 @@
+`timescale 1ns/1ps
+
+package cell_probe;
+
+    bit gate_enable[string];
+
+    // instance path below the design, without escapes
+    function automatic string design_path(input string path);
+        string plain = "";
+        int start;
+        for (int i = 0; i < path.len(); i++)
+            if (path[i] != "\\" && path[i] != " ")
+                plain = {plain, path[i]};
+        start = 0;
+        for (int i = 0; i + 5 <= plain.len(); i++)
+            if (plain.substr(i, i + 4) == ".dut.") begin
+                start = i + 5;
+                break;
+            end
+        for (int i = plain.len() - 1; i >= start; i--)
+            if (plain[i] == ".")
+                return plain.substr(start, i - 1);
+        return plain;
+    endfunction
+
+    function automatic bit enable(input string gate_cell);
+        if (!gate_enable.exists(gate_cell))
+            $fatal(1, "cell probe: no clock gate cell %s", gate_cell);
+        return gate_enable[gate_cell];
+    endfunction
+
+endpackage
+
+module cell_probe_gate (
+    input wire gate
+);
+
+    string name;
+
+    initial begin
+        name = cell_probe::design_path($sformatf("%m"));
+        forever begin
+            cell_probe::gate_enable[name] = gate;
+            @(gate);
+        end
+    end
+
+endmodule
+
+// A random start draws a register apart from the level of its asynchronous reset, and a derived
+// reset drawn low never falls, so the registers behind closed clock gates would keep their drawn
+// values through rst_n. Every kit multiplexer output, the derived resets among them, is held high
+// for the first 0.5 ns and then released, so that a reset whose driver is low falls and clears its
+// registers, as the level does in silicon.
+module cell_probe_settle;
+
+    initial begin
+        force sg13g2_mux2_1.X = 1'b1;
+        #0.5;
+        release sg13g2_mux2_1.X;
+    end
+
+endmodule
+
+// The probes bind to kit cells because the cells keep their instance names in the RTL, in a
+// flattened copy of it and in both netlists, where no other internal name survives.
+bind sg13g2_slgcp_1 cell_probe_gate u_cell_probe (.gate(GATE));
+bind sg13g2_mux2_1 cell_probe_settle u_cell_settle ();
