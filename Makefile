@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts clean FORCE
+.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -134,7 +134,7 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
-CHECKS := xcheck scan-shift gated-share power-ratio current-density
+CHECKS := xcheck scan-shift gated-share power-ratio current-density netlist-benches
 export SIM_RUN SIM_RUN_ONE SIM_RANDOM_START
 
 checks:
@@ -156,6 +156,10 @@ power-ratio:
 
 current-density:
 	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
+
+# every extra bench of the sign-off configuration on the synthesized and the final netlist
+netlist-benches:
+	python3 scripts/netlist_benches.py --synth $(NETLIST) --final $(FINAL_NETLIST)
 
 # power report of the final layout, named after its run (LAYOUT_RUN=name)
 power-report:
