@@ -2,7 +2,7 @@
 
 package cell_probe;
 
-    bit gate_enable[string];
+    logic gate_enable[string];
 
     // instance path below the design, without escapes
     function automatic string design_path(input string path);
@@ -23,7 +23,7 @@ package cell_probe;
         return plain;
     endfunction
 
-    function automatic bit enable(input string gate_cell);
+    function automatic logic enable(input string gate_cell);
         if (!gate_enable.exists(gate_cell))
             $fatal(1, "cell probe: no clock gate cell %s", gate_cell);
         return gate_enable[gate_cell];

@@ -399,9 +399,9 @@ module gating_tb;
     int shortest_close[3] = '{0, 0, 0};
     int close_lengths[3][int];
 
-    bit [2:0] core_gate;
-    bit [2:0] sample_gate;
-    bit [2:0] sync_gate;
+    logic [2:0] core_gate;
+    logic [2:0] sample_gate;
+    logic [2:0] sync_gate;
     bit [2:0] core_seen = '1;
     bit [2:0] sample_seen = '1;
     bit probing = 1'b0;
@@ -463,7 +463,7 @@ module gating_tb;
     task automatic probe_closed(input string what, input bit [2:0] channels = 3'b111);
         @(negedge clk);
         read_gates();
-        if ((core_gate & channels) != 3'b000 || (sample_gate & channels) != 3'b000)
+        if ((core_gate & channels) !== 3'b000 || (sample_gate & channels) !== 3'b000)
             fail($sformatf("probe: %s: clk gate enables %03b, sample_clk gate enables %03b, expected closed",
                            what, core_gate, sample_gate));
     endtask
