@@ -514,6 +514,31 @@ module reset_tb;
         end
     endtask
 
+    // sample_clk branches after rst_n
+    // From rst_n until a marker reaches the capture registers, no span or pending write is left, so
+    // every channel's sample_clk gate must stay closed. The gate cells keep their names in every
+    // form of the design, so this check also runs on netlists and in sign-off.
+    string branch_names[3] = '{"x", "y", "ref"};
+    bit branches_quiet = 1'b0;
+    int branch_checks = 0;
+
+    always @(negedge rst_n)
+        branches_quiet = 1'b1;
+
+    always @(posedge sample_clk)
+        if (lanes[46] || lanes[30] || lanes[14])
+            branches_quiet = 1'b0;
+
+    always @(negedge sample_clk)
+        if (branches_quiet) begin
+            branch_checks++;
+            for (int c = 0; c < 3; c++)
+                if (cell_probe::enable({"u_core.u_channel_", branch_names[c], ".u_sample_clk_gate.u_cell"}) !== 1'b0)
+                    fail($sformatf("channel %s sample_clk gate enable %b after rst_n with no marker since",
+                                   branch_names[c],
+                                   cell_probe::enable({"u_core.u_channel_", branch_names[c], ".u_sample_clk_gate.u_cell"})));
+        end
+
     // reset probe, for RTL runs only: netlists have no hierarchy below the top
     int probe_checks[3] = '{0, 0, 0};
     int probe_asserts[3] = '{0, 0, 0};
@@ -1255,6 +1280,7 @@ module reset_tb;
     task automatic finish_run();
         int total;
         probe_report();
+        $display("sample_clk gates read closed after rst_n at %0d sample_clk edges", branch_checks);
         total = errors + u_spi.errors + u_result.errors;
         $display("test %s: %0d records matched, %0d checks failed, %0.1f ns", test_name, matched, total, $realtime);
         if (total == 0) begin
