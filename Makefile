@@ -187,6 +187,13 @@ gating_list = $(shell python3 -c 'import tomllib; bench = [b for b in tomllib.lo
 GATING_FILES := $(call gating_list,files)
 GATING_RUNS := $(call gating_list,plusargs)
 
+# the reset bench, another extra bench of the same top; its runs with the RTL probe and random
+# starts are in make random-starts
+extra_bench_list = $(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(1)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(2)"]))')
+RESET_TOP := reset_tb
+RESET_FILES := $(call extra_bench_list,$(RESET_TOP),files)
+RESET_RUNS := $(call extra_bench_list,$(RESET_TOP),plusargs)
+
 test: model
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
@@ -205,9 +212,18 @@ test: model
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed gating $$run"; \
 		else echo "failed gating $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
+	for run in $(RESET_RUNS); do \
+		log=$(SIM_DIR)/reset_$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
+		if $(SIM_RUN) $(RTL_FILES) $(RESET_FILES) --top $(RESET_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed reset $$run"; \
+		else echo "failed reset $$run ($$log)"; failed=$$((failed + 1)); fi; \
+	done; \
 	if WAKE_OUT=$(SIM_DIR)/wake_compare scripts/wake_compare.sh > $(SIM_DIR)/wake_compare.log 2>&1; then \
 		echo "passed wake comparison: $$(tail -1 $(SIM_DIR)/wake_compare.log)"; \
 	else echo "failed wake comparison ($(SIM_DIR)/wake_compare.log)"; failed=$$((failed + 1)); fi; \
+	if python3 scripts/random_starts.py > $(SIM_DIR)/random_starts.log 2>&1; then \
+		echo "passed random starts: $$(tail -1 $(SIM_DIR)/random_starts.log)"; \
+	else echo "failed random starts ($(SIM_DIR)/random_starts.log)"; failed=$$((failed + 1)); fi; \
 	[ $$failed -eq 0 ]
 
 # the released and gating benches from random start states, with the listed misses of tb/pending

@@ -146,14 +146,24 @@ The same define compiles the probe, which reads through the hierarchy:
 * the release time of the ``sample_clk`` domain, from which ``first_sample`` and the trains
   after a reset expect the first marker taken or lost.
 
-Netlists have no such hierarchy, so they run without the define from an X start. Sign-off must
-run the bench without it too: its mutant check builds a flat netlist of ``churubusco``, where
-``dut.u_core`` does not resolve (Verilator: ``Can't find definition of 'u_core'``). Without the
-settle, Verilator's random start (``+verilator+rand+reset+2``) does draw the registers in
-sign-off's own build, and 4 of 6 seeds of ``power_up`` then fail on the RTL: ``STATUS`` reads
-0008 after the power-up reset (seed 2), and ``result_valid`` and ``result_frame`` stay high
-through it (seeds 3, 4 and 6). Sign-off's runs therefore start from its own states (zeros for
-coverage, ones for mutants), and random starts are run with the probe.
+Netlists have no such hierarchy, and sign-off's mutant check builds a flat copy of
+``churubusco`` where ``dut.u_core`` does not resolve (Verilator: ``Can't find definition of
+'u_core'``), so those runs leave the define out. Without the settle, Verilator's random start
+(``+verilator+rand+reset+2``) does draw the registers in sign-off's own build, and 4 of 6 seeds
+of ``power_up`` then fail on the RTL: ``STATUS`` reads 0008 after the power-up reset (seed 2),
+and ``result_valid`` and ``result_frame`` stay high through it (seeds 3, 4 and 6). Sign-off's
+runs therefore start from its own states (zeros for coverage, ones for mutants), and random
+starts are run with the probe by ``make random-starts``.
+
+Two checks need no hierarchy, because they bind to the kit cells, which keep their instance
+names in the RTL, in the flat copy and in both netlists (``tests/cell_probe.sv``):
+
+* every kit multiplexer, the three reset multiplexers of ``reset_control`` among them, has its
+  output held high for the first 0.5 ns and then released, so that a derived reset whose
+  driver is low falls once;
+* from each fall of ``rst_n`` until a marker pin is high at a rising ``sample_clk`` edge, every
+  channel's ``sample_clk`` gate enable must read 0 at each falling ``sample_clk`` edge, because
+  no span and no pending write is left after the reset.
 
 Results
 -------
@@ -168,9 +178,14 @@ runs. The three failures are ``first_sample`` at every seed, the listed miss bel
 Without the define, Verilator passed all 16 runs of seeds 1 and 2 from a zero start and from an
 all-ones start, and sign-off's coverage check ran them as an extra bench (a copy of
 ``signoff/churubusco.toml`` under ``build/reset_tb/``, ``--only coverage``): all 16 pass, with
-lines at 99.2% and branches at 98.6% as before. The synthesized netlist
-``build/synth/churubusco.v`` in the build area passes all eight tests at seed 1 from X in the
-simulator, 3 to 11 s each. The final netlist was not run.
+lines at 99.2% and branches at 98.6% as before. These are the runs of the bench's
+``[[extra_bench]]`` entry.
+
+With the gate check added, ``make random-starts`` ran the eight tests with the probe from
+random starts 1 to 3 (24 runs) beside the released and gating benches: every run passed but
+``first_sample``, the listed miss below. ``make netlist-benches`` ran the 16 runs of the entry
+on the synthesized and the final netlist of release 1.1's layout from an X start, with the gate
+check: all 32 passed (``rst_traffic`` at seed 1 read the gates at 74,884 ``sample_clk`` edges).
 
 ============== ============ ================
 test           simulated    Verilator, s
@@ -220,16 +235,20 @@ Each mutant is a copy of ``rtl/`` under ``build/reset_tb/``.
        start, with outputs drawn high in the power-up reset, and ``rst_traffic`` also at 419 us
        (valid, frame and data high in ``rst_n`` mid-record)
 
-Mutant 1 stays invisible at the pins, because a flag left high only keeps the channel's
-``sample_clk`` branch open for one or two edges after the reset, so sign-off, which cannot
-define the probe, still counts it as a survivor. In mid-traffic the flag is high when the reset
-asserts and the branch's enable synchronizer closes the gate at once, so the flag is seen high
-for the whole reset in every seed.
+Mutant 1 is invisible at the pins, because a flag left high only keeps the channel's
+``sample_clk`` branch open for one edge after the reset. In mid-traffic the flag is high when
+the reset asserts and the branch's enable synchronizer closes the gate at once, so the flag is
+seen high for the whole reset in every seed, and the branch opens once when the synchronizer
+releases it. The gate check after ``rst_n`` sees that opening without the probe: on the copy with
+the reference channel alone mutated, ``rst_traffic``, ``overflow`` and ``together`` fail from an X
+start (``channel ref sample_clk gate enable 1 after rst_n with no marker since``), and the other
+five tests, which have no ``rst_n`` in mid-traffic, pass.
 
 Listed miss
 -----------
 
-``first_sample`` fails on the RTL with the probe, at every seed in both simulators. The
+``first_sample`` fails on the RTL with the probe, at every seed in both simulators. Its three
+random-start runs are listed in ``tb/pending`` and run by ``make random-starts``. The
 specification (Ports during and after reset) says that converter samples are captured from the
 first ``sample_clk`` edge after that domain leaves reset. A marker taken at that edge is lost,
 and one taken at the second edge opens its bunch::
@@ -246,14 +265,15 @@ cause, read from the RTL: the channel's enable synchronizer into the ``sample_cl
 reaches 1 only at the second rise after the release, so the FIFO write of the sample captured at
 the first rise gets no clock edge. The capture port's own enable synchronizer resets to 1. The
 section Arming and disarming lets samples within 300 ns after a flush be lost, which covers this
-behavior, so either the sentence under Ports during and after reset or the synchronizer's reset
-value has to change. Without the probe the test places every marker 300 ns after the flush and
-passes.
+behavior. The RTL meets that section, and the sentence under Ports during and after reset is
+read here as the capture registers' first sample, which the capture port does take. The
+specification does not say at which edge after a flush the channels take samples again. Without
+the probe the test places every marker 300 ns after the flush and passes.
 
 Not covered
 -----------
 
-* Random starts in sign-off, for the reason above, and mutant 1 in sign-off's mutant check.
+* Random starts in sign-off and on the netlists, for the reason above.
 * A reset edge in the same time step as a clock edge, which is metastable in silicon. No sweep
   aims at it, and the chip select sweep keeps 0.5 ns from the edge that leaves reset.
 * Arming while busy. A disarm with a bunch open and the next write are at least 3.4 us apart at
@@ -263,4 +283,4 @@ Not covered
   synchronizers, and disabled channels during a reset.
 * The fitter's accumulators and pipeline registers are not read by the probe, and the results
   buffer's SRAM has no reset value to check.
-* The final netlist, and the reset bench in ``make test``, which does not list it yet.
+* The probe's register reads on the netlists, which keep no hierarchy below the top.

@@ -57,6 +57,23 @@ def runs(design, config, seeds, misses):
                 "settle": True,
             }
         for extra in config.get("extra_bench", []):
+            if extra["top"] == "reset_tb":
+                tests = []
+                for plusargs in extra["plusargs"]:
+                    test = [arg for arg in plusargs.split() if arg.startswith("+test=")]
+                    if test and test[0] not in tests:
+                        tests.append(test[0])
+                for test in tests:
+                    yield {
+                        "bench": extra["top"],
+                        "files": extra["files"],
+                        "tops": [extra["top"]],
+                        "defines": ["RESET_PROBE"],
+                        "plusargs": [test, "+seed=%d" % seed],
+                        "seed": seed,
+                        "settle": True,
+                    }
+                continue
             if extra["top"] != "gating_tb":
                 continue
             for plusargs in extra["plusargs"]:
@@ -101,7 +118,7 @@ def simulate(run, simulator, random_start, rtl, period, out, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="released and gating bench runs from random start states")
+    parser = argparse.ArgumentParser(description="released, gating and reset bench runs from random start states")
     parser.add_argument("--seeds", default="1,2,3")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -125,9 +142,10 @@ def main():
     misses = listed_misses(ROOT / args.pending)
 
     todo = list(runs(design, config, seeds, misses))
-    if not any(run["bench"] == "gating_tb" for run in todo):
-        print("random-starts: no gating bench in signoff/churubusco.toml")
-        return 1
+    for top in ("gating_tb", "reset_tb"):
+        if not any(run["bench"] == top for run in todo):
+            print("random-starts: no %s bench in signoff/churubusco.toml" % top)
+            return 1
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda run: simulate(run, simulator, random_start, design["files"], period, out, args.timeout), todo))
 

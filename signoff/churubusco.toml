@@ -122,3 +122,12 @@ top = "gating_tb"
 files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/cell_probe.sv", "tests/gating_tb.sv"]
 plusargs = ["+test=close", "+test=quiet", "+test=access", "+test=enables", "+test=resets", "+test=overflow", "+test=rearm"]
 timescale = "1ns/1ps"
+
+# resets alone and together at their shortest lengths, in mid-train and swept over each crossing
+# between the clocks, with STATUS and the register reset values after each, and the sample_clk
+# gates after rst_n read through probes bound to the gate cells
+[[extra_bench]]
+top = "reset_tb"
+files = ["tb/bench_case.sv", "tb/spi_master.sv", "tb/result_monitor.sv", "tests/cell_probe.sv", "tests/reset_tb.sv"]
+plusargs = ["+test=power_up +seed=1", "+test=spi +seed=1", "+test=rst_traffic +seed=1", "+test=capture +seed=1", "+test=arm +seed=1", "+test=overflow +seed=1", "+test=together +seed=1", "+test=first_sample +seed=1", "+test=power_up +seed=2", "+test=spi +seed=2", "+test=rst_traffic +seed=2", "+test=capture +seed=2", "+test=arm +seed=2", "+test=overflow +seed=2", "+test=together +seed=2", "+test=first_sample +seed=2"]
+timescale = "1ns/1ps"
