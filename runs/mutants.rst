@@ -113,3 +113,26 @@ miter of ``scripts/mutant_proofs.sh`` with the FIFO unboxed found a difference i
 (``Networks are NOT EQUIVALENT``), but it lets the ``sample_clk`` reset and the flush act
 independently, which the chip never does, and its counterexample was not traced. No test catches
 the mutant and no proof was added, so it stays open.
+
+Release 1.2
+-----------
+
+The draw of release 1.1 stands, because the RTL has not changed. Two benches changed around it:
+the gating bench reads the channels' gate enables through probes bound to the kit's clock gate
+cells (``tests/cell_probe.sv``), and the reset bench is a new extra bench whose runs check the
+``sample_clk`` gates after every ``rst_n`` in the same way. The cells keep their names in the flat
+copy that sign-off mutates, where the RTL probe of the gating bench (``GATING_PROBE``) did not
+resolve. A run of the coverage and mutants checks on a copy of the configuration at commit
+c5f346b (``build/so_probe/cm``) caught 28 of 30 mutants drawn over all modules and 19 of 20 in
+control logic::
+
+   1,all,caught,"reset_tb.test=overflow,seed=2",rtl/sample_fifo.sv:138: u_core.u_channel_ref.u_fifo.write_pending is never reset
+   105,control,caught,gating_tb.test=enables,"rtl/bpm_channel.sv:62: u_core.u_channel_ref.u_window.fit_busy stuck at 1 in ...
+
+Mutant 105 opens the reference channel's ``clk`` gate whenever the channel is enabled, and the
+gating bench's checks of closed gates now see it in sign-off's runs. Mutant 1 leaves the
+reference FIFO's pending flag at its value through a reset in mid-traffic, so the channel's
+``sample_clk`` branch opens once when its enable synchronizer releases, with no marker since the
+reset. The reset bench's check of the ``sample_clk`` gates after ``rst_n`` fails on that opening
+in ``rst_traffic``, ``overflow`` and ``together``. Mutants 3, 22 and 103 survive as before, and
+their proofs were not run again.
