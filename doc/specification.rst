@@ -763,3 +763,10 @@ measures the channel-off window on the full-load train, and lays the design out 
 at the fast corner and smaller always-on clock buffers. Its build from a clean checkout (layout
 run r3) passed the whole sign-off and its release bars, and meets every power target of the
 section Power targets: idle is 11.2% and one dipole channel off 71.7% of full load.
+
+Release 1.2 is commit 1da05b8. Its RTL, constraints and layout are those of release 1.1, and its
+build from a clean checkout (layout run r4) gave the sign-off figures of release 1.1.
+It adds a testbench for the resets of the section Resets, from random start states and across
+every crossing between the clocks, gate checks that read the kit's clock gate cells, and runs of
+the extra testbenches on the synthesized and final netlists. The build passed the whole sign-off
+and its release bars, and meets every target, the power targets included.
