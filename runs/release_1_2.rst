@@ -62,16 +62,15 @@ bench without a verdict, a missing bench file, a time-out and an unset simulator
 failed the check. ``make random-starts`` failed as it must on a pending list that named a run
 which passes (``passes but is listed``), and without its simulator variables.
 
-==================================== ============= ============= ==============================
-figure                               r3 (1.1)      r4 (1.2)      note
-==================================== ============= ============= ==============================
-setup and hold, worst                0.496, 0.076  0.496, 0.076  ns, same layout
-idle and channel off over full load  11.2%, 71.7%  11.2%, 71.7%  limits 15% and 72%
-mutants caught, all and control      27/30, 18/20  28/30, 19/20  1 and 105 now caught
-extra benches on the netlists        not run       46 of 46      ``make netlist-benches``
-random starts (``make random-starts``) not run     77 pass, 5    listed misses of ``tb/pending``
-                                                   listed
-==================================== ============= ============= ==============================
+====================================== ============= ============= ===============================
+figure                                 r3 (1.1)      r4 (1.2)      note
+====================================== ============= ============= ===============================
+setup and hold, worst                  0.496, 0.076  0.496, 0.076  ns, same layout
+idle and channel off over full load    11.2%, 71.7%  11.2%, 71.7%  limits 15% and 72%
+mutants caught, all and control        27/30, 18/20  28/30, 19/20  1 and 105 now caught
+extra benches on the netlists          not run       46 of 46      ``make netlist-benches``
+random starts (``make random-starts``) not run       77 of 82      5 listed misses of ``tb/pending``
+====================================== ============= ============= ===============================
 
 ``make test`` on commit c5f346b, whose build inputs equal those of 1da05b8, passed every run: the
 released bench, the channel bench, the gating bench, the reset bench from a four-state start, the
