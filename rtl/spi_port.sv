@@ -200,8 +200,18 @@ module spi_port (
 
   // spi_miso has a two-cycle path to its pad, which holds only if it never
   // changes in two consecutive cycles
+  // The check starts after a clk edge has seen the reset low, because before
+  // that the registers hold a state that no reset gave them.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   miso_stable_after_change : assert property (
-    @(posedge clk) disable iff (!rst_n) !$stable(spi_miso) |=> $stable(spi_miso)
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !$stable(spi_miso) |=> $stable(spi_miso)
   );
 
 endmodule
