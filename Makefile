@@ -49,6 +49,12 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
 
+# the layout follows the netlist's content, so a synthesis run that writes the same netlist moves nothing
+NETLIST_STAMP := $(SYNTH_DIR)/netlist.sha256
+
+$(NETLIST_STAMP): $(NETLIST)
+	$(call stamp,)
+
 # the last netlist and layout of the CI flow, or the synthesized netlist before the flow exists
 ifneq ($(wildcard flow/flow.mk),)
 EQUIV_NETLIST := $(PLACED_NETLIST)

@@ -21,7 +21,7 @@ floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place-global: $(LAYOUT_DIR)/3_gpl.odb
 place: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(NETLIST_STAMP) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
 
 $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def &: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
