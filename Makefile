@@ -28,7 +28,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
+.PHONY: all synth equiv bench early documents floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -106,12 +106,16 @@ early: $(EARLY_OUT).passed
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# documents name files relative to the checkout
+documents:
+	python3 scripts/check_documents.py
+
 # scan shift through the chains that placement stitched
 scan-shift-placed: $(PLACED_NETLIST)
 	python3 scripts/scan_shift.py $(PLACED_NETLIST)
 
 # continuous integration, one step at a time
-CI_STEPS := synth bench place equiv early floorplan-check scan-shift-placed xcheck
+CI_STEPS := documents synth bench place equiv early floorplan-check scan-shift-placed xcheck
 
 ci-steps:
 	@echo $(CI_STEPS)

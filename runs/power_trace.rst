@@ -104,8 +104,8 @@ Commands
 The runs used an export of commit 472d269 (the sources of r1, so that the workload and its windows
 are those of the release) with the power scripts put in place, the r1 layout and sign-off folders
 of the release build, ``SIM_RUN`` from the Makefile, and the timer at four threads with one corner
-job at a time. ``R1`` stands for ``/var/cache/churubusco/release_build``, and the outputs are under
-``build/power_trace``::
+job at a time. ``R1`` stands for the ``build`` folder of the release's clean clone, and the outputs
+are under ``build/power_trace``::
 
    python3 scripts/power_report.py $R1/layout $R1/signoff/churubusco r1 --out build/power_trace/before \
        --doc build/power_trace/before/power.rst --keep-vcd --jobs 1 --split-tolerance 0.01

@@ -78,6 +78,14 @@ def corner_spef(signoff_dir, corner):
     return found[0]
 
 
+def checkout_name(path):
+    # build/ may be a link to another disk, so the name is kept as given and not resolved
+    name = os.path.relpath(os.path.abspath(path), ROOT)
+    if name == ".." or name.startswith(".." + os.sep):
+        raise CheckError(f"{path} is outside the checkout; run from the checkout whose build/ holds the layout")
+    return name
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -416,6 +424,8 @@ def main():
     args.openroad = os.environ.get("OPENROAD", "openroad")
 
     try:
+        for folder in (args.layout, args.signoff, args.out):
+            checkout_name(folder)
         netlist = need(os.path.join(args.layout, "6_final.v"), "netlist")
         def_file = need(os.path.join(args.layout, "6_final.def"), "layout")
         spefs = {corner: corner_spef(args.signoff, corner) for corner in CORNERS}
@@ -466,6 +476,7 @@ def main():
     inputs = [("netlist", netlist), ("layout", def_file)] + \
              [(f"parasitics, {CORNER_TITLES[corner]}", spefs[corner]) for corner in CORNERS] + \
              [("sign-off report", os.path.join(args.signoff, "report.json"))]
+    inputs = [(key, checkout_name(value)) for key, value in inputs]
     write_doc(args.doc, args.run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
               args.split_tolerance)
 
