@@ -8,9 +8,9 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r3, taken in the three windows of the workload run at the slow,
+The figures are those of layout run r4, taken in the three windows of the workload run at the slow,
 typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit 5e7b867. It is
+folder, its sign-off folder and the run name, and this version was written at commit 0a0ac97. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -18,16 +18,16 @@ delays, cut into one VCD per window at the run's FIGURE lines. Every window is t
 corner from the same VCDs, with the layout, the functional constraints with ideal clocks, the
 sign-off extraction of that corner and the kit's Liberty of that corner for cells, pads and SRAMs.
 
-=================== ============================================================================================
+=================== ============================================================
 input               file
-=================== ============================================================================================
-netlist             ``/var/cache/churubusco/release11_build/layout/6_final.v``
-layout              ``/var/cache/churubusco/release11_build/layout/6_final.def``
-parasitics, slow    ``/var/cache/churubusco/release11_build/signoff/churubusco/parasitics/slow_1p08V_125C.spef``
-parasitics, typical ``/var/cache/churubusco/release11_build/signoff/churubusco/parasitics/typ_1p20V_25C.spef``
-parasitics, fast    ``/var/cache/churubusco/release11_build/signoff/churubusco/parasitics/fast_1p32V_m40C.spef``
-sign-off report     ``/var/cache/churubusco/release11_build/signoff/churubusco/report.json``
-=================== ============================================================================================
+=================== ============================================================
+netlist             ``build/layout/6_final.v``
+layout              ``build/layout/6_final.def``
+parasitics, slow    ``build/signoff/churubusco/parasitics/slow_1p08V_125C.spef``
+parasitics, typical ``build/signoff/churubusco/parasitics/typ_1p20V_25C.spef``
+parasitics, fast    ``build/signoff/churubusco/parasitics/fast_1p32V_m40C.spef``
+sign-off report     ``build/signoff/churubusco/report.json``
+=================== ============================================================
 
 Windows
 =======
@@ -144,7 +144,7 @@ typical 1.20 V 30.719                   25.6                  1.5
 fast    1.32 V 38.934                   29.5                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r3 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r4 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
