@@ -45,7 +45,8 @@ zero and applies one flush of 16 cycles before its train, so it adds nothing bel
        reset
      - an SPI frame in the first ``clk`` cycle after every ``rst_n``; ``spi`` sweeps the chip
        select from 60 ns before to 3 cycles after the edge that leaves reset; ``first_sample``
-       sweeps the first marker over the rises around the release of the ``sample_clk`` domain
+       sweeps the first marker over the ``sample_clk`` rises around the release of that domain
+       and around a channel's enable
    * - resets together
      - arming with capture reset, and ``rst_n`` during a capture reset, once each (released
        ``resets``)
@@ -69,8 +70,9 @@ zero and applies one flush of 16 cycles before its train, so it adds nothing bel
        (``overflow``)
    * - reset and flush synchronizers
      - release phases (``reset_phase``), markers up to the release (``capture_hold``)
-     - the first marker after 12 capture resets and 8 arming flushes, at the rises around the
-       release (``first_sample``); ``rst_n`` inside flushes (``together``)
+     - the first marker at R0 - 4 to R0 + 5 after 20 ``rst_n`` pulses, 20 capture resets and
+       20 arming flushes, and at E1 - 4 to E1 + 4 after 27 channel enables (``first_sample``);
+       ``rst_n`` inside flushes (``together``)
    * - SPI synchronizers
      - a frame started in reset, a frame after it (released ``resets``)
      - 24 chip select times around the edge that leaves reset, ``rst_n`` at 20 points around
@@ -111,12 +113,89 @@ test                  content
 ``arm``               arming over disarmed traffic at 12 phases, with a marker inside each flush
 ``overflow``          ``rst_n`` and capture resets across the overflow toggle's crossing
 ``together``          resets together at their shortest lengths
-``first_sample``      the first marker after a capture reset and after arming, around the release
+``first_sample``      the first marker at every ``sample_clk`` rise around R0 after ``rst_n``, a capture
+                      reset and arming, and around E1 after a channel is enabled again (below)
 ===================== =================================================================================
 
 After every reset the next train is checked record by record against the model, so the first
-record after arming is always exact. A marker is placed 300 ns after a flush unless the probe
-judges its timing.
+record after arming is always exact. Outside ``first_sample`` a marker is placed 300 ns after a
+flush unless the probe judges its timing.
+
+First marker
+------------
+
+Every reset of the ``sample_clk`` domain ends at a rise R0 of ``sample_clk``, the second rise
+after the reset's source (``rst_n``, or the flush register of ``reset_control``) is released. A
+channel takes a marker sampled at R0 + 2 or later. A marker sampled at R0 + 1 or earlier is lost
+together with the samples behind it, up to the next marker that is taken. A channel that is
+disabled and enabled again takes a marker from E1 + 1 on, where E1 is the first ``sample_clk``
+rise after the ``clk`` edge at which its enable bit changes. The rule is given in the interface
+specification (section First marker after a reset). ``first_sample`` places the first marker at
+every rise of the ranges below and checks both outcomes exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 24 24
+
+   * - step
+     - count
+     - first marker
+     - taken
+     - lost
+   * - ``rst_n`` of about 110 to 120 ns, disarmed
+     - 20
+     - R0 - 4 to R0 + 5, once with one channel's marker alone and once with the markers of the
+       other two
+     - that channel's marker disagree bit in ``STATUS``, and a FIFO write at the next rise for
+       every channel with a marker or a disagreement
+     - ``STATUS`` 0000, no FIFO write
+   * - capture reset (``CONTROL`` 0003, then 0001), armed
+     - 20
+     - R0 - 4 to R0 + 5, twice each, the first marker of ``train``
+     - the 25 records of ``train``, ``STATUS`` 0001, every FIFO written first at the next rise
+     - the 24 records of ``train_lost``, ``STATUS`` 0001, every FIFO written first at the rise
+       after the second marker
+   * - arming from idle
+     - 20
+     - as for the capture reset
+     - as for the capture reset, then ``STATUS`` 0000 after disarming
+     - as for the capture reset, then ``STATUS`` 0000 after disarming
+   * - ``CHANNEL_ENABLE`` with one bit cleared, then 0007, disarmed
+     - 27
+     - E1 - 4 to E1 + 4, every channel once at each rise, its marker alone or the markers of
+       the other two
+     - that channel's disagree bit and its FIFO write at the next rise
+     - ``STATUS`` 0000 and no FIFO write for that channel
+
+Each step ends with a read of ``STATUS`` and ``RECORD_COUNT``, which must both be exact, and a
+disagree bit that was set is then cleared. A record that no step expects fails the run. The
+release of each reset falls twice into every 1 ns phase bin of the ``sample_clk`` period, and the
+enable edge two or three times. A write whose edge would come within 0.05 ns of a ``sample_clk``
+rise is moved to another ``clk`` edge, because the synchronizer's choice would be a race there.
+
+R0 and E1 are read through probes bound to kit cells (``tests/cell_probe.sv``), so the sweep runs
+with and without ``RESET_PROBE``, in sign-off's flat copy and on both netlists:
+
+===================================================== ====================================================
+cell                                                  gives
+===================================================== ====================================================
+``u_core.u_reset_control.u_sample_reset_mux.u_cell``  R0, the rise of ``sample_rst_n``
+``u_core.u_reset_control.u_sample_source_mux.u_cell`` start and release of the source (``rst_n & ~flush``)
+``u_core.u_channel_*.u_sync_clk_gate.u_cell``         the ``clk`` edge of an enable write, from the gate
+                                                      enable (the channel enable outside a flush)
+``u_core.u_channel_*.u_sample_clk_gate.u_cell``,      a FIFO write at the next rise, where both enables
+``u_core.u_channel_*.u_fifo.u_span_gate.u_cell``      are high 0.5 ns before it
+===================================================== ====================================================
+
+The multiplexers are ``sg13g2_mux2_1`` in the RTL and the synthesized netlist, and the layout
+resizes the sample reset multiplexer to ``sg13g2_mux2_2`` in ``6_final.v``, so the output probe
+binds to both cells. Each step is planned before the write that ends it. A write takes effect at
+the fourth ``clk`` rise after its last sclk rise for ``CHANNEL_ENABLE`` and the flush follows at
+the fifth for ``CONTROL``, measured on the first arming write and on the disable write of each
+enable step. The arming flush lasts 16 ``clk`` cycles. The bench fails a step whose edges differ
+from the plan, and checks at every reset that R0 is the second rise after the source's release.
+With ``RESET_PROBE`` it also checks that ``sample_rst_n`` rose at R0 and that the channel's
+``u_enable_sync`` took the enable at E1.
 
 Random starts and the reset probe
 ---------------------------------
@@ -143,8 +222,10 @@ The same define compiles the probe, which reads through the hierarchy:
   packer, results buffer count, result port, SPI port, control registers and reset control;
 * once a flush has been high for four ``clk`` edges: each read pointer equal to the
   synchronized write pointer, overflow at rest, window and bunch count cleared, phasor zero;
-* the release time of the ``sample_clk`` domain, from which ``first_sample`` and the trains
-  after a reset expect the first marker taken or lost.
+* the release time of the ``sample_clk`` domain, from which the trains after a reset expect the
+  first marker taken or lost, and which must equal R0 as the cell probe reads it in
+  ``first_sample``;
+* the first stage of each channel's ``u_enable_sync``, which must take a new enable at E1.
 
 Netlists have no such hierarchy, and sign-off's mutant check builds a flat copy of
 ``churubusco`` where ``dut.u_core`` does not resolve (Verilator: ``Can't find definition of
@@ -155,7 +236,7 @@ and ``result_valid`` and ``result_frame`` stay high through it (seeds 3, 4 and 6
 runs therefore start from its own states (zeros for coverage, ones for mutants), and random
 starts are run with the probe by ``make random-starts``.
 
-Two checks need no hierarchy, because they bind to the kit cells, which keep their instance
+These checks need no hierarchy, because they bind to the kit cells, which keep their instance
 names in the RTL, in the flat copy and in both netlists (``tests/cell_probe.sv``):
 
 * every kit multiplexer, the three reset multiplexers of ``reset_control`` among them, has its
@@ -163,7 +244,8 @@ names in the RTL, in the flat copy and in both netlists (``tests/cell_probe.sv``
   driver is low falls once;
 * from each fall of ``rst_n`` until a marker pin is high at a rising ``sample_clk`` edge, every
   channel's ``sample_clk`` gate enable must read 0 at each falling ``sample_clk`` edge, because
-  no span and no pending write is left after the reset.
+  no span and no pending write is left after the reset;
+* R0, E1 and the FIFO writes of ``first_sample``, from the cells listed under First marker.
 
 Results
 -------
@@ -172,8 +254,9 @@ Each run was simulated from two-state random starts 1 to 3 of the simulator
 (``$(SIM_RUN_ONE) -DRESET_PROBE`` with the RTL, the bench files and the top ``reset_tb``,
 ``+test=NAME +seed=N +period_ns=7.2727`` and ``$(SIM_RANDOM_START)`` with SEED = N), and in
 Verilator 5.046 (sign-off's options, kit models, ``--build -j 1``) with ``-DRESET_PROBE`` and
-``+verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 3. Both simulators pass 21 of the 24
-runs. The three failures are ``first_sample`` at every seed, the listed miss below.
+``+verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 3. Both simulators passed 21 of the 24
+runs. The three failures were ``first_sample`` at every seed, under its earlier expectation
+(below).
 
 Without the define, Verilator passed all 16 runs of seeds 1 and 2 from a zero start and from an
 all-ones start, and sign-off's coverage check ran them as an extra bench (a copy of
@@ -183,7 +266,7 @@ lines at 99.2% and branches at 98.6% as before. These are the runs of the bench'
 
 With the gate check added, ``make random-starts`` ran the eight tests with the probe from
 random starts 1 to 3 (24 runs) beside the released and gating benches: every run passed but
-``first_sample``, the listed miss below. ``make netlist-benches`` ran the 16 runs of the entry
+``first_sample``. ``make netlist-benches`` ran the 16 runs of the entry
 on the synthesized and the final netlist of release 1.1's layout from an X start, with the gate
 check: all 32 passed (``rst_traffic`` at seed 1 read the gates at 74,884 ``sample_clk`` edges).
 
@@ -197,11 +280,88 @@ capture        0.62 ms      1.3
 arm            0.64 ms      1.2 to 1.4
 overflow       1.17 ms      2.4 to 3.0
 together       1.50 ms      2.8 to 3.2
-first_sample   0.78 ms      1.6
+first_sample   1.80 ms      6 to 8
 ============== ============ ================
 
-The eight tests take about 15 s of Verilator time for one seed, run one after the other. About
+The eight tests take about 20 s of Verilator time for one seed, run one after the other. About
 0.4 ms of every test but ``spi`` is the table load over SPI.
+
+First marker runs
+-----------------
+
+The sweep was run with ``$(SIM_RUN_ONE)``, the RTL, the bench files of the ``[[extra_bench]]``
+entry and ``--top reset_tb +test=first_sample +seed=N +period_ns=7.2727``, in the ways below. Every
+run ends with the same tallies, here from random start 1::
+
+   first_sample: capture reset 5, marker at R0+1, lost (source released 674452.548 ns, R0 674466.619 ns, marker 674476.619 ns)
+   first_sample: capture reset 6, marker at R0+2, taken (source released 694065.132 ns, R0 694076.619 ns, marker 694096.619 ns)
+   first_sample: rst_n, markers by rise from R0-4: 2 2 2 2 2 2 2 2 2 2 | 2 2 2 2 2 2 2 2 2 2 (edge phases by ns after a sample_clk rise), 8 taken, 12 lost
+   first_sample: capture reset, markers by rise from R0-4: 2 2 2 2 2 2 2 2 2 2 | 2 2 2 2 2 2 2 2 2 2 (edge phases by ns after a sample_clk rise), 8 taken, 12 lost
+   first_sample: arming, markers by rise from R0-4: 2 2 2 2 2 2 2 2 2 2 | 2 2 2 2 2 2 2 2 2 2 (edge phases by ns after a sample_clk rise), 8 taken, 12 lost
+   first_sample: enable, markers by rise from E1-4: 3 3 3 3 3 3 3 3 3 | 3 3 3 2 3 3 2 3 3 2 (edge phases by ns after a sample_clk rise), 12 taken, 15 lost
+   test first_sample: 976 records matched, 0 checks failed, 1804746.6 ns
+
+The RTL follows the rule at every step of every run: no step was lost or taken against it, R0
+was the second rise after the source's release at all 60 resets, and E1 the first rise after the
+enable edge at all 27 enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - run
+     - seeds
+     - result
+     - time
+   * - simulator, four-state start, ``-DRESET_PROBE``
+     - 1, 2
+     - pass
+     - 6 to 8 s
+   * - simulator, four-state start, no define
+     - 1, 2
+     - pass
+     - 6 to 7 s
+   * - simulator, ``-DRESET_PROBE`` and ``$(SIM_RANDOM_START)`` with SEED = N, as
+       ``scripts/random_starts.py`` runs it
+     - 1, 2, 3
+     - pass
+     - 7 s
+   * - Verilator 5.046, sign-off's options and models, zero and all-ones start
+     - 1, 2
+     - pass
+     - 6 to 8 s
+   * - Verilator, ``-DRESET_PROBE``, ``+verilator+rand+reset+2 +verilator+seed+N``
+     - 1, 2, 3
+     - pass
+     - 7 to 8 s
+   * - simulator, ``build/synth/churubusco.v`` and ``build/layout/6_final.v`` as
+       ``make netlist-benches`` runs them, X start
+     - 1, 2
+     - pass
+     - 21 to 22 s and 63 to 85 s
+
+The other seven tests pass from the four-state start with and without the probe, from random
+starts 1 to 3 with it, and in Verilator from a zero start at seed 1. The gating bench, which
+shares the cell probes, passes its seven tests with and without ``GATING_PROBE``, and ``resets``
+on the final netlist.
+
+``scripts/random_starts.py`` (``make random-starts``) ran 82 runs, and 77 passed. It reports the
+three ``first_sample`` runs as failed because they pass while ``tb/pending`` still lists them,
+together with ``churubusco_tb:test=resets:seed=1``, which this change does not touch. The three
+``first_sample`` lines must be taken out of ``tb/pending``.
+
+============================== ====================================== ======================================
+``first_sample``               before                                 after
+============================== ====================================== ======================================
+resets swept                   12 capture resets, 8 arming flushes    20 ``rst_n``, 20 capture resets,
+                                                                      20 arming flushes, 27 enables
+rises of the first marker      3 to 8 after the last sclk rise        R0 - 4 to R0 + 5, E1 - 4 to E1 + 4
+release of the reset           RTL hierarchy only (``RESET_PROBE``)   kit cell probes, every form of the
+                                                                      design
+run without the define         markers 300 ns after the flush         the same sweep
+random starts 1 to 3           fail (listed misses)                   pass
+simulated time                 0.78 ms                                1.80 ms
+============================== ====================================== ======================================
 
 Mutants
 -------
@@ -234,6 +394,14 @@ Each mutant is a copy of ``rtl/`` under ``build/reset_tb/``.
      - the runs tried (``power_up``, ``spi``, ``rst_traffic``, ``together``) fail from a random
        start, with outputs drawn high in the power-up reset, and ``rst_traffic`` also at 419 us
        (valid, frame and data high in ``rst_n`` mid-record)
+   * - 4
+     - ``bpm_channel.sv``: ``u_enable_sync`` resets to 1 (copy under ``build/first_sample/``)
+     - ``first_sample`` fails without the probe at R0 + 1 after every kind of reset (a FIFO write,
+       the disagree bit, or the records of ``train`` instead of ``train_lost``), 118 checks
+   * - 5
+     - ``bpm_channel.sv``: one more register behind ``u_enable_sync``
+     - ``first_sample`` fails without the probe at R0 + 2 and E1 + 1 (no FIFO write, no disagree
+       bit, the first FIFO write 160 ns late), 124 checks
 
 Mutant 1 is invisible at the pins, because a flag left high only keeps the channel's
 ``sample_clk`` branch open for one edge after the reset. In mid-traffic the flag is high when
@@ -244,43 +412,42 @@ the reference channel alone mutated, ``rst_traffic``, ``overflow`` and ``togethe
 start (``channel ref sample_clk gate enable 1 after rst_n with no marker since``), and the other
 five tests, which have no ``rst_n`` in mid-traffic, pass.
 
-Listed miss
------------
+Earlier first_sample expectation
+--------------------------------
 
-``first_sample`` fails on the RTL with the probe, at every seed in both simulators. Its three
-random-start runs are listed in ``tb/pending`` and run by ``make random-starts``. The
-specification (Ports during and after reset) says that converter samples are captured from the
-first ``sample_clk`` edge after that domain leaves reset. A marker taken at that edge is lost,
-and one taken at the second edge opens its bunch::
+Before the sweep, ``first_sample`` expected a marker at the first ``sample_clk`` rise after the
+domain left a flush's reset (R0 + 1) to be taken, and the RTL dropped it::
 
    check failed at 454750.9 ns: capture reset 2, first marker 10 ns after the sample_clk domain left reset, train record 0
-       expected 00040fe3f40319ff97fff4f00527f6ea (bunch 0 flags 01000000 X 3f8fd 00319 Y 3fe5f 3ff4f ref 00149 3f6ea)
-       got      00040ff86803faffa780203034c0026e (bunch 0 flags 01000000 X 3fe1a 003fa Y 3fe9e 00203 ref 00d30 0026e)
 
-The record received is the first of ``train_lost``. Markers at the release edge and before it
-are lost as expected, and markers 20 ns or more after it are taken. Four of the 20 first
-markers of each run fall on the first edge, after capture resets and after arming alike. The
-cause, read from the RTL: the channel's enable synchronizer into the ``sample_clk`` domain
-(``bpm_channel.u_enable_sync``, reset value 0) gates the channel's ``sample_clk`` branch and
-reaches 1 only at the second rise after the release, so the FIFO write of the sample captured at
-the first rise gets no clock edge. The capture port's own enable synchronizer resets to 1. The
-section Arming and disarming lets samples within 300 ns after a flush be lost, which covers this
-behavior. The RTL meets that section, and the sentence under Ports during and after reset is
-read here as the capture registers' first sample, which the capture port does take. The
-specification does not say at which edge after a flush the channels take samples again. Without
-the probe the test places every marker 300 ns after the flush and passes.
+The record received was the first of ``train_lost``. It failed with the probe at every seed in
+both simulators, and its three random-start runs were listed in ``tb/pending``. The cause is the
+channel's enable synchronizer (``bpm_channel.u_enable_sync``, reset to 0), which opens the
+channel's ``sample_clk`` branch first for R0 + 3, so the FIFO write of a marker sampled at R0 + 1
+gets no clock edge. That is now the rule, and the test checks it.
 
 Not covered
 -----------
 
 * Random starts in sign-off and on the netlists, for the reason above.
 * A reset edge in the same time step as a clock edge, which is metastable in silicon. No sweep
-  aims at it, and the chip select sweep keeps 0.5 ns from the edge that leaves reset.
+  aims at it, the chip select sweep keeps 0.5 ns from the edge that leaves reset, and
+  ``first_sample`` keeps its release and enable edges 0.05 ns from every ``sample_clk`` rise.
+  The later R0 or E1 that a release inside the synchronizer's recovery or setup window gives in
+  silicon is not modeled.
 * Arming while busy. A disarm with a bunch open and the next write are at least 3.4 us apart at
   10 MHz SPI, while a bunch is closed by the clip 2.64 us after its marker, so no host sequence
   reaches it.
-* ``rst_n`` longer than 100 ns after power-up, test mode, where ``rst_n`` bypasses the
+* ``rst_n`` longer than 120 ns after power-up, test mode, where ``rst_n`` bypasses the
   synchronizers, and disabled channels during a reset.
+* A channel enabled again while armed or in a flush, which the idle rule forbids.
 * The fitter's accumulators and pipeline registers are not read by the probe, and the results
   buffer's SRAM has no reset value to check.
 * The probe's register reads on the netlists, which keep no hierarchy below the top.
+* The FIFO write check of ``first_sample`` reads the two gate enables, not the entries, so a
+  wrong word written at the right rise is seen only in the records (armed steps) or the
+  disagree bit (disarmed steps).
+* The settle binds to ``sg13g2_mux2_1`` only, so in ``6_final.v`` it misses the sample reset
+  multiplexer and the other multiplexers resized to ``sg13g2_mux2_2``. Netlist runs start from
+  X with ``rst_n`` low from time zero and do not need it, but a random start on the final
+  netlist would.

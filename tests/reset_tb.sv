@@ -475,8 +475,9 @@ module reset_tb;
     endfunction
 
     // The train's first marker is taken at the (m + 1)-th sample_clk rise after the time given. With the
-    // probe the marker counts as lost unless that rise comes after the release of the sample_clk
-    // domain, and the expectation follows. Without it, m must place the marker 300 ns after the flush.
+    // probe the marker counts as lost unless that rise is the second after the release of the
+    // sample_clk domain or later, and the expectation follows. Without it, m must place the marker
+    // 300 ns after the flush.
     bench_case following;
     realtime marker_edge;
 
@@ -497,9 +498,9 @@ module reset_tb;
         following = train;
 `ifdef RESET_PROBE
         #(marker_edge + 0.5 - $realtime);
-        if (dut.u_core.sample_rst_n !== 1'b1 || sample_release_time >= marker_edge - 0.001) begin
+        if (dut.u_core.sample_rst_n !== 1'b1 || sample_release_time >= marker_edge - 10.001) begin
             following = train_lost;
-            what = {what, ", first marker in the sample_clk domain reset"};
+            what = {what, ", first marker lost to the sample_clk domain reset"};
         end
         else if (sample_release_time > sample_reset_time && marker_edge - sample_release_time < 100.0) begin
             what = {what, $sformatf(", first marker %0.0f ns after the sample_clk domain left reset", marker_edge - sample_release_time)};
@@ -1168,39 +1169,434 @@ module reset_tb;
         final_train("train after resets together");
     endtask
 
-    // The first marker after a capture reset and after arming, swept over the sample_clk rises
-    // around the release of the sample_clk domain. Only the probe sees that release, so without it
-    // every marker comes 300 ns after the flush.
+    // first marker around the release of the sample_clk domain
+    localparam bit [14:0] CHANNEL_ENABLE = 15'h0002;
+    localparam int FLUSH_CYCLES = 16;
+    localparam int SWEEP_LOW = -4;
+    localparam int SWEEP_SPAN = 10;
+
+    // R0 is read from the multiplexer that drives sample_rst_n, the release of its source from the
+    // multiplexer ahead of the synchronizer, and the enable change before E1 from the channel's
+    // synchronizer branch gate, whose enable is the channel enable outside a flush. All three are kit
+    // cells, so the sweep also runs without RESET_PROBE and on netlists.
+    string sample_reset_cell = "u_core.u_reset_control.u_sample_reset_mux.u_cell";
+    string sample_source_cell = "u_core.u_reset_control.u_sample_source_mux.u_cell";
+    string sweep_kinds[4] = '{"rst_n", "capture reset", "arming", "enable"};
+    int sweep_hits[4][SWEEP_SPAN];
+    int sweep_taken[4];
+    int sweep_lost[4];
+    int edge_phases[4][10];
+    int control_lag = 0;
+
+    function automatic string channel_cell(input int c, input string gate);
+        return {"u_core.u_channel_", branch_names[c], ".", gate, ".u_cell"};
+    endfunction
+
+    // sample_clk rises as the bench drives them, numbered from the first
+    function automatic int rise_number(input realtime t);
+        return int'($floor((t - sample_phase) / 10.0 + 1.0e-5));
+    endfunction
+
+    function automatic realtime rise_time(input int number);
+        return sample_phase + 10.0 * number;
+    endfunction
+
+    function automatic realtime phase_of(input realtime t);
+        return t - rise_time(rise_number(t));
+    endfunction
+
+    // phase bins of the release in a sample_clk period, every bin twice over twenty steps
+    function automatic int phase_bin(input int step);
+        return (3 * step + 5 * (step / SWEEP_SPAN)) % 10;
+    endfunction
+
+    function automatic realtime clk_rise_after(input realtime t, input int n);
+        return clk_rise + clk_period * ($floor((t - clk_rise) / clk_period + 1.0e-5) + n);
+    endfunction
+
+    function automatic int clk_rises_between(input realtime from, input realtime to);
+        return int'($floor((to - clk_rise) / clk_period + 1.0e-5) - $floor((from - clk_rise) / clk_period + 1.0e-5));
+    endfunction
+
+    function automatic bit same_time(input realtime a, input realtime b);
+        return a - b < 0.001 && b - a < 0.001;
+    endfunction
+
+    function automatic string rises(input int n);
+        return n < 0 ? $sformatf("%0d", n) : $sformatf("+%0d", n);
+    endfunction
+
+    function automatic string time_text(input realtime t);
+        return t < 0.0 ? "none" : $sformatf("%0.3f ns", t);
+    endfunction
+
+    task automatic wait_until(input realtime t);
+        if (t > $realtime)
+            #(t - $realtime);
+    endtask
+
+    // Start of the next one-word frame whose write takes effect at the n-th clk rise after its last
+    // sclk rise, with that edge nearest the middle of the phase bin given. The edge keeps 0.05 ns
+    // from every sample_clk rise, where the synchronizer's choice would be a race.
+    function automatic realtime aimed_frame(input int n, input int bin);
+        realtime earliest = $realtime > u_spi.last_deselect + SELECT_GAP_NS + 1.0 ?
+                            $realtime : u_spi.last_deselect + SELECT_GAP_NS + 1.0;
+        realtime slot = rise_time(rise_number(earliest) + 2);
+        realtime best = slot;
+        realtime best_miss = 10.0;
+        realtime phase;
+        realtime miss;
+
+        for (int i = 0; i < 400; i++) begin
+            phase = phase_of(clk_rise_after(slot + 0.25 * i + WORD_FRAME_NS, n));
+            miss = phase > bin + 0.5 ? phase - bin - 0.5 : bin + 0.5 - phase;
+            if (phase > 0.05 && phase < 9.95 && miss < best_miss) begin
+                best = slot + 0.25 * i;
+                best_miss = miss;
+            end
+        end
+        return best;
+    endfunction
+
+    // the first marker: one channel alone, or the other two with that channel disagreeing
+    function automatic bit [47:0] first_marker(input int c, input bit pair);
+        bit [47:0] marker = 48'h1 << (46 - 16 * c);
+        return noise() | (pair ? MARKERS & ~marker : marker);
+    endfunction
+
+    function automatic string marker_text(input int c, input bit pair);
+        return pair ? $sformatf("markers without %s", branch_names[c]) : $sformatf("%s marker alone", branch_names[c]);
+    endfunction
+
+    // First FIFO write of each channel after the watch opens. The channel's sample_clk gate and its
+    // FIFO's span gate are both open before a rise only for a write at that rise.
+    realtime watch_from = -1.0;
+    realtime first_write[3] = '{-1.0, -1.0, -1.0};
+
+    always @(negedge sample_clk) begin
+        logic open;
+        #4.5;
+        if (watch_from >= 0.0 && $realtime > watch_from)
+            for (int c = 0; c < 3; c++)
+                if (first_write[c] < 0.0) begin
+                    open = cell_probe::enable(channel_cell(c, "u_sample_clk_gate")) &
+                           cell_probe::enable(channel_cell(c, "u_fifo.u_span_gate"));
+                    if (open === 1'b1)
+                        first_write[c] = rise_time(rise_number($realtime) + 1);
+                    else if (open !== 1'b0)
+                        fail($sformatf("channel %s FIFO write enable %b", branch_names[c], open));
+                end
+    end
+
+    function automatic void watch_writes(input realtime from);
+        watch_from = from;
+        first_write = '{-1.0, -1.0, -1.0};
+    endfunction
+
+    function automatic void check_writes(input string what, input realtime want[3]);
+        for (int c = 0; c < 3; c++)
+            if (!same_time(first_write[c], want[c]))
+                fail($sformatf("%s: channel %s first FIFO write %s, expected %s", what, branch_names[c],
+                               time_text(first_write[c]), time_text(want[c])));
+        watch_from = -1.0;
+    endfunction
+
+`ifdef RESET_PROBE
+    realtime enable_sync_rise[3] = '{-1.0, -1.0, -1.0};
+
+    always @(posedge dut.u_core.u_channel_x.u_enable_sync.stage1)
+        enable_sync_rise[0] = $realtime;
+
+    always @(posedge dut.u_core.u_channel_y.u_enable_sync.stage1)
+        enable_sync_rise[1] = $realtime;
+
+    always @(posedge dut.u_core.u_channel_ref.u_enable_sync.stage1)
+        enable_sync_rise[2] = $realtime;
+`endif
+
+    // The release of the source as planned, R0 at the second sample_clk rise after it, and the
+    // marker's place against R0. A marker is taken from R0 + 2 on.
+    function automatic bit judge_release(input int kind, inout string what, input realtime source_release,
+                                         input realtime marker, input int planned);
+        realtime released = cell_probe::last_rise(sample_source_cell);
+        realtime r0 = cell_probe::last_rise(sample_reset_cell);
+        int offset;
+
+        if (!same_time(released, source_release))
+            fail($sformatf("%s: reset source released at %s, planned at %s", what, time_text(released),
+                           time_text(source_release)));
+        if (r0 < source_release || rise_number(r0) != rise_number(released) + 2 || !same_time(r0, rise_time(rise_number(r0))))
+            fail($sformatf("%s: sample_clk domain left reset at %s, not at the second sample_clk rise after its source at %s",
+                           what, time_text(r0), time_text(released)));
+`ifdef RESET_PROBE
+        if (!same_time(sample_release_time, r0))
+            fail($sformatf("%s: sample_rst_n rose at %s, its multiplexer at %s", what, time_text(sample_release_time),
+                           time_text(r0)));
+`endif
+        offset = rise_number(marker) - rise_number(r0);
+        if (offset != planned)
+            fail($sformatf("%s: marker at R0%s, planned at R0%s", what, rises(offset), rises(planned)));
+        tally(kind, offset, released, offset >= 2);
+        what = $sformatf("%s, marker at R0%s, %s", what, rises(offset), offset >= 2 ? "taken" : "lost");
+        $display("first_sample: %s (source released %0.3f ns, R0 %0.3f ns, marker %0.3f ns)", what, released, r0, marker);
+        return offset >= 2;
+    endfunction
+
+    function automatic void tally(input int kind, input int offset, input realtime released, input bit taken);
+        int phase = int'($floor(phase_of(released)));
+        if (offset >= SWEEP_LOW && offset < SWEEP_LOW + SWEEP_SPAN)
+            sweep_hits[kind][offset - SWEEP_LOW]++;
+        edge_phases[kind][phase > 9 ? 9 : phase]++;
+        if (taken)
+            sweep_taken[kind]++;
+        else
+            sweep_lost[kind]++;
+    endfunction
+
+    // rst_n and a disagreeing marker around R0, which sets its channel's disagree bit only if taken,
+    // because the chip is disarmed
+    task automatic first_after_rst_n(input int step);
+        int offset = SWEEP_LOW + step % SWEEP_SPAN;
+        int c = step % 3;
+        bit pair = step >= SWEEP_SPAN;
+        string what = $sformatf("rst_n %0d, %s", step, marker_text(c, pair));
+        realtime release_at;
+        realtime r0;
+        realtime marker;
+        realtime want[3];
+        bit taken;
+
+        wait_select_gap();
+        @(posedge sample_clk);
+        #1.0;
+        assert_reset();
+        release_at = rise_time(rise_number($realtime) + 11) + phase_bin(step) + 0.5;
+        r0 = rise_time(rise_number(release_at) + 2);
+        marker = r0 + 10.0 * offset;
+        watch_writes(marker - 9.5);
+        fork
+            begin
+                wait_until(release_at);
+                rst_n = 1'b1;
+            end
+            begin
+                wait_until(marker - 9.0);
+                push_word(first_marker(c, pair));
+            end
+        join
+        received_since_reset = 0;
+        wait_until((marker > r0 ? marker : r0) + 1.0);
+        taken = judge_release(0, what, release_at, marker, offset);
+
+        wait_until(marker + 300.0);
+        burst_check(STATUS, '{taken ? 16'h0010 << c : 16'h0000, 16'(received_since_reset)}, what);
+        for (int d = 0; d < 3; d++)
+            want[d] = taken && (pair || d == c) ? marker + 10.0 : -1.0;
+        check_writes(what, want);
+        if (taken)
+            reg_write(STATUS, STICKY_BITS);
+    endtask
+
+    // capture reset held while armed, released with the train's first marker around R0
+    task automatic first_after_capture_reset(input int step);
+        int offset = SWEEP_LOW + step % SWEEP_SPAN;
+        string what = $sformatf("capture reset %0d", step);
+        realtime start;
+        realtime release_at;
+        realtime r0;
+        realtime marker;
+        realtime second;
+        realtime want[3];
+        int found[$];
+        bit taken;
+
+        write_at(0.3 + 0.7 * (step % 13), CONTROL, 16'h0003);
+        if (cell_probe::last_fall(sample_source_cell) < u_spi.frame_start ||
+            clk_rises_between(u_spi.last_rise, cell_probe::last_fall(sample_source_cell)) != control_lag)
+            fail($sformatf("%s: flush started at %s, planned %0d clk rises after the last sclk rise at %0.3f ns",
+                           what, time_text(cell_probe::last_fall(sample_source_cell)), control_lag, u_spi.last_rise));
+
+        start = aimed_frame(control_lag, phase_bin(step));
+        release_at = clk_rise_after(start + WORD_FRAME_NS, control_lag);
+        r0 = rise_time(rise_number(release_at) + 2);
+        marker = r0 + 10.0 * offset;
+        watch_writes(marker - 9.5);
+        fork
+            begin
+                wait_until(start);
+                reg_write(CONTROL, 16'h0001);
+            end
+            begin
+                wait_until(marker - 9.0);
+                push_train(train);
+            end
+        join
+        wait_until((marker > r0 ? marker : r0) + 1.0);
+        taken = judge_release(1, what, release_at, marker, offset);
+        expect_train(taken ? train : train_lost, train.records.size(), what);
+
+        wait_stream_done();
+        wait_records(what);
+        burst_check(STATUS, '{16'h0001, 16'(received_since_reset)}, what);
+        train.markers(found);
+        second = marker + 10.0 * found[1];
+        want = '{default: (taken ? marker : second) + 10.0};
+        check_writes(what, want);
+    endtask
+
+    // arming from idle, the train's first marker around R0 after the flush of 16 cycles
+    task automatic first_after_arming(input int step);
+        int offset = SWEEP_LOW + step % SWEEP_SPAN;
+        string what = $sformatf("arming %0d", step);
+        realtime start;
+        realtime flush_start;
+        realtime release_at;
+        realtime r0;
+        realtime marker;
+        realtime second;
+        realtime want[3];
+        int found[$];
+        bit taken;
+
+        start = aimed_frame(control_lag + FLUSH_CYCLES, phase_bin(step));
+        flush_start = clk_rise_after(start + WORD_FRAME_NS, control_lag);
+        release_at = clk_rise_after(flush_start, FLUSH_CYCLES);
+        r0 = rise_time(rise_number(release_at) + 2);
+        marker = r0 + 10.0 * offset;
+        watch_writes(marker - 9.5);
+        fork
+            begin
+                wait_until(start);
+                reg_write(CONTROL, 16'h0001);
+            end
+            begin
+                wait_until(marker - 9.0);
+                push_train(train);
+            end
+        join
+        wait_until((marker > r0 ? marker : r0) + 1.0);
+        if (!same_time(cell_probe::last_fall(sample_source_cell), flush_start))
+            fail($sformatf("%s: flush started at %s, planned at %0.3f ns", what,
+                           time_text(cell_probe::last_fall(sample_source_cell)), flush_start));
+        taken = judge_release(2, what, release_at, marker, offset);
+        expect_train(taken ? train : train_lost, train.records.size(), what);
+
+        wait_stream_done();
+        wait_records(what);
+        train.markers(found);
+        second = marker + 10.0 * found[1];
+        want = '{default: (taken ? marker : second) + 10.0};
+        check_writes(what, want);
+        disarm(what);
+        burst_check(STATUS, '{16'h0000, 16'(received_since_reset)}, what);
+    endtask
+
+    // One channel disabled while idle and enabled again, its marker around E1, the first sample_clk
+    // rise after the clk edge at which the enable changes. A marker is taken from E1 + 1 on.
+    task automatic first_after_enable(input int step);
+        int c = step % 3;
+        int offset = SWEEP_LOW + step / 3;
+        bit pair = (step / 3 + c) % 2;
+        string what = $sformatf("enable %0d, channel %s, %s", step, branch_names[c], marker_text(c, pair));
+        string gate = channel_cell(c, "u_sync_clk_gate");
+        realtime start;
+        realtime change_at;
+        realtime changed;
+        realtime e1;
+        realtime marker;
+        realtime want[3];
+        int lag;
+        bit taken;
+
+        reg_write(CHANNEL_ENABLE, 16'h0007 & ~(16'h0001 << c));
+        if (cell_probe::last_fall(gate) < u_spi.frame_start)
+            fail($sformatf("%s: channel not disabled", what));
+        lag = clk_rises_between(u_spi.last_rise, cell_probe::last_fall(gate));
+
+        start = aimed_frame(lag, 7 * step % 10);
+        change_at = clk_rise_after(start + WORD_FRAME_NS, lag);
+        e1 = rise_time(rise_number(change_at) + 1);
+        marker = e1 + 10.0 * offset;
+        watch_writes(marker - 9.5);
+        fork
+            begin
+                wait_until(start);
+                reg_write(CHANNEL_ENABLE, 16'h0007);
+            end
+            begin
+                wait_until(marker - 9.0);
+                push_word(first_marker(c, pair));
+            end
+        join
+        wait_until((marker > e1 ? marker : e1) + 1.0);
+
+        changed = cell_probe::last_rise(gate);
+        if (!same_time(changed, change_at))
+            fail($sformatf("%s: enable changed at %s, planned at %0.3f ns", what, time_text(changed), change_at));
+        e1 = rise_time(rise_number(changed) + 1);
+`ifdef RESET_PROBE
+        if (!same_time(enable_sync_rise[c], e1))
+            fail($sformatf("%s: enable synchronizer took the enable at %s, expected E1 at %0.3f ns", what,
+                           time_text(enable_sync_rise[c]), e1));
+`endif
+        offset = rise_number(marker) - rise_number(e1);
+        if (offset != SWEEP_LOW + step / 3)
+            fail($sformatf("%s: marker at E1%s, planned at E1%s", what, rises(offset), rises(SWEEP_LOW + step / 3)));
+        taken = offset >= 1;
+        tally(3, offset, changed, taken);
+        what = $sformatf("%s, marker at E1%s, %s", what, rises(offset), taken ? "taken" : "lost");
+        $display("first_sample: %s (enable changed %0.3f ns, E1 %0.3f ns, marker %0.3f ns)", what, changed, e1, marker);
+
+        wait_until(marker + 300.0);
+        burst_check(STATUS, '{taken ? 16'h0010 << c : 16'h0000, 16'(received_since_reset)}, what);
+        for (int d = 0; d < 3; d++)
+            want[d] = (d == c ? taken : pair) ? marker + 10.0 : -1.0;
+        check_writes(what, want);
+        if (taken)
+            reg_write(STATUS, STICKY_BITS);
+    endtask
+
+    // The first marker swept over the sample_clk rises around R0 after rst_n, a capture reset and
+    // arming, and around E1 after a channel is enabled again.
     task automatic test_first_sample();
-        int m;
+        string text;
 
         power_up();
+        for (int step = 0; step < 2 * SWEEP_SPAN; step++)
+            first_after_rst_n(step);
+
+        load_registers();
         write_at(0.0, CONTROL, 16'h0001);
-        for (int i = 0; i < 12; i++) begin
-            write_at(i * 10.0 / 12.0, CONTROL, 16'h0003);
-`ifdef RESET_PROBE
-            m = 3 + i % 6;
-`else
-            m = after_capture_reset();
-`endif
-            write_then_train(((i * 5) % 12) * 10.0 / 12.0, 16'h0001, m, $sformatf("capture reset %0d", i));
-            wait_stream_done();
-            wait_records($sformatf("capture reset %0d", i));
-        end
+        control_lag = clk_rises_between(u_spi.last_rise, cell_probe::last_fall(sample_source_cell));
+        if (cell_probe::last_fall(sample_source_cell) < u_spi.frame_start)
+            fail("no flush seen after arming");
+        #1000.0;
+        for (int step = 0; step < 2 * SWEEP_SPAN; step++)
+            first_after_capture_reset(step);
         disarm("after the capture resets");
-        for (int i = 0; i < 8; i++) begin
-`ifdef RESET_PROBE
-            m = 15 + i % 4;
-`else
-            m = after_arming();
-`endif
-            write_then_train(i * 10.0 / 8.0, 16'h0001, m, $sformatf("arming %0d", i));
-            wait_stream_done();
-            wait_records($sformatf("arming %0d", i));
-            disarm($sformatf("arming %0d", i));
-        end
+
+        for (int step = 0; step < 2 * SWEEP_SPAN; step++)
+            first_after_arming(step);
+
+        for (int step = 0; step < 3 * (SWEEP_SPAN - 1); step++)
+            first_after_enable(step);
+
         reg_check(RECORD_COUNT, 16'(received_since_reset), "record count after the first samples");
         reg_check(STATUS, 16'h0000, "after the first samples");
+
+        foreach (sweep_kinds[k]) begin
+            text = "";
+            for (int i = 0; i < (k < 3 ? SWEEP_SPAN : SWEEP_SPAN - 1); i++) begin
+                text = {text, $sformatf(" %0d", sweep_hits[k][i])};
+                if (sweep_hits[k][i] == 0)
+                    fail($sformatf("%s: no first marker at %s%s", sweep_kinds[k], k < 3 ? "R0" : "E1", rises(SWEEP_LOW + i)));
+            end
+            text = {text, " |"};
+            for (int i = 0; i < 10; i++)
+                text = {text, $sformatf(" %0d", edge_phases[k][i])};
+            $display("first_sample: %s, markers by rise from %s%s:%s (edge phases by ns after a sample_clk rise), %0d taken, %0d lost",
+                     sweep_kinds[k], k < 3 ? "R0" : "E1", rises(SWEEP_LOW), text, sweep_taken[k], sweep_lost[k]);
+        end
     endtask
 
     // power-up: rst_n from time zero, a frame started in it, reset values, a train
