@@ -6,8 +6,9 @@ The plan was reviewed against the requirements by working concrete cases through
 and only faults that could be shown with a failing case were reported. Findings R1 to R12 come
 from the first review and S1 to S3 from a second review of the fixed plan. Each of these was fixed
 in the design as the table says, and every testbench run named below passes on the RTL of
-release 1.1. S4 to S6 come from a review of the layout's scan heads and change stages, and A1 to
-A5 from a review of the channels' activity gating, both described after the table.
+release 1.1. S4 to S6 come from a review of the layout's scan heads and change stages, A1 to
+A5 from a review of the channels' activity gating, both described after the table, and B1 from
+the reset tests of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,21 @@ A5 from a review of the channels' activity gating, both described after the tabl
      - The specification's Channel activity states both. The coarse enables are timed as
        clock-gating checks.
      - sign-off slack (clock-gating setup and hold at every corner)
+   * - B1
+     - A capture reset is cleared while armed, and the first marker comes 10 ns after the
+       ``sample_clk`` domain leaves reset (R0 + 1). The specification said both that samples are
+       captured from the first edge after that domain leaves reset and that samples within 300 ns
+       after a flush are lost, so the bench had no outcome for that marker. The RTL loses it:
+       the channel's enable synchronizer is cleared by the domain's reset and opens the branch
+       from R0 + 3, one edge late for that marker's FIFO write.
+     - medium
+     - None in the design, because the loss is bounded and exact: every marker from R0 + 2 on is
+       taken, 57 ns after the write that clears a capture reset and 174 ns after an arming
+       write at the latest, far inside the lead time that a host allows. The interface
+       specification's section First marker after a reset states the rule for every reset and
+       for a channel enabled again, and replaces the 300 ns sentence.
+     - reset bench ``first_sample`` (first marker at every edge from inside the reset to
+       several edges past R0 + 2, after each reset and after an enable)
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in

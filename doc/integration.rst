@@ -171,9 +171,10 @@ Reset, start-up and arming
 #. Arm by writing 0x0001 to ``CONTROL``.
 
 After ``rst_n`` the chip is disarmed, every channel is enabled, the gain shifts are 0 and the fit
-lengths are 256. Arming flushes every channel for 16 ``clk`` cycles, and samples that arrive
-within 300 ns after the flush are lost, so the chip is armed at least 0.5 µs before the first
-marker of a train. The first record of a train carries the tail unknown flag.
+lengths are 256. Arming flushes every channel for 16 ``clk`` cycles, and every marker captured
+174 ns or more after the arming write is taken (interface specification, section First marker
+after a reset). The chip is armed at least 0.5 µs before the first marker of a train, which
+leaves margin for the host's own timing. The first record of a train carries the tail unknown flag.
 
 To end a train, write 0 to the arm bit. The bunch that is open is finished at its next marker or
 at k = 255 and its record is sent, and ``STATUS`` shows busy until then. Wait until busy is clear
@@ -182,7 +183,7 @@ before writing any configuration. Arming again while busy abandons the open bunc
 The capture reset bit of ``CONTROL`` holds the ``sample_clk`` domain in reset and flushes every
 channel for as long as it is set. Any SPI write pair that sets and clears it meets its minimum
 length. The SPI port, the registers, the results buffer and the result port keep working during a
-capture reset.
+capture reset. Every marker captured 57 ns or more after the write that clears the bit is taken.
 
 Calibration
 ===========

@@ -44,6 +44,38 @@ The three buses share ``sample_clk``. Samples and markers are captured on the ri
 ``sample_clk``. They change between 1.0 ns and 4.5 ns after that edge at the pins. A marker bit
 of 1 on a sample makes it sample 0 of a new bunch on that bus.
 
+First marker after a reset
+--------------------------
+
+Every reset of the ``sample_clk`` domain ends at a rising edge R0 of ``sample_clk``, the second
+rising edge after the reset's source is released. The source is ``rst_n`` for the pin reset and
+the channels' flush for a capture reset and an arming flush. The flush ends at the first rising
+edge of ``clk`` after the write that clears the capture reset bit, and at the 17th edge after the
+write that sets the arm bit.
+
+A channel takes a marker captured at R0 + 2 or any later rising edge of ``sample_clk``. A marker
+captured at R0 + 1 or earlier is lost, and so are the samples that follow it up to the first
+marker that is taken. A lost marker writes nothing into the channel's sample FIFO, opens no bunch,
+gives no record and sets no flag, the ``STATUS`` marker disagree bits included. The first bunch
+after the reset is opened by the first marker taken, so the records are those of a train that
+starts there. The cause is the channel's enable synchronizer, which the domain's reset clears
+and which opens the channel's ``sample_clk`` branch from R0 + 3, the edge at which a marker
+captured at R0 + 2 is written into the FIFO.
+
+A disabled channel that is enabled again takes a marker captured at E1 + 1 or later and loses
+one captured at E1 or earlier in the same way, where E1 is the first rising edge of
+``sample_clk`` at which its enable synchronizer takes the new enable. After a reset E1 is R0 + 1,
+so both cases follow the same rule. Channel enables are written only while the chip is idle, so
+a train after an enable always starts with an arming flush.
+
+R0 and E1 are exact in ``sample_clk`` edges. In time, the release is asynchronous to
+``sample_clk``, so R0 comes 10 ns to 20 ns after the release, or up to 30 ns when the release
+meets a rising edge within the synchronizer's recovery window. The first marker taken is
+therefore captured 30 ns to 50 ns after the release. That is 154 ns to 174 ns after the ``clk``
+edge of the arming write, and 37 ns to 57 ns after the ``clk`` edge of the write that clears a
+capture reset. E1 comes up to 10 ns after the ``clk`` edge of the enable write, or up to 20 ns
+when that edge meets the synchronizer's setup and hold window.
+
 Result port
 ===========
 

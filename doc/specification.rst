@@ -220,7 +220,9 @@ be written at any time and acts on records completed after the write.
 A flush clears both sides of the sample FIFOs, the window control, the fitter pipeline and
 accumulators, the phasor (to zero), the bunch count and the packer's state. A bunch that is open
 when the flush starts is abandoned, and a record is emitted for it with its bunch number, zero
-amplitudes and only the abandoned and channel disabled flags. Samples that arrive during a flush and within 300 ns after it are lost.
+amplitudes and only the abandoned and channel disabled flags. Markers and samples that arrive
+during a flush, or in the first two ``sample_clk`` edges after it, are lost (interface
+specification, section First marker after a reset).
 
 Disabled channels
 -----------------
@@ -277,8 +279,9 @@ Ports during and after reset:
 * An SPI frame is accepted if ``spi_cs_n`` is high at the edge where the ``clk`` domain leaves
   reset and falls at any time after it. A frame that started during reset is ignored until
   ``spi_cs_n`` rises.
-* Converter samples are captured from the first ``sample_clk`` edge after that domain leaves
-  reset. Markers open bunches only while armed, and the chip is disarmed after ``rst_n``.
+* A channel takes markers and samples from the second ``sample_clk`` edge after that domain
+  leaves reset, as the interface specification gives exactly (section First marker after a
+  reset). Markers open bunches only while armed, and the chip is disarmed after ``rst_n``.
 * The result port sends nothing until a record completes. A capture reset or arming does not
   reset the result port: a record that it is sending is finished.
 * During a capture reset the SPI port, the registers, the results buffer and the result port
