@@ -19,6 +19,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST_STAMP := $(SYNTH_DIR)/netlist.sha256
 
 LAYOUT_DIR ?= build/layout
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
@@ -50,8 +51,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
 
 # the layout follows the netlist's content, so a synthesis run that writes the same netlist moves nothing
-NETLIST_STAMP := $(SYNTH_DIR)/netlist.sha256
-
 $(NETLIST_STAMP): $(NETLIST)
 	$(call stamp,)
 
