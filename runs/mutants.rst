@@ -136,3 +136,118 @@ reference FIFO's pending flag at its value through a reset in mid-traffic, so th
 reset. The reset bench's check of the ``sample_clk`` gates after ``rst_n`` fails on that opening
 in ``rst_traffic``, ``overflow`` and ``together``. Mutants 3, 22 and 103 survive as before, and
 their proofs were not run again.
+
+Proofs of mutants 3 and 103
+---------------------------
+
+The script as committed (at 06bdf7f) ran end to end without a change, so nothing had to be fixed
+to make it run. ``scripts/mutant_proofs.sh build/mutant_proofs_e2e/main`` took 14 min 10 s and
+failed on mutant 103 alone, and ``--check`` took 7 s::
+
+   mutant_3: equivalent, Networks are equivalent.  Time =   125.40 sec
+   mutant_22: equivalent, UNSATISFIABLE  Time =     0.01 sec
+   mutant_103: not decided, see .../mutant_103/proof.log
+   mutant proofs: FAIL
+
+   check_93: NOT equivalent, Output 0 of miter "miter" was asserted in frame 1. Time =     0.01 sec
+
+The miter of mutant 3 is therefore decided as committed, where the earlier run had ended
+undecided after 424 s. For mutant 103 ``dprove`` reduced the miter to 736 flip-flops and its PDR
+stage reached its own limit of 60 s in frame 5, so the miter stayed undecided after 706 s.
+
+Both mutants now have a second proof in which every register of the unit is compared, not only
+its ports. With miter options the script exposes each flip-flop and latch of both copies, and
+``scripts/mutant_miter.py`` writes a miter that compares all of them but the registers listed as
+loose. Invariants over the two copies are further outputs of that miter, so they are proved in the
+same run as the comparison. In the mutant each compared register is also cut, so that the logic
+reading it takes the original's register. The mutant's own register is still compared in every
+cycle, so the cut model runs exactly as the two designs do up to the first cycle in which a
+compared register differs, and the miter fails in that cycle. This leaves a single copy of the
+multipliers for the prover. Loose registers are read from the mutant's own copy. The boxed modules
+are treated as before: their outputs are shared free inputs and their inputs are compared, which
+is sound because the same module given equal inputs from the same start gives equal outputs.
+
+The proof of mutant 3 keeps the subtractor and fitter and boxes the FIFO, coefficient memory,
+window control and tail updater. ``u_subtractor.fit_sample`` is loose, under the invariant that
+it differs only while the weight registers of both copies are zero::
+
+   E(u_subtractor.fit_sample) || (G(u_fitter.weight) == 0 && M(u_fitter.weight) == 0)
+
+It has no environment constraint. ``dprove`` decides it.
+
+The proof of mutant 103 keeps the window control, subtractor and tail updater and boxes the FIFO,
+coefficient memory and fitter. The marker bits, the stage 1 and stage 2 product registers
+(``low_re``, ``high_re``, ``low_im``, ``high_im``, ``product_re``, ``product_im``) and the latches
+of the four gates that these bits enable are loose. Its environment is constrained as follows.
+
+============================ ======================= =============================================
+input                        constraint              reason
+============================ ======================= =============================================
+``test_mode``, ``scan_en``   held at 0               functional mode. Both pins are tied low on the
+                                                     board, and the specification has no mode with
+                                                     either high alone
+``flush``                    ``flush & clk_rst_n``   the flush register in ``reset_control`` is
+                                                     cleared by ``clk_rst_n``, so no flush reaches
+                                                     a channel during that reset
+============================ ======================= =============================================
+
+Every other input, ``sample_rst_n`` among them, stays free. The invariants are those of the
+script (``invariant_103``):
+
+== ===========================================================================================
+1  the mutant's ``marker0`` and ``marker1`` are set wherever the original's are
+2  ``fit1`` set: the stage 1 real registers are equal
+3  ``fit2`` set: ``product_re`` is equal
+4  the original's ``marker1`` set: all stage 1 registers are equal
+5  ``update_sum`` set: all stage 1 and stage 2 registers are equal
+6  ``update_write`` set: both stage 2 registers are equal
+7  ``update_start`` set: ``marker1`` is equal, and either a marker is in stage 1 or
+   ``product_im`` is equal and ``product_re`` is equal or about to be reloaded by ``fit1``
+8  a window closed by a marker and pending: both marker bits are equal, and the marker is still in
+   flight or both stage 2 registers are equal
+9  ``datapath_enable`` is set while the window is open, in its second drop or later, pending or
+   starting an update
+10 a ``marker0`` that only the mutant holds: nothing pending, no update under way, and the window
+   idle or at most in its second drop (third drop for ``marker1``)
+== ===========================================================================================
+
+Invariant 10 is two outputs of the miter, one for each marker bit, so the miter has twelve. The
+proof is a k-induction in ABC: ``bmc3`` finds no failure in the first 12 frames from the start of
+zeros, and ``ind`` proves the step, which held with 2 frames. The same miter given to
+``yosys-smtbmc`` with Yices also passed, with an induction of 4 steps (4 s) and a base of 12
+steps (5 s).
+
+The script now runs ``mutant_3``, ``mutant_3_invariant``, ``mutant_22`` and
+``mutant_103_invariant``. The miter of 103 with outputs alone is no longer run, because it stays
+undecided and has no environment constraint. ``--check`` requires a counterexample, and not an
+undecided proof, for each of two check mutants: mutant 93 as before, and mutant 3 under its
+invariant with ``fit_sample`` compared outright, which a reset after a load tells apart.
+``scripts/mutant_proofs.sh build/mutant_proofs`` passed in 5 min 1 s, and ``--check`` failed as it
+must in 36 s.
+
+======================== ================================ ================================ =======
+proof                    environment                      result                           time
+======================== ================================ ================================ =======
+``mutant_3``             none                             equivalent, ``dprove``           163 s
+``mutant_3_invariant``   none                             equivalent, ``dprove``           124 s
+``mutant_22``            none                             equivalent                       1 s
+``mutant_103_invariant`` the two constraints above        equivalent, 12 frames and step   13 s
+``check_93``             none                             counterexample in frame 1        6 s
+``check_3``              none                             counterexample in frame 7        30 s
+======================== ================================ ================================ =======
+
+Two checks were made by hand on the miter of 103 to see that the proof is not vacuous. With
+``marker0`` compared, ``dprove`` tells the designs apart in frame 1. With ``product_re`` compared,
+``ind`` no longer proves the step.
+
+Two variants were also run outside the script. Without the ``flush`` constraint the proof of 103
+still holds (no failure in 34 frames, step in 2 frames). With ``test_mode`` and ``scan_en`` free,
+``bmc3`` found no failure in 24 frames (600 s), but the step does not hold within 10 frames, so
+that case is undecided. By the RTL, ``scan_en`` raised alone after a flush opens the gate of
+``fit_sample``, which would then load ``sample2 - tail`` from a ``product_re`` that the mutant has
+reloaded after the flush and the original has not. Whether that reaches a port was not traced. No
+counterexample that the chip can reach was found for either mutant.
+
+What stays open is mutant 103 outside functional mode, that is with ``test_mode`` or ``scan_en``
+changed without a reset. Every proof starts from zeros, as before, with each clock and reset free
+afterwards, and runs at ``M = 1``, the chip's value.
