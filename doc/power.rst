@@ -8,9 +8,9 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r4, taken in the three windows of the workload run at the slow,
+The figures are those of layout run r5, taken in the three windows of the workload run at the slow,
 typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit 0a0ac97. It is
+folder, its sign-off folder and the run name, and this version was written at commit a750cf7. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -144,7 +144,7 @@ typical 1.20 V 30.719                   25.6                  1.5
 fast    1.32 V 38.934                   29.5                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r4 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r5 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 

@@ -251,3 +251,15 @@ counterexample that the chip can reach was found for either mutant.
 What stays open is mutant 103 outside functional mode, that is with ``test_mode`` or ``scan_en``
 changed without a reset. Every proof starts from zeros, as before, with each clock and reset free
 afterwards, and runs at ``M = 1``, the chip's value.
+
+Release 1.3
+-----------
+
+The assertion ``miso_stable_after_change`` in ``spi_port`` now waits for the first reset, and
+sign-off's draw did not move. The whole sign-off of release run r5 (``runs/release_1_3.rst``)
+caught 28 of 30 mutants over all modules and 19 of 20 in control logic with the extra benches,
+and left 3, 22 and 103 alive as before. The released bench alone, which is what binds at a
+release, caught 26 of 30 (86.7%, bar 85%) and 18 of 20 (90.0%, bar 70%). ``make mutant-proofs``
+on commit 91038d1 passed in 5 min 15 s (``mutant_3`` 168 s, ``mutant_3_invariant`` 127 s,
+``mutant_22`` 1 s, ``mutant_103_invariant`` 16 s), and ``--check`` told both check mutants
+apart and failed as it must.

@@ -41,3 +41,4 @@ g4,synth,6_final,0.355,0.000,0.190,33,0,,35.11,power_recovery.rst,scan head cloc
 g5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,power_recovery.rst,g4 with the fast-corner hold repair and the always-on clock buffers at buf_8; sign-off slack (0.496 and 0.076 ns) clocks and electrical pass; idle 11.2% and channel off 71.7%; release candidate
 r3,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_1.rst,release build of commit c22bba2 from a clean clone (identical to g5); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) and release bars; idle 11.2% and channel off 71.7% on sign-off's extraction
 r4,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_2.rst,release build of commit 1da05b8 from a clean clone (every recorded sign-off figure equal to r3's); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) with mutants 28 of 30 and 19 of 20; idle 11.2% and channel off 71.7% on sign-off's extraction; gating and reset benches pass on both netlists
+r5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_3.rst,release build of commit a750cf7 from a clean clone (netlist and DEF identical to r4; every recorded sign-off figure equal); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 11.2% and channel off 71.7% on sign-off's extraction; first_sample sweep passes on both netlists
