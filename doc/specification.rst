@@ -773,3 +773,11 @@ It adds a testbench for the resets of the section Resets, from random start stat
 every crossing between the clocks, gate checks that read the kit's clock gate cells, and runs of
 the extra testbenches on the synthesized and final netlists. The build passed the whole sign-off
 and its release bars, and meets every target, the power targets included.
+
+Release 1.3 is commit a750cf7. Its netlist and layout are those of release 1.2, and its build
+from a clean checkout (layout run r5) gave the same sign-off figures. It states exactly where each
+channel resumes taking markers after every reset and after an enable (interface specification,
+section First marker after a reset), in place of the earlier 300 ns allowance, and tests it at
+every ``sample_clk`` edge around that point. The RTL assertion on ``spi_miso`` acts only after
+the first reset. The build passed the whole sign-off and its release bars, and meets every
+target, the power targets included.
