@@ -61,7 +61,10 @@ netlist-benches pass     46 runs on 2 netlists (gating 7, reset 16, on each), 46
 =============== ======== ===============================================================
 
 The netlist did not change, so both power ratios are those of r3 and r4, measured again on this
-build. The reset bench's ``first_sample`` now takes 93 s to 110 s on the final netlist, against a
+build. The new CI step ``make documents`` failed as it must on the committed power report of
+release 1.2, whose six inputs named a build folder by its absolute path, and on a line of
+``runs/power_trace.rst``. The generator now writes checkout paths and refuses a folder outside
+the checkout, and the report was written again from r4's build and then from this one. The reset bench's ``first_sample`` now takes 93 s to 110 s on the final netlist, against a
 few seconds before, because it sweeps 87 resets and enables.
 
 ====================================== ============= ============= ===============================
