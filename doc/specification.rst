@@ -221,8 +221,8 @@ A flush clears both sides of the sample FIFOs, the window control, the fitter pi
 accumulators, the phasor (to zero), the bunch count and the packer's state. A bunch that is open
 when the flush starts is abandoned, and a record is emitted for it with its bunch number, zero
 amplitudes and only the abandoned and channel disabled flags. Markers and samples that arrive
-during a flush, or in the first two ``sample_clk`` edges after it, are lost (interface
-specification, section First marker after a reset).
+during a flush, or before the second ``sample_clk`` edge after the ``sample_clk`` domain leaves
+the flush's reset, are lost (interface specification, section First marker after a reset).
 
 Disabled channels
 -----------------
