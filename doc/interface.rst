@@ -54,8 +54,8 @@ edge of ``clk`` after the write that clears the capture reset bit, and at the 17
 write that sets the arm bit.
 
 A channel takes a marker captured at R0 + 2 or any later rising edge of ``sample_clk``. A marker
-captured at R0 + 1 or earlier is lost, and so are the samples that follow it up to the first
-marker that is taken. A lost marker writes nothing into the channel's sample FIFO, opens no bunch,
+captured during the reset, at R0 or at R0 + 1 is lost, and so are the samples that follow it up
+to the first marker that is taken. A lost marker writes nothing into the channel's sample FIFO, opens no bunch,
 gives no record and sets no flag, the ``STATUS`` marker disagree bits included. The first bunch
 after the reset is opened by the first marker taken, so the records are those of a train that
 starts there. The cause is the channel's enable synchronizer, which the domain's reset clears
@@ -63,7 +63,7 @@ and which opens the channel's ``sample_clk`` branch from R0 + 3, the edge at whi
 captured at R0 + 2 is written into the FIFO.
 
 A disabled channel that is enabled again takes a marker captured at E1 + 1 or later and loses
-one captured at E1 or earlier in the same way, where E1 is the first rising edge of
+one captured while it is disabled or at E1 in the same way, where E1 is the first rising edge of
 ``sample_clk`` at which its enable synchronizer takes the new enable. After a reset E1 is R0 + 1,
 so both cases follow the same rule. Channel enables are written only while the chip is idle, so
 a train after an enable always starts with an arming flush.
