@@ -500,6 +500,72 @@ module gating_tb;
     endtask
 `endif
 
+    // converter bits past the pads, held at zero while a capture port's enable is low
+    bit [2:0] channels_disabled = 3'b000;
+
+`ifdef GATING_PROBE
+    wire [2:0] capture_enables = {dut.u_core.u_capture_ref.enable_sync, dut.u_core.u_capture_y.enable_sync,
+                                  dut.u_core.u_capture_x.enable_sync};
+    wire [2:0] capture_test_modes = {dut.u_core.u_capture_ref.test_mode, dut.u_core.u_capture_y.test_mode,
+                                     dut.u_core.u_capture_x.test_mode};
+    wire [13:0] pad_samples[3] = '{dut.u_core.u_capture_x.pad_sample, dut.u_core.u_capture_y.pad_sample,
+                                   dut.u_core.u_capture_ref.pad_sample};
+    wire [13:0] held_samples[3] = '{dut.u_core.u_capture_x.held_sample, dut.u_core.u_capture_y.held_sample,
+                                    dut.u_core.u_capture_ref.held_sample};
+
+    int held_edges[3] = '{0, 0, 0};
+    int changed_edges[3] = '{0, 0, 0};
+    int passed_edges[3] = '{0, 0, 0};
+    bit [13:0] toggled_bits[3] = '{0, 0, 0};
+    logic [13:0] previous_pads[3];
+    bit [2:0] held_before = 3'b000;
+
+    // The bus changes 3 ns after the rising edge, so the falling edge sees what the next rising
+    // edge loads.
+    always @(negedge sample_clk) begin
+        for (int c = 0; c < 3; c++) begin
+            if (capture_enables[c] === 1'b0 && capture_test_modes[c] === 1'b0) begin
+                held_edges[c]++;
+                if (held_samples[c] !== 14'd0)
+                    fail($sformatf("probe: channel %0d disabled, held sample %h for converter bits %h, expected 0000",
+                                   c, held_samples[c], pad_samples[c]));
+                if (held_before[c] && pad_samples[c] !== previous_pads[c]) begin
+                    changed_edges[c]++;
+                    toggled_bits[c] |= pad_samples[c] ^ previous_pads[c];
+                end
+                held_before[c] = 1'b1;
+            end
+            else begin
+                held_before[c] = 1'b0;
+                if (capture_enables[c] === 1'b1 || capture_test_modes[c] === 1'b1) begin
+                    passed_edges[c]++;
+                    if (held_samples[c] !== pad_samples[c])
+                        fail($sformatf("probe: channel %0d enabled, held sample %h for converter bits %h",
+                                       c, held_samples[c], pad_samples[c]));
+                end
+            end
+            previous_pads[c] = pad_samples[c];
+        end
+    end
+
+    // A held channel must have seen every converter bit toggle, or the zero check above proved nothing.
+    task automatic probe_hold_summary();
+        $display("probe: held sample checked against zero on %0d %0d %0d sample_clk edges (converter bits changing on %0d %0d %0d), against the converter bits on %0d %0d %0d (X Y ref)",
+                 held_edges[0], held_edges[1], held_edges[2], changed_edges[0], changed_edges[1], changed_edges[2],
+                 passed_edges[0], passed_edges[1], passed_edges[2]);
+        for (int c = 0; c < 3; c++) begin
+            if (channels_disabled[c] && held_edges[c] == 0)
+                fail($sformatf("probe: channel %0d never held, although the test disables it", c));
+            if (held_edges[c] > 0 && toggled_bits[c] != 14'h3FFF)
+                fail($sformatf("probe: channel %0d held on %0d edges, but only converter bits %h toggled meanwhile",
+                               c, held_edges[c], toggled_bits[c]));
+        end
+    endtask
+`else
+    task automatic probe_hold_summary();
+    endtask
+`endif
+
     // a marker at and around the cycle in which each clk branch closes after a clipped bunch
     task automatic test_close();
         bench_case item = load_case("close_sweep");
@@ -641,6 +707,8 @@ module gating_tb;
         bench_case full = load_case("enables_all");
         if (full == null)
             return;
+        foreach (masks[n])
+            channels_disabled |= ~masks[n];
 
         apply_config(full);
         #(SETTLE_NS);
@@ -798,6 +866,7 @@ module gating_tb;
         play(train);
         finish_case(train);
         disabled = written(partial, CHANNEL_ENABLE);
+        channels_disabled = ~disabled[2:0];
 
         for (int round = 0; round < REARM_ROUNDS; round++) begin
             lag = REARM_FIRST_NS + 10.0 * round;
@@ -864,7 +933,9 @@ module gating_tb;
     end
 
     task automatic finish_run();
-        int total = errors + u_spi.errors + u_result.errors;
+        int total;
+        probe_hold_summary();
+        total = errors + u_spi.errors + u_result.errors;
         $display("test %s: %0d records matched, %0d checks failed, %0.1f ns", test_name, matched, total, $realtime);
         if (total == 0) begin
             $display("BENCH PASS");
