@@ -29,7 +29,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early documents floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
+.PHONY: all synth equiv bench early documents floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -169,6 +169,12 @@ current-density:
 # every extra bench of the sign-off configuration on the synthesized and the final netlist
 netlist-benches:
 	python3 scripts/netlist_benches.py --synth $(NETLIST) --final $(FINAL_NETLIST)
+
+# power ratios of an unfinished stage, with wires estimated from its placement (STAGE=4_cts, 5_1_grt)
+power-stage:
+	@if [ -z "$(STAGE)" ]; then echo "power-stage: give the layout stage as STAGE"; exit 1; fi
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=constraints/func.sdc STAGE=$(STAGE) $(PNR_RUN) flow/stage_netlist.tcl > $(LAYOUT_DIR)/$(STAGE)_netlist.log 2>&1
+	python3 scripts/power_ratio.py $(LAYOUT_DIR)/$(STAGE).v --def $(LAYOUT_DIR)/$(STAGE).def --no-signoff --out $(LAYOUT_DIR)/power_$(STAGE)
 
 # power report of the final layout, named after its run (LAYOUT_RUN=name)
 power-report:

@@ -186,6 +186,15 @@ def workload_chan_off():
     return case
 
 
+def workload_chan_off_x():
+    # the same train with the X channel disabled: a station may disable either dipole channel, so
+    # the power script measures both cases on the full-load train
+    case = workload_full()
+    case.name = "workload_chan_off_x"
+    case.enables = 0x6
+    return case
+
+
 def fit_length():
     rng = random.Random("%d:fit_length:spacings" % SEED)
     spacings = [20, 28, 32, 40, 60, 100] * 5
@@ -309,7 +318,7 @@ def basis_select():
     return case
 
 
-BUILDERS = (workload_idle, workload_full, workload_chan_off, fit_length, sustained, markers,
+BUILDERS = (workload_idle, workload_full, workload_chan_off, workload_chan_off_x, fit_length, sustained, markers,
             markers_chan_off, spacing_edges, saturation, saturation_turn, flush_open, basis_select)
 
 

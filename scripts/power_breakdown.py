@@ -2,6 +2,7 @@
 """Idle, channel-off and full-load standard-cell power split by clock branch and unit."""
 
 import argparse
+import concurrent.futures
 import csv
 import json
 import os
@@ -16,8 +17,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import power_ratio  # noqa: E402
 from power_ratio import CheckError, WINDOWS, LIMITS  # noqa: E402
 
-TITLES = {"idle": "idle", "chan_off": "channel off", "full": "full load"}
-DISPLAY = ["idle", "chan_off", "full"]
+TITLES = {"idle": "idle", "chan_off": "Y off", "chan_off_x": "X off", "full": "full load"}
+DISPLAY = ["idle", "chan_off", "chan_off_x", "full"]
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 PAD = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
@@ -599,13 +600,7 @@ def main():
                 raise CheckError(f"{path} not found")
         if args.reuse == "none":
             design = json.load(open("design.json"))
-            windows = power_ratio.simulate(args, design, [], "windows.log")
-            vcd = os.path.join(args.out, "workload.vcd")
-            dump_args = [f"+vcd={vcd}"] + [f"+{key}={value:.0f}" for key, value in windows.items()]
-            if power_ratio.simulate(args, design, dump_args, "workload.log") != windows:
-                raise CheckError("the dumping run gave other windows than the first run")
-            power_ratio.split_vcd(vcd, windows, args.out)
-            os.remove(vcd)
+            windows = power_ratio.dump_windows(args, design, args.out)
             with open(windows_path, "w") as stream:
                 json.dump(windows, stream, indent=1)
         else:
@@ -614,12 +609,15 @@ def main():
             windows = json.load(open(windows_path))
         if args.reuse != "tables":
             for window in WINDOWS:
-                vcd_file = os.path.join(args.out, f"{window}.vcd")
-                if not os.path.exists(vcd_file):
-                    raise CheckError(f"{vcd_file} not found")
-                run_power(args, window, vcd_file)
-                if not args.keep_vcd:
-                    os.remove(vcd_file)
+                if not os.path.exists(os.path.join(args.out, f"{window}.vcd")):
+                    raise CheckError(f"{window}.vcd not found in {args.out}")
+            with concurrent.futures.ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
+                jobs = [pool.submit(run_power, args, window, os.path.join(args.out, f"{window}.vcd")) for window in WINDOWS]
+                for job in jobs:
+                    job.result()
+            if not args.keep_vcd:
+                for window in WINDOWS:
+                    os.remove(os.path.join(args.out, f"{window}.vcd"))
         result = breakdown(args, windows)
         directions = estimates(result)
     except (CheckError, OSError, json.JSONDecodeError, KeyError) as error:

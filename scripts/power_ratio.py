@@ -2,15 +2,25 @@
 """Idle and one-channel-off standard-cell power against full load, from the workload's windows."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
-WINDOWS = ["idle", "full", "chan_off"]
-LIMITS = {"idle": 0.15, "chan_off": 0.72}
+# The workload run prints three windows. The released case folder disables the Y channel in the
+# channel-off window; a second run on a case folder whose channel-off case disables the X channel
+# instead gives the window chan_off_x on the same full-load train.
+BENCH_WINDOWS = ["idle", "full", "chan_off"]
+WINDOWS = ["idle", "full", "chan_off", "chan_off_x"]
+CHANNEL_OFF = ["chan_off", "chan_off_x"]
+LIMITS = {"idle": 0.15, "chan_off": 0.72, "chan_off_x": 0.72}
+TITLES = {"idle": "idle", "full": "full load", "chan_off": "channel off (Y)", "chan_off_x": "channel off (X)"}
+CASES = "tests/cases"
+X_CASE = "workload_chan_off_x"
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 
@@ -39,7 +49,7 @@ def figures(text):
     return found
 
 
-def simulate(args, design, dump_args, log_name):
+def simulate(args, design, dump_args, log_name, cases=None):
     simulator = os.environ.get("SIM_RUN")
     if not simulator:
         raise CheckError("SIM_RUN is not set; run it through make, which takes the simulator from tools/tools.mk")
@@ -51,6 +61,8 @@ def simulate(args, design, dump_args, log_name):
     command = shlex.split(simulator) + [args.netlist] + bench["files"] + [
         os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio_tb.sv"),
         "--top", bench["top"], "--top", "power_ratio_dump"] + shlex.split(workload[0]) + [f"+period_ns={period}"] + dump_args
+    if cases:
+        command.append(f"+cases={cases}")
     status, text = run(command, os.path.join(args.out, log_name), args.sim_timeout)
     if status != 0 and not args.allow_bench_fail:
         raise CheckError(f"workload run failed (exit {status}, see {args.out}/{log_name})")
@@ -60,7 +72,7 @@ def simulate(args, design, dump_args, log_name):
         print(f"note: the workload run on this netlist did not pass its own checks (see {args.out}/{log_name})")
     windows = {}
     found = figures(text)
-    for window in WINDOWS:
+    for window in BENCH_WINDOWS:
         for edge in ("start", "end"):
             key = f"{window}_{edge}_ns"
             if key not in found:
@@ -68,7 +80,7 @@ def simulate(args, design, dump_args, log_name):
             windows[key] = found[key]
         if windows[f"{window}_end_ns"] <= windows[f"{window}_start_ns"]:
             raise CheckError(f"window {window} is empty")
-    order = [windows[f"{window}_{edge}_ns"] for window in WINDOWS for edge in ("start", "end")]
+    order = [windows[f"{window}_{edge}_ns"] for window in BENCH_WINDOWS for edge in ("start", "end")]
     if order != sorted(order):
         raise CheckError("windows overlap or are out of order")
     return windows
@@ -76,8 +88,9 @@ def simulate(args, design, dump_args, log_name):
 
 # VCD
 
-def split_vcd(path, windows, out):
+def split_vcd(path, windows, out, names=None):
     """Writes one VCD per dump window: the header, the values at the window's start and its changes."""
+    names = names or BENCH_WINDOWS
     header = []
     outputs = []
     current = None
@@ -100,9 +113,9 @@ def split_vcd(path, windows, out):
                 continue
             word = line.split(None, 1)[0] if line.strip() else ""
             if word in ("$dumpvars", "$dumpon"):
-                if len(outputs) == len(WINDOWS):
+                if len(outputs) == len(names):
                     raise CheckError(f"{path}: more dump windows than expected")
-                name = os.path.join(out, f"{WINDOWS[len(outputs)]}.vcd")
+                name = os.path.join(out, f"{names[len(outputs)]}.vcd")
                 current = open(name, "w")
                 outputs.append(name)
                 current.writelines(header)
@@ -131,19 +144,74 @@ def split_vcd(path, windows, out):
                 raise CheckError(f"{path}: cannot read '{line.strip()[:60]}'")
     if current is not None:
         current.close()
-    if len(outputs) != len(WINDOWS):
-        raise CheckError(f"{path}: {len(outputs)} dump windows, expected {len(WINDOWS)}")
+    if len(outputs) != len(names):
+        raise CheckError(f"{path}: {len(outputs)} dump windows, expected {len(names)}")
 
     # each file must span its window
     scale = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", "".join(header))
     if not scale:
         raise CheckError(f"{path}: no timescale")
     tick_ns = int(scale.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[scale.group(2)]
-    for index, window in enumerate(WINDOWS):
-        length = windows[f"{window}_end_ns"] - windows[f"{window}_start_ns"]
+    for index, (window, bench_window) in enumerate(zip(names, BENCH_WINDOWS)):
+        length = windows[f"{bench_window}_end_ns"] - windows[f"{bench_window}_start_ns"]
         if abs(spans.get(index, 0) * tick_ns - length) > 1.0:
             raise CheckError(f"{path}: the {window} dump spans {spans.get(index, 0) * tick_ns:.0f} ns, not {length:.0f} ns")
     return outputs
+
+
+def x_case_folder(out):
+    """A case folder for the workload run whose channel-off case is the one with the X channel off."""
+    folder = os.path.join(out, "cases_x")
+    os.makedirs(folder, exist_ok=True)
+    links = {"workload_idle": "workload_idle", "workload_full": "workload_full", "workload_chan_off": X_CASE}
+    for name, target in links.items():
+        source = os.path.join(CASES, target)
+        if not os.path.exists(os.path.join(source, "meta.hex")):
+            raise CheckError(f"case {source} not found (model/make_cases.py writes it)")
+        copy = os.path.join(folder, name)
+        if os.path.islink(copy):
+            os.remove(copy)
+        elif os.path.exists(copy):
+            shutil.rmtree(copy)
+        shutil.copytree(source, copy)
+    return folder
+
+
+def dump_windows(args, design, out):
+    """Runs the workload twice, with Y and then X off in its channel-off window, and writes one VCD
+    per window of WINDOWS into out. Returns the windows' bounds in ns."""
+    cases_x = x_case_folder(out)
+    runs = {"y": (None, ""), "x": (cases_x, "_x")}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        found = {key: pool.submit(simulate, args, design, [], f"windows{suffix}.log", cases)
+                 for key, (cases, suffix) in runs.items()}
+        bounds = {key: job.result() for key, job in found.items()}
+    for window in ("idle", "full"):
+        for edge in ("start", "end"):
+            key = f"{window}_{edge}_ns"
+            if bounds["x"][key] != bounds["y"][key]:
+                raise CheckError(f"the X run's {key} is {bounds['x'][key]:.0f}, the Y run's {bounds['y'][key]:.0f}: "
+                                 "the two runs do not share the idle and full-load windows")
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for key, (cases, suffix) in runs.items():
+            vcd = os.path.join(out, f"workload{suffix}.vcd")
+            dump_args = [f"+vcd={vcd}"] + [f"+{name}={value:.0f}" for name, value in bounds[key].items()]
+            jobs[key] = (vcd, pool.submit(simulate, args, design, dump_args, f"workload{suffix}.log", cases))
+        for key, (vcd, job) in jobs.items():
+            if job.result() != bounds[key]:
+                raise CheckError(f"the dumping run ({key}) gave other windows than the first run")
+    split_vcd(jobs["y"][0], bounds["y"], out)
+    os.remove(jobs["y"][0])
+    # the X run's idle and full-load windows repeat the Y run's; only its channel-off window is kept
+    split_vcd(jobs["x"][0], bounds["x"], out, ["idle_x", "full_x", "chan_off_x"])
+    os.remove(jobs["x"][0])
+    for name in ("idle_x", "full_x"):
+        os.remove(os.path.join(out, f"{name}.vcd"))
+    windows = dict(bounds["y"])
+    windows["chan_off_x_start_ns"] = bounds["x"]["chan_off_start_ns"]
+    windows["chan_off_x_end_ns"] = bounds["x"]["chan_off_end_ns"]
+    return windows
 
 
 # power
@@ -189,7 +257,7 @@ def main():
     parser.add_argument("netlist", help="gate-level netlist to simulate")
     parser.add_argument("--def", dest="def_file", help="layout with the same instances, for wire estimates")
     parser.add_argument("--spef", help="extracted parasitics; without it wires are estimated from placement")
-    parser.add_argument("--corner", choices=["typ", "slow"], default="typ")
+    parser.add_argument("--corner", choices=["typ", "slow", "fast"], default="typ")
     parser.add_argument("--signoff", default="build/signoff/churubusco/report.json",
                         help="sign-off report whose full-load figure is compared")
     parser.add_argument("--no-signoff", action="store_true", help="do not compare with sign-off (said in the output)")
@@ -216,18 +284,14 @@ def main():
         design = json.load(open("design.json"))
 
         # windows, then activity within them
-        windows = simulate(args, design, [], "windows.log")
-        vcd = os.path.join(args.out, "workload.vcd")
-        dump_args = [f"+vcd={vcd}"] + [f"+{key}={value:.0f}" for key, value in windows.items()]
-        dumped = simulate(args, design, dump_args, "workload.log")
-        if dumped != windows:
-            raise CheckError("the dumping run gave other windows than the first run")
-        window_files = split_vcd(vcd, windows, args.out)
-        os.remove(vcd)
+        windows = dump_windows(args, design, args.out)
+        for window in ("chan_off_x",):
+            for edge in ("start", "end"):
+                print(f"FIGURE {window}_{edge}_ns {windows[f'{window}_{edge}_ns']:.0f}")
 
         # power of each window
-        results = {}
-        for window, vcd_file in zip(WINDOWS, window_files):
+        def power_run(window):
+            vcd_file = os.path.join(args.out, f"{window}.vcd")
             env = dict(os.environ, POWER_VCD=vcd_file, POWER_CORNER=args.corner,
                        POWER_NETLIST=args.netlist, POWER_DEF=args.def_file or "", POWER_SPEF=args.spef or "")
             log_path = os.path.join(args.out, f"{window}.log")
@@ -240,8 +304,12 @@ def main():
             if share < args.min_annotated:
                 raise CheckError(f"{window}: activity of {100 * share:.1f}% of pins from the VCD, "
                                  f"below {100 * args.min_annotated:.0f}% (see {log_path})")
-            results[window] = (groups, share)
             os.remove(vcd_file)
+            return groups, share
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
+            jobs = {window: pool.submit(power_run, window) for window in WINDOWS}
+            results = {window: job.result() for window, job in jobs.items()}
     except (CheckError, OSError, json.JSONDecodeError) as error:
         print(f"power ratio: FAIL ({error})")
         return 1
@@ -266,7 +334,10 @@ def main():
         ratio = cell_power[window] / cell_power["full"]
         verdict = "pass" if ratio <= limit else "FAIL"
         failed |= ratio > limit
-        print(f"{window} / full load {100 * ratio:.1f}% (limit {100 * limit:.0f}%): {verdict}")
+        print(f"{window} / full load {100 * ratio:.2f}% (limit {100 * limit:.0f}%): {verdict}")
+    worse = max(CHANNEL_OFF, key=lambda window: cell_power[window])
+    print(f"channel off binds with the {TITLES[worse][-2]} channel disabled: "
+          f"{100 * cell_power[worse] / cell_power['full']:.2f}% of full load")
 
     if args.no_signoff:
         print("full load not compared with sign-off (--no-signoff)")

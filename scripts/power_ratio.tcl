@@ -10,8 +10,12 @@ if {$::env(POWER_CORNER) eq "typ"} {
         $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
         $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
         $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
-} else {
+} elseif {$::env(POWER_CORNER) eq "slow"} {
     set libs $slow_libs
+} elseif {$::env(POWER_CORNER) eq "fast"} {
+    set libs $fast_libs
+} else {
+    error "unknown corner $::env(POWER_CORNER)"
 }
 foreach lib $libs {
     read_liberty $lib

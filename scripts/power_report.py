@@ -29,8 +29,8 @@ CORNER_LIBS = {
     "typ": ["sg13g2_stdcell_typ_1p20V_25C.lib", "sg13g2_io_typ_1p2V_3p3V_25C.lib", f"{SRAM}_typ_1p20V_25C.lib"],
     "fast": ["sg13g2_stdcell_fast_1p32V_m40C.lib", "sg13g2_io_fast_1p32V_3p6V_m40C.lib", f"{SRAM}_fast_1p32V_m55C.lib"],
 }
-TITLES = {"idle": "idle", "chan_off": "one dipole channel off", "full": "full load"}
-ORDER = ["idle", "chan_off", "full"]
+TITLES = {"idle": "idle", "chan_off": "Y channel off", "chan_off_x": "X channel off", "full": "full load"}
+ORDER = ["idle", "chan_off", "chan_off_x", "full"]
 CORNER_TITLES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 VOLTS = {"slow": 1.08, "typ": 1.2, "fast": 1.32}
 PARTS = [("clock tree", "clock"), ("registers", "registers"), ("logic", "logic"), ("standard cells", "cells"),
@@ -306,8 +306,10 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
     lines += [paragraph(
         "The full-load window is a train of 40 bunches at the minimum spacing and 40 at irregular spacing "
         "with every channel enabled. The idle window has the chip armed and the converters running with no "
-        "marker. The channel-off window replays the full-load train with one dipole channel (Y) "
-        "disabled."), ""]
+        "marker. The channel-off windows replay the full-load train with one dipole channel disabled, Y in "
+        "the workload run itself and X in a second run of it whose channel-off case disables X instead. "
+        "Both second-run windows before it repeat the first run's, and only its channel-off window is "
+        "kept."), ""]
 
     lines += heading("Typical corner")
     lines += [paragraph(
@@ -337,6 +339,10 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
         rows.append([f"{TITLES[window]} over full load", f"{percent(limit, 0)} or less"]
                     + [percent(ratios[corner][window], 2) for corner in CORNERS] + [verdict])
     lines += [table(["ratio", "limit", "slow", "typical", "fast", "result"], rows), ""]
+    worse = max(("chan_off", "chan_off_x"), key=lambda window: ratios["typ"][window])
+    lines += [paragraph(
+        f"The one-channel-off figure is the worse of the two dipole channels, here the {TITLES[worse]} "
+        f"window at {percent(ratios['typ'][worse], 2)} of full load at the typical corner."), ""]
     lines += [paragraph(
         f"Of the {gated['flops']:,} flip-flops of the routed netlist, {gated['gated']:,} have at least one "
         "clock gate between their clock pin and the clock port, a share of "
