@@ -22,13 +22,13 @@ last four records of the train carry the FIFO overflow flag.
 
 Mutants 3, 22 and 103 change nothing that the specification lets a test observe, as argued below,
 so they are answered by a proof and not by a test. ``scripts/mutant_proofs.sh`` copies the RTL,
-applies each mutation with a sed script held in the script, and builds a miter of the original and
-the mutated unit. Both start from zeros, every clock and reset is a free input, and instances of
-the boxed modules become shared ports, whose inputs the miter also compares. The SRAM macro, pads,
-reset muxes and clock muxes are only ever inside boxed modules. ABC's ``dprove`` then decides the
-miter. The script fails on a difference, on an undecided proof, on a time-out (900 s) and on a
-mutation that does not apply. ``--check`` proves mutant 93 (a flush sets ``result_valid``), which
-the bench catches, and the script must then fail::
+applies each mutation with a sed script (now one file a mutant in ``scripts/mutations/``), and
+builds a miter of the original and the mutated unit. Both start from zeros, every clock and reset
+is a free input, and instances of the boxed modules become shared ports, whose inputs the miter
+also compares. The SRAM macro, pads, reset muxes and clock muxes are only ever inside boxed
+modules. ABC's ``dprove`` then decides the miter. The script fails on a difference, on an undecided
+proof, on a time-out (900 s) and on a mutation that does not apply. ``--check`` proves mutant 93 (a
+flush sets ``result_valid``), which the bench catches, and the script must then fail::
 
    check_93: NOT equivalent, Output 0 of miter ".../check_93/miter" was asserted in frame 1.
    mutant proofs: the check mutant is told apart, as it must be
@@ -263,3 +263,104 @@ release, caught 26 of 30 (86.7%, bar 85%) and 18 of 20 (90.0%, bar 70%). ``make 
 on commit 91038d1 passed in 5 min 15 s (``mutant_3`` 168 s, ``mutant_3_invariant`` 127 s,
 ``mutant_22`` 1 s, ``mutant_103_invariant`` 16 s), and ``--check`` told both check mutants
 apart and failed as it must.
+
+Mutants in the equivalence checker
+----------------------------------
+
+The equivalence checker of the flow, which proves the netlist against the RTL in ``make equiv``,
+was given mutants 3, 22 and 103 and the check mutant 93. ``tools/mutant_equiv.sh`` applies the
+same sed script as ``scripts/mutant_proofs.sh`` to a copy of the RTL, synthesizes the mutated
+design, and proves the netlist against the reference of the original RTL. Both designs start from
+a reset, with ``clk`` and ``sample_clk`` listed as clocks and the glitch rule off. Each proof has a
+budget of 900 s. The sed scripts now lie in ``scripts/mutations/``, one file a mutant, and the
+first line of each names the file that it changes.
+
+Mutant 22 was run on the chip. Mutants 3 and 103 and the check mutant were run on the chip first
+and then on ``bpm_channel`` at ``M = 1``. On the chip a sed script changes the subtractor or window
+control of all three channels, because they share the module, while on the channel it changes one,
+as sign-off's mutant does. The chip starts with ``rst_n`` low for four cycles, and the channel with
+``clk_rst_n`` and ``sample_rst_n`` low. Every input is free after that, but those held below.
+
+============ ============ ========================== ======================================= =======
+mutant       unit         held inputs                result                                  time
+============ ============ ========================== ======================================= =======
+22           chip         none                       equivalent (exit 0)                     19 s
+3            chip         none                       no answer (exit 2)                      633 s
+103          chip         ``test_mode``, ``scan_en`` no answer (exit 2)                      632 s
+93 (check)   chip         none                       no answer (exit 2)                      899 s
+3            channel      none                       no answer (exit 2)                      620 s
+103          channel      ``test_mode``, ``scan_en`` no answer (exit 2)                      623 s
+93 (check)   channel      none                       not equivalent (exit 1)                 12 s
+============ ============ ========================== ======================================= =======
+
+Times run from synthesis to the verdict. ``test_mode`` and ``scan_en`` are held at 0 for mutant 103
+alone, which is the functional mode of the miter of 103 (table in Proofs of mutants 3 and 103). On
+the chip the flush stays inside ``clk_rst_n`` by construction. On the channel ``flush`` is left
+free, which admits more runs than the miter's constraint, and the miter also held without that
+constraint. Mutants 3 and 22 hold no input, as in their miters.
+
+The runs used the RTL of commit bc2802d. The chip run of mutant 3 and the run of
+``make mutant-proofs`` below also read an uncommitted change of ``capture_port`` that was in the
+checkout (converter bits held at zero while a channel is disabled), in the reference and the
+mutant alike. ``capture_port`` lies outside ``bpm_channel``, so the channel runs did not see it,
+and the checker's proof of mutant 22 was repeated on a clean export of the commit (equivalent,
+24 s).
+
+Mutant 22 is proved in 19 s::
+
+   mutant_22: equivalent (19 s), Verdict: EQUIVALENT (exit 0): the Lean checker accepted the
+   certificate of mode reset, with registers free (not paired one to one), assuming the run starts
+   from a reset, no tick of any clock counted: rst_n=0; golden_x: dont_care ...
+
+Mutants 3 and 103 end without an answer, on the chip and on the channel alike, when the search for
+a relation between the registers has used its share of the budget. No counterexample was found::
+
+   mutant_3: no answer (exit 2, 620 s), Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search
+   for a relation used up its share at 617 s; no-proof no relation between the registers was found
+   mutant_103: no answer (exit 2, 623 s), Verdict: INCONCLUSIVE (exit 2): budget-exhausted the
+   search for a relation used up its share at 621 s; no-proof no relation between the registers was
+   found
+
+For mutant 103 on the channel the checker points at the register that the mutation changes, and
+finds no run in which the designs part::
+
+   diagnosis: suspect: u_subtractor.marker0$_DFF_PN0_ (sg13g2_dfrbpq_1) net at its data, should be
+   the complement of the golden's _310_; a change here can mend all
+   diagnosis: no trace: no run was found that reaches a case in which the designs part
+
+For mutant 3 it names the clear pins of the 17 ``fit_sample`` bits, which the mutant ties off.
+Listing what stays open on the two channel jobs (about 65 s each) shows the cause. Under the
+relation that the register names give, the induction step fails for 49 of 4,331 goals of mutant 3
+and 16 of mutant 103, each time in a state that no run reaches, and the checker asks for
+invariants among its hints. These are the
+invariants of the miters (``invariant_3`` and ``invariant_103`` in ``scripts/mutant_proofs.sh``).
+No hint was written, because the reference names its registers by number and the form of the hints
+is given in pages of the checker that are not installed on the build machine.
+
+On the chip the check mutant also ended without an answer. The checker saw a difference only in a
+run whose clocks do not tick in step at first, and a flush on the chip follows a register write
+over SPI. On the channel it finds the difference on ``result_valid`` in 12 s::
+
+   check_93: NOT equivalent (12 s), Verdict: NOT-EQUIVALENT (exit 1)
+
+The answers are therefore as follows.
+
+======= ==========================================================================================
+mutant  answer
+======= ==========================================================================================
+3       the miters ``mutant_3`` and ``mutant_3_invariant``, because the checker gives no answer
+22      the checker's proof on the chip; the miter ``mutant_22`` is kept as a second opinion
+103     the miter ``mutant_103_invariant`` in the functional mode, because the checker gives no
+        answer
+======= ==========================================================================================
+
+``scripts/mutant_proofs.sh`` runs the checker's proof of mutant 22 beside the miters, and
+``--check`` now requires three check mutants to be told apart: mutant 93 and mutant 3 in the
+miters as before, and mutant 93 on the channel in the checker. ``make mutant-proofs`` passed in
+4 min 59 s (``mutant_3`` 152 s, ``mutant_3_invariant`` 111 s, the checker's ``mutant_22`` 21 s,
+the miter ``mutant_22`` 1 s, ``mutant_103_invariant`` 12 s). ``--check`` told the three check
+mutants apart and failed as it must, in 46 s.
+
+What stays open is a proof of mutants 3 and 103 in the checker, which needs the invariants of the
+miters written as its hints. The chip runs of 3 and 103 change all three channels at once, so only
+the channel runs match sign-off's mutants, and neither of those was decided.

@@ -157,24 +157,11 @@ prove() {
   return 1
 }
 
-# mutations
-mutation_3() {
-  cat <<'EOF'
-s/always_ff @(posedge fit_clk3 or negedge rst_n) begin/always_ff @(posedge fit_clk3) begin/
-/always_ff @(posedge fit_clk3) begin/,/^  end$/ {
-  /if (!rst_n) begin/d
-  /fit_sample <= '0;/d
-  /end else begin/d
-  /^    end$/d
-}
-EOF
-}
-
-mutation_103() {
-  cat <<'EOF'
-/end else if (flush) begin/,/end else begin/ s/marker0 <= 1'b0;/marker0 <= 1'b1;/
-EOF
-}
+# mutations, each a sed script whose first line names the file that it changes
+mutations=$root/scripts/mutations
+for name in mutant_3 mutant_22 mutant_103 check_93; do
+  [ -f "$mutations/$name.sed" ] || { echo "mutant proofs: $mutations/$name.sed not found"; exit 1; }
+done
 
 # invariant of mutant 3: the fitted samples differ only while both fitters' weights are zero
 invariant_3=(
@@ -230,39 +217,44 @@ if [ $check -eq 1 ]; then
   told=0
   status=0
   # drawn mutant 93, which the bench catches: a flush sets result_valid
-  prove check_93 bpm_channel "-G M=1" "sample_fifo coef_memory lsq_fitter" window_control <<'EOF' || status=$?
-/end else if (flush) begin/,/end else begin/ s/result_valid <= 1'b0;/result_valid <= 1'b1;/
-EOF
+  prove check_93 bpm_channel "-G M=1" "sample_fifo coef_memory lsq_fitter" window_control \
+    < "$mutations/check_93.sed" || status=$?
   [ $status -eq 2 ] && told=$((told + 1))
 
   # mutant 3 under its invariant, but with fit_sample compared outright, which a reset tells apart
   status=0
-  mutation_3 | prove check_3 bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
-    tail_subtractor "${invariant_3[@]:2}" || status=$?
+  prove check_3 bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
+    tail_subtractor "${invariant_3[@]:2}" < "$mutations/mutant_3.sed" || status=$?
   [ $status -eq 2 ] && told=$((told + 1))
 
-  if [ $told -eq 2 ]; then
+  # mutant 93 again, through synthesis and the equivalence checker
+  status=0
+  "$root/tools/mutant_equiv.sh" --check "$out/checker" || status=$?
+  [ $status -eq 1 ] && told=$((told + 1))
+
+  if [ $told -eq 3 ]; then
     echo "mutant proofs: the check mutants are told apart, as they must be"
     exit 1
   fi
-  echo "mutant proofs: $told of 2 check mutants told apart, so a proof is wrong"
+  echo "mutant proofs: $told of 3 check mutants told apart, so a proof is wrong"
   exit 0
 fi
 
 # mutant 3: fit_sample of the subtractor never reset
-mutation_3 | prove mutant_3 bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
-  tail_subtractor || failed=1
-mutation_3 | PROVER=dprove prove mutant_3_invariant bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
-  tail_subtractor "${invariant_3[@]}" || failed=1
+prove mutant_3 bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
+  tail_subtractor < "$mutations/mutant_3.sed" || failed=1
+PROVER=dprove prove mutant_3_invariant bpm_channel "-G M=1" "sample_fifo coef_memory window_control tail_updater" \
+  tail_subtractor "${invariant_3[@]}" < "$mutations/mutant_3.sed" || failed=1
 
 # mutant 22: scan_out[7] stuck at 0 in the test-mode result mux
-prove mutant_22 churubusco "" "bpm_core pad_input pad_output pad_vdd pad_vss pad_iovdd pad_iovss" churubusco <<'EOF' || failed=1
-s/assign result_data_pad\[7:0\]  = core_test_mode ? scan_out : core_result_data\[7:0\];/assign result_data_pad[7:0]  = core_test_mode ? {1'b0, scan_out[6:0]} : core_result_data[7:0];/
-EOF
+# The equivalence checker answers it on the synthesized chip. The miter below is a second opinion.
+"$root/tools/mutant_equiv.sh" "$out/checker" mutant_22 || failed=1
+prove mutant_22 churubusco "" "bpm_core pad_input pad_output pad_vdd pad_vss pad_iovdd pad_iovss" churubusco \
+  < "$mutations/mutant_22.sed" || failed=1
 
 # mutant 103: a flush sets marker0 of the subtractor
-mutation_103 | prove mutant_103_invariant bpm_channel "-G M=1" "sample_fifo coef_memory lsq_fitter" \
-  tail_subtractor "${invariant_103[@]}" || failed=1
+prove mutant_103_invariant bpm_channel "-G M=1" "sample_fifo coef_memory lsq_fitter" \
+  tail_subtractor "${invariant_103[@]}" < "$mutations/mutant_103.sed" || failed=1
 
 if [ $failed -ne 0 ]; then
   echo "mutant proofs: FAIL"
