@@ -7,8 +7,9 @@ and only faults that could be shown with a failing case were reported. Findings 
 from the first review and S1 to S3 from a second review of the fixed plan. Each of these was fixed
 in the design as the table says, and every testbench run named below passes on the RTL of
 release 1.1. S4 to S6 come from a review of the layout's scan heads and change stages, A1 to
-A5 from a review of the channels' activity gating, both described after the table, and B1 from
-the reset tests of release 1.3.
+A5 from a review of the channels' activity gating, both described after the table, B1 from
+the reset tests of release 1.3, and C1 from a review of the hold on a disabled channel's converter
+bits, described last.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,25 @@ the reset tests of release 1.3.
        for a channel enabled again, and replaces the 300 ns sentence.
      - reset bench ``first_sample`` (first marker at every edge from inside the reset to
        several edges past R0 + 2, after each reset and after an enable)
+   * - C1
+     - With Y disabled on the full-load train, release 1.3's routed layout (run r5) still draws
+       0.214 mW in that channel at the typical corner, in a window of 11.30 mW against 15.75 mW at
+       full load (71.75% against the target of 72%). Of this, 0.064 mW is in the delay cells and
+       buffers between its converter pads and its sample registers, about 70 cells added for the
+       converter inputs' hold budget, which switch with the bus at 100 MHz whether the channel
+       works or not, and 0.028 mW in the data pins of its 14 stopped sample registers. The clock
+       trunk segment to the channel (0.058 mW) and its ungated marker and enable synchronizer
+       registers (0.014 mW) are outside this finding.
+     - low
+     - The capture port holds the 14 converter bits at zero past the pads while its synchronized
+       enable and ``test_mode`` are both low (``held_sample``), and the sample registers load the
+       held bits. The marker bit is not held, because the vote needs it. The mask is the same
+       synchronizer output that enables the sample registers' clock gate, and ``test_mode`` opens
+       both, so the registers load only while the mask is open and take the same values as
+       before.
+     - gating bench probe of the held bits (commit 2ba1ad3), which fails on a copy without the
+       hold; released testbench, channel, gating and reset benches and the equivalence check,
+       unchanged; channel-off power windows with X and with Y disabled
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in
@@ -272,3 +292,49 @@ behind the same gate (each such term is set only while the gate is open, and out
 arrive through free-running logic, so nothing locks up). Gate-level and four-state runs and the
 timing of the new enable paths were not part of the review; sign-off's gatesim and slack cover
 them.
+
+Finding C1 comes from a review of the hold in the capture port, as changed on top of commit
+49d2808, against the specification's sections Channel activity, Disabled channels, Modes,
+Scan and Resets, and against the interface specification's ``CHANNEL_ENABLE`` register and its
+section First marker after a reset, worked cycle by cycle in the ``sample_clk`` domain. The gate
+cell's latch is transparent while ``sample_clk`` is low, so the enable that it passes at a rising
+edge is the synchronizer output of the cycle before, and that output is also the mask that the
+sample registers see at the same edge. A load therefore finds the mask open in every case: an
+enable change at any phase, the first load at E1 + 1, the synchronizer's reset value of 1 up to
+R0 + 1, a capture reset or an arming flush, and test mode, where ``test_mode`` opens the gate and
+the mask together. In shift the scan multiplexer ignores the data input. A disabled channel's
+sample registers keep the last sample taken while it was enabled, or zero after a reset, as
+before. Only the channel's own FIFO write side reads them, behind its stopped branch, so the vote
+(which reads the ungated markers), the records and every SPI read of a disabled channel are
+unchanged.
+
+The released testbench's twelve runs, the seven gating runs and the sixteen reset runs (seeds 1
+and 2, ``first_sample`` among them) were simulated on a copy of the RTL before the change and on
+the changed RTL, with the result words, ``spi_miso``, the three capture registers and the FIFO
+write enables logged at every change. The gating runs were made without the probe, which needs
+the hold. Every run passed on both, and every log was identical except that of the released
+testbench's ``resets`` run before its first ``rst_n`` at 703 ns. There the four-state start
+leaves the enables unknown, the gate passes unknown clock edges, and the sample registers load
+unknown bits where they loaded the converter bits before. From that reset on the logs are
+identical. The two capture ports were also simulated side by side for 1,000,000 ``sample_clk``
+cycles with each of three seeds, with enable changes, asynchronous resets and test-mode spells at
+random phases and on the edge itself. Each run made 352,739 to 355,367 loads, none while the hold
+was active, and the outputs were equal at every change after the first reset.
+
+With the probe, the seven gating runs pass on the changed RTL (``enables`` checks 11,736 held
+edges per channel, ``rearm`` 25,760 for X and the reference). A copy without the hold fails
+``enables`` with 1,361 failed checks and ``rearm`` with 2,484, and a copy held on the
+unsynchronized enable fails ``rearm`` with 8. The channel bench gives a phasor latency of 10
+cycles on both RTL copies. Synthesis maps the hold to 14 AND gates and two mask gates per
+channel, and the equivalence check of that netlist against the changed RTL passes. A check of
+the netlist synthesized from the RTL before the change against the changed RTL stopped undecided
+within its budget, with the sample registers' data inputs as suspects, so that case rests on the
+simulations above.
+
+The saving itself was not measured in this review, since it needs a routed layout with the hold.
+Whether the hold-delay cells end up behind the AND gates, and so stop switching, depends on placement and hold
+repair, and the channel-off windows with X and with Y disabled will show it. Gate-level and
+four-state netlist runs and the timing of the new paths (the mask from the enable synchronizer's
+second stage to the 14 data pins, and the added load on that stage ahead of the gate enable) were
+not part of the review; sign-off's gatesim and slack cover them. In test mode the mask is forced
+open, so a scan test cannot see a fault on its enable side, which would cost only the saving.
