@@ -336,8 +336,12 @@ marker capture registers (three)      none   never gated, because the vote needs
 ===================================== ====== ====================================================
 
 The fine gates of a channel sit below its coarse gate. A disabled channel's SRAMs are
-deselected (memory enable low), so a stopped channel draws only leakage and the clock of its
-marker capture register.
+deselected (memory enable low), and its 14 converter data bits are held at zero past the pads
+(by the capture port's synchronized enable, and open in test mode), so that the wires and delay
+cells up to its stopped sample registers do not follow the converter. The sample registers load
+only while that enable is high, so they hold the same values as without the hold. A disabled
+channel then draws its leakage, the clock of its marker capture register and enable
+synchronizers, and the clock trunk segment that leads to its coarse gates.
 
 Channel activity
 ~~~~~~~~~~~~~~~~

@@ -30,11 +30,18 @@ module capture_port (
     .gated_clk   (sample_gated_clk)
   );
 
+  // A disabled channel's converter bits are held at zero past the pads, so that the wires and hold
+  // buffers up to its stopped sample registers do not switch. The registers load only while
+  // enable_sync or test_mode is high, so they take the same values as without the hold.
+  logic [13:0] held_sample;
+
+  assign held_sample = pad_sample & {14{enable_sync | test_mode}};
+
   always_ff @(posedge sample_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= 14'd0;
     end else begin
-      sample <= pad_sample;
+      sample <= held_sample;
     end
   end
 
