@@ -55,6 +55,150 @@ foreach pad {u_pad_clk.u_cell u_pad_sample_clk.u_cell} {
 }
 puts "always-on clock buffers resized: $resized"
 
+# always-on buffers sized by slew
+# A buf_8 is more than many of these nets need, above all at the leaves of the ungated registers,
+# which drive one to four registers. Each always-on buffer takes the smallest size that keeps the
+# slew at its loads within 0.25 ns at the slow corner, or 0.15 ns where it drives registers or gates.
+# Buffers that lead to the result port's clock registers keep their size, since the forwarded clock's
+# port skew in shift mode is near its bound.
+proc reaches_result_port {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || $load eq $inst} {
+                continue
+            }
+            if {[string match {u_core.u_result_port.*} [$load getName]]} {
+                return 1
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] && [reaches_result_port $load]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc load_slew {inst} {
+    set worst 0.0
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set downsized 0
+foreach pad {u_pad_clk.u_cell u_pad_sample_clk.u_cell} {
+    foreach inst [always_on_buffers [[[$block findInst $pad] findITerm p2c] getNet]] {
+        if {[reaches_result_port $inst]} {
+            continue
+        }
+        set limit 0.25
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+                set limit 0.15
+            }
+        }
+        set original [$inst getMaster]
+        foreach size {2 4 8} {
+            set master [[ord::get_db] findMaster sg13g2_buf_$size]
+            if {[$master getWidth] >= [$original getWidth]} {
+                break
+            }
+            $inst swapMaster $master
+            if {[load_slew $inst] <= $limit} {
+                incr downsized
+                break
+            }
+            $inst swapMaster $original
+        }
+    }
+}
+puts "always-on clock buffers sized down by slew: $downsized"
+
+# channel coarse gates at the head of their trunk segments
+# The tree builder balances each channel's coarse gate with a chain of buffers that serves that gate
+# alone, and the chain keeps switching while the channel is stopped. Each gate is moved up to the head
+# of its chain: it takes the chain's input, the chain carries the gated clock, and the chain's last
+# buffer drives the gate's old loads. The buffers are not inverting, so every register sees the same
+# clock, and the latency changes only by the wire from the gate's new place.
+set channel_gates {}
+foreach channel {x y ref} {
+    lappend channel_gates u_core.u_channel_$channel.u_clk_gate.u_cell u_core.u_channel_$channel.u_sync_clk_gate.u_cell \
+        u_core.u_channel_$channel.u_sample_clk_gate.u_cell u_core.u_capture_$channel.u_sample_clock_gate.u_cell
+}
+proc single_load_driver {net} {
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+        return NULL
+    }
+    if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return $driver
+}
+set moved_buffers 0
+foreach name $channel_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+        error "coarse gate $name not found"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set gate_output [$gate findITerm GCLK]
+    set chain_last [single_load_driver [$gate_clock getNet]]
+    if {$chain_last eq "NULL"} {
+        continue
+    }
+    set head $chain_last
+    set count 1
+    while {[set above [single_load_driver [[$head findITerm A] getNet]]] ne "NULL"} {
+        set head $above
+        incr count
+    }
+    set head_input [$head findITerm A]
+    set source_net [$head_input getNet]
+    set last_net [[$chain_last findITerm X] getNet]
+    set loads_net [$gate_output getNet]
+    set gated_net [odb::dbNet_create $block ${name}_head]
+    $gated_net setSigType CLOCK
+
+    $head_input disconnect
+    $gate_clock disconnect
+    $gate_output disconnect
+    $gate_clock connect $source_net
+    $gate_output connect $gated_net
+    $head_input connect $gated_net
+    foreach iterm [$loads_net getITerms] {
+        $iterm disconnect
+        $iterm connect $last_net
+    }
+    odb::dbNet_destroy $loads_net
+    set location [$head getLocation]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    puts "coarse gate $name moved above $count buffers to [$head getName]"
+    incr moved_buffers $count
+}
+puts "buffers below the moved coarse gates: $moved_buffers"
+detailed_placement
+check_placement -verbose
+
 # port budgets after the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

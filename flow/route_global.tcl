@@ -16,12 +16,15 @@ set congestion_report $layout_dir/reports/5_1_grt_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion_report
 
 # repair on global routes, setup at the slow corner and hold at the fast one, as after the tree
+# Hold is repaired only where an end misses the margin. Padded as well, the ends that met it took 146
+# more delay cells, most on the converter inputs, which switch with the converter data in every
+# window (layout run a1); the stages after routing repair hold on the extracted wires.
 set hold_margin 0.05
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.04
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
