@@ -395,6 +395,9 @@ Power targets
 Standard-cell power is the core's power less that of the SRAMs and the pads. Every figure is
 taken on the final netlist with extracted parasitics at the typical corner, from the activity of
 the testbench's workload run. That run prints the bounds of its three windows as FIGURE lines.
+The power script runs the workload a second time with a case folder whose channel-off case
+disables the X channel in place of Y, and takes that run's channel-off window as
+``chan_off_x_start_ns`` to ``chan_off_x_end_ns``.
 
 ====================== ========================= ===================================== ==========================================
 figure                 limit                     measured by                           window (FIGURE lines)
@@ -402,15 +405,18 @@ figure                 limit                     measured by                    
 full load              reference                 sign-off power check                  ``full_start_ns`` to ``full_end_ns``
 idle                   15% of full load or less  project power script, same netlist    ``idle_start_ns`` to ``idle_end_ns``
                                                  and parasitics
-one dipole channel off 72% of full load or less  project power script, as above        ``chan_off_start_ns`` to ``chan_off_end_ns``
+one dipole channel off 72% of full load or less, project power script, as above        Y off: ``chan_off_start_ns`` to ``chan_off_end_ns``
+                       X and Y off in turn                                             X off: ``chan_off_x_start_ns`` to ``chan_off_x_end_ns``
 flops behind gates     85% or more               project script on the final netlist   none
 ====================== ========================= ===================================== ==========================================
 
 The full-load window is a train of 40 bunches at the minimum spacing followed by 40 at irregular
 spacing, with all three channels enabled. The idle window has the chip armed and the converters
 running with no marker. The channel-off window replays the same train as the full-load window
-(the same samples, markers and spacings) with one dipole channel (Y) disabled. A flop counts as gated when at least one clock gate, fine or coarse, lies
-between its clock pin and the clock port.
+(the same samples, markers and spacings) with one dipole channel disabled, Y in the workload run
+and X in the power script's second run. A station may disable either dipole channel, so the
+one-channel-off figure is the worse of the two. A flop counts as gated when at least one clock
+gate, fine or coarse, lies between its clock pin and the clock port.
 
 The channel-off target sets a budget for the logic that no channel owns. With one dipole channel
 off, power must fall by 28% of full load. If each channel takes a share c of full-load
