@@ -42,3 +42,6 @@ g5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,power_recovery.rst,g4 with the fa
 r3,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_1.rst,release build of commit c22bba2 from a clean clone (identical to g5); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) and release bars; idle 11.2% and channel off 71.7% on sign-off's extraction
 r4,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_2.rst,release build of commit 1da05b8 from a clean clone (every recorded sign-off figure equal to r3's); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) with mutants 28 of 30 and 19 of 20; idle 11.2% and channel off 71.7% on sign-off's extraction; gating and reset benches pass on both netlists
 r5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_3.rst,release build of commit a750cf7 from a clean clone (netlist and DEF identical to r4; every recorded sign-off figure equal); SIGNOFF PASS (setup 0.496 ns and hold 0.076 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 11.2% and channel off 71.7% on sign-off's extraction; first_sample sweep passes on both netlists
+a1,synth,6_final,0.222,0.000,0.083,6,0,,35.12,channel_off_power.rst,capture hold of a disabled channel's converter bits (e11d18b); Y off 71.17% and X off 70.94% on sign-off's extraction; full load 15.850 mW
+a4,synth,6_final,0.231,0.000,0.055,5,0,,35.12,channel_off_power.rst,a1 with coarse gates moved to the head of their own buffer chains and hold repair on global routes for missed ends only; Y off 71.04% and X off 70.78%; full load 15.682 mW
+a5,synth,6_final,0.246,0.000,0.102,5,0,,35.12,channel_off_power.rst,a4 with always-on clock buffers sized by slew (dafe140); sign-off parasitics slack clocks electrical and power pass (setup 0.413 ns and hold 0.102 ns); Y off 70.82% and X off 70.57%; full load 15.714 mW; idle 10.32%
