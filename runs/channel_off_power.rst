@@ -134,3 +134,7 @@ the power report, the picture, the pinout and the integration notes' currents we
 this layout, and release 1.3 stays the released version. On a5 only sign-off's parasitics, slack,
 clocks, electrical and power checks were run, and passed. ``make test`` passed 38 of 38 runs on
 commit e11d18b's RTL. The scan hop gating (a6) was not routed.
+
+Release 1.4 (commit f9025a6, the RTL and flow of a5) was later built from a clean clone as layout
+run r6, with the whole sign-off, the release bars, the power report at every corner and the
+picture; its record is ``runs/release_1_4.rst``. Its figures equal a5's.

@@ -45,3 +45,4 @@ r5,synth,6_final,0.234,0.000,0.079,32,0,,35.11,release_1_3.rst,release build of 
 a1,synth,6_final,0.222,0.000,0.083,6,0,,35.12,channel_off_power.rst,capture hold of a disabled channel's converter bits (e11d18b); Y off 71.17% and X off 70.94% on sign-off's extraction; full load 15.850 mW
 a4,synth,6_final,0.231,0.000,0.055,5,0,,35.12,channel_off_power.rst,a1 with coarse gates moved to the head of their own buffer chains and hold repair on global routes for missed ends only; Y off 71.04% and X off 70.78%; full load 15.682 mW
 a5,synth,6_final,0.246,0.000,0.102,5,0,,35.12,channel_off_power.rst,a4 with always-on clock buffers sized by slew (dafe140); sign-off parasitics slack clocks electrical and power pass (setup 0.413 ns and hold 0.102 ns); Y off 70.82% and X off 70.57%; full load 15.714 mW; idle 10.32%
+r6,synth,6_final,0.246,0.000,0.102,5,0,,35.12,release_1_4.rst,release build of commit f9025a6 from a clean clone (capture hold and the layout changes of a5); SIGNOFF PASS (setup 0.413 ns and hold 0.102 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 10.32% and channel off 70.85% (Y) and 70.59% (X) on sign-off extraction by the power check; full load 15.710 mW

@@ -7,17 +7,17 @@ churubusco,bench_full_start_ns,1.09828e+06
 churubusco,bench_idle_end_ns,86494
 churubusco,bench_idle_start_ns,66504
 churubusco,bench_record_latency_cycles,14.37
-churubusco,cell_area_um2,642722
+churubusco,cell_area_um2,645540
 churubusco,core_area_um2,3.83651e+06
 churubusco,die_area_um2,7.0756e+06
-churubusco,excepted_endpoints,892
+churubusco,excepted_endpoints,894
 churubusco,exceptions,18
-churubusco,hold_slack_ns,0.076426
+churubusco,hold_slack_ns,0.1018
 churubusco,max_delays_ns,7.2
 churubusco,multicycles,3
 churubusco,period_ns,7.2727
-churubusco,power_mw,44.1006
-churubusco,setup_slack_ns,0.496211
-churubusco,synth_cells,39377
-churubusco,timed_endpoints,23729
-churubusco,wire_length_um,2.32258e+06
+churubusco,power_mw,44.0615
+churubusco,setup_slack_ns,0.413006
+churubusco,synth_cells,39385
+churubusco,timed_endpoints,23730
+churubusco,wire_length_um,2.32501e+06
