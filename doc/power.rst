@@ -8,9 +8,9 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r5, taken in the three windows of the workload run at the slow,
+The figures are those of layout run r6, taken in the three windows of the workload run at the slow,
 typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit a750cf7. It is
+folder, its sign-off folder and the run name, and this version was written at commit f9025a6. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -32,17 +32,20 @@ sign-off report     ``build/signoff/churubusco/report.json``
 Windows
 =======
 
-====================== ========== ========== ========
-window                 from       to         length
-====================== ========== ========== ========
-idle                   66507 ns   86497 ns   19990 ns
-one dipole channel off 1318697 ns 1342717 ns 24020 ns
-full load              1098287 ns 1122307 ns 24020 ns
-====================== ========== ========== ========
+============= ========== ========== ========
+window        from       to         length
+============= ========== ========== ========
+idle          66507 ns   86497 ns   19990 ns
+Y channel off 1318697 ns 1342717 ns 24020 ns
+X channel off 1318697 ns 1342717 ns 24020 ns
+full load     1098287 ns 1122307 ns 24020 ns
+============= ========== ========== ========
 
 The full-load window is a train of 40 bunches at the minimum spacing and 40 at irregular spacing
 with every channel enabled. The idle window has the chip armed and the converters running with no
-marker. The channel-off window replays the full-load train with one dipole channel (Y) disabled.
+marker. The channel-off windows replay the full-load train with one dipole channel disabled, Y in
+the workload run itself and X in a second run of it whose channel-off case disables X instead. Both
+second-run windows before it repeat the first run's, and only its channel-off window is kept.
 
 Typical corner
 ==============
@@ -52,19 +55,19 @@ inverters, clock gates and the clock mux, the registers hold the flip-flops with
 of their clock pins, and the logic holds every other standard cell. Each cell's power contains the
 switching of the net that it drives. The timer counts a cell in the clock tree when every output of
 it carries a clock, which holds for cells without an output as well, so the clock tree row also
-contains the leakage of the decap, antenna and fill cells (0.015 mW at the typical corner).
+contains the leakage of the decap, antenna and fill cells (0.014 mW at the typical corner).
 
-================ ===== ====================== =========
-part, mW         idle  one dipole channel off full load
-================ ===== ====================== =========
-clock tree       1.052 3.564                  4.732
-registers        0.494 4.500                  6.379
-logic            0.222 3.240                  4.643
-standard cells   1.769 11.304                 15.754
-SRAMs (estimate) 0.001 10.035                 14.965
-pads             5.091 12.173                 13.260
-total (estimate) 6.861 33.513                 43.979
-================ ===== ====================== =========
+================ ===== ============= ============= =========
+part, mW         idle  Y channel off X channel off full load
+================ ===== ============= ============= =========
+clock tree       0.913 3.429         3.423         4.622
+registers        0.492 4.480         4.467         6.375
+logic            0.217 3.220         3.200         4.718
+standard cells   1.622 11.129        11.090        15.714
+SRAMs (estimate) 0.001 10.035        10.035        14.965
+pads             5.085 12.167        11.656        13.254
+total (estimate) 6.708 33.332        32.781        43.934
+================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
 each clock from its pad through buffers, inverters, gates and the mux, and the cells without an
@@ -77,12 +80,16 @@ Ratios
 The limits apply to standard-cell power at the typical corner. The other corners are given for
 comparison.
 
-===================================== =========== ====== ======= ====== ======
-ratio                                 limit       slow   typical fast   result
-===================================== =========== ====== ======= ====== ======
-idle over full load                   15% or less 11.41% 11.23%  11.23% met
-one dipole channel off over full load 72% or less 71.83% 71.76%  71.73% met
-===================================== =========== ====== ======= ====== ======
+============================ =========== ====== ======= ====== ======
+ratio                        limit       slow   typical fast   result
+============================ =========== ====== ======= ====== ======
+idle over full load          15% or less 10.56% 10.32%  10.27% met
+Y channel off over full load 72% or less 70.91% 70.82%  70.78% met
+X channel off over full load 72% or less 70.67% 70.57%  70.50% met
+============================ =========== ====== ======= ====== ======
+
+The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
+70.82% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -97,37 +104,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.874 1.052   1.269
-registers        0.427 0.494   0.592
-logic            0.194 0.222   0.285
-standard cells   1.495 1.769   2.147
+clock tree       0.766 0.913   1.092
+registers        0.424 0.492   0.589
+logic            0.191 0.217   0.276
+standard cells   1.381 1.622   1.957
 SRAMs (estimate) 0.009 0.001   0.003
-pads             4.161 5.091   6.167
-total (estimate) 5.665 6.861   8.317
+pads             4.155 5.085   6.161
+total (estimate) 5.546 6.708   8.122
 ================ ===== ======= =====
 
-========================== ====== ======= ======
-one dipole channel off, mW slow   typical fast
-========================== ====== ======= ======
-clock tree                 2.911  3.564   4.306
-registers                  3.876  4.500   5.401
-logic                      2.621  3.240   4.007
-standard cells             9.409  11.304  13.715
-SRAMs (estimate)           8.569  10.035  13.291
-pads                       9.938  12.173  14.763
-total (estimate)           27.916 33.513  41.769
-========================== ====== ======= ======
+================= ====== ======= ======
+Y channel off, mW slow   typical fast
+================= ====== ======= ======
+clock tree        2.806  3.429   4.134
+registers         3.860  4.480   5.380
+logic             2.610  3.220   3.973
+standard cells    9.277  11.129  13.487
+SRAMs (estimate)  8.569  10.035  13.291
+pads              9.932  12.167  14.758
+total (estimate)  27.778 33.332  41.536
+================= ====== ======= ======
+
+================= ====== ======= ======
+X channel off, mW slow   typical fast
+================= ====== ======= ======
+clock tree        2.802  3.423   4.126
+registers         3.845  4.467   5.365
+logic             2.599  3.200   3.942
+standard cells    9.245  11.090  13.433
+SRAMs (estimate)  8.569  10.035  13.290
+pads              9.515  11.656  14.137
+total (estimate)  27.329 32.781  40.860
+================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       3.856  4.732   5.723
-registers        5.493  6.379   7.659
-logic            3.749  4.643   5.737
-standard cells   13.099 15.754  19.119
+clock tree       3.772  4.622   5.579
+registers        5.494  6.375   7.658
+logic            3.816  4.718   5.818
+standard cells   13.082 15.714  19.055
 SRAMs (estimate) 12.774 14.965  19.815
-pads             10.824 13.260  16.082
-total (estimate) 36.696 43.979  55.016
+pads             10.819 13.254  16.077
+total (estimate) 36.675 43.934  54.947
 ================ ====== ======= ======
 
 Core supply current
@@ -139,20 +158,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 25.872                   24.0                  1.4
-typical 1.20 V 30.719                   25.6                  1.5
-fast    1.32 V 38.934                   29.5                  1.6
+slow    1.08 V 25.856                   23.9                  1.3
+typical 1.20 V 30.680                   25.6                  1.4
+fast    1.32 V 38.870                   29.4                  1.5
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r5 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r6 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 30.800    25.7        6    2.35           4.46
-VSS 30.800    25.7        6    1.93           5.62
+VDD 30.800    25.7        6    2.36           4.45
+VSS 30.800    25.7        6    1.91           5.60
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -164,9 +183,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   15.878   15.754      -0.8%
+standard cells   15.845   15.714      -0.8%
 SRAMs (estimate) 14.964   14.965      +0.0%
-pads             13.258   13.260      +0.0%
+pads             13.253   13.254      +0.0%
 ================ ======== =========== ==========
 
 Models and limits
