@@ -761,7 +761,10 @@ RTL freeze
 The RTL was frozen at commit c779f58. From there on an RTL change needs a reason from a report, a
 review or a failing test, and the change names it. The channels' activity gating (commit 263641d)
 is such a change: its reason is the power breakdown of layout run f3, which showed each channel's
-coarse gates open for the whole idle window.
+coarse gates open for the whole idle window. The capture ports' hold of a disabled channel's
+converter bits (commit e11d18b) is another: its reason is the breakdown of the channel-off window
+of release 1.3, in which a disabled channel's capture port drew 0.092 mW of its 0.214 mW, and
+design review finding C1.
 
 Release
 =======
@@ -791,3 +794,12 @@ section First marker after a reset), in place of the earlier 300 ns allowance, a
 every ``sample_clk`` edge around that point. The RTL assertion on ``spi_miso`` acts only after
 the first reset. The build passed the whole sign-off and its release bars, and meets every
 target, the power targets included.
+
+Release 1.4 is commit f9025a6. It measures one dipole channel off with either channel disabled,
+the worse of the two binding (section Power targets). Its capture ports hold a disabled channel's
+converter data bits at zero past the pads (section Clock gating; design review finding C1), and
+its layout moves each channel's coarse gates to the head of their own clock buffer chains, sizes
+the always-on clock buffers by slew and repairs hold on global routes only where it is missed. Its
+build from a clean checkout (layout run r6) passed the whole sign-off and its release bars, and
+meets every target: idle is 10.3% of full load, one channel off 70.85% with Y disabled and
+70.59% with X disabled (the power check), at 15.71 mW of full-load standard-cell power.
