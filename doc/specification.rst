@@ -795,7 +795,8 @@ every ``sample_clk`` edge around that point. The RTL assertion on ``spi_miso`` a
 the first reset. The build passed the whole sign-off and its release bars, and meets every
 target, the power targets included.
 
-Release 1.4 is commit f9025a6. It measures one dipole channel off with either channel disabled,
+Release 1.4 is commit 389eb8f, whose build inputs are those of commit f9025a6 and whose
+``runs/signoff.csv`` holds sign-off's record of that build. It measures one dipole channel off with either channel disabled,
 the worse of the two binding (section Power targets). Its capture ports hold a disabled channel's
 converter data bits at zero past the pads (section Clock gating; design review finding C1), and
 its layout moves each channel's coarse gates to the head of their own clock buffer chains, sizes

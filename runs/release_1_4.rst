@@ -158,7 +158,9 @@ build, after ``runs/signoff.csv`` was written, took 31 minutes and ended with::
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS churubusco: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-so commit f9025a6 is release 1.4. At a release the extra benches do not count, and the released
+so release 1.4 is commit 389eb8f, which adds this record, the regenerated documents and
+``runs/signoff.csv`` as ``--record`` wrote it (the file that the release bars compared) to commit
+f9025a6 and changes no other file that the build reads. At a release the extra benches do not count, and the released
 bench alone caught 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic (90.0%, bar
 70%), with 1, 3, 22, 24, 103 and 105 surviving, as at release 1.3. The release's DRC left out the
 kit's extra rules for a design of over 10,000 cells ("the kit's extra rules were not run: this is
