@@ -29,7 +29,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early documents floorplan-check scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
+.PHONY: all synth equiv bench early documents floorplan-check floorplan-check-fault scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -105,6 +105,20 @@ early: $(EARLY_OUT).passed
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# the same check on a copy of the placed layout without one spare island, which it must fail and name
+FAULT_REGION := channel_y
+FAULT_ISLAND := 3
+FAULT_DEF := build/checks/3_place_without_$(FAULT_REGION)_$(FAULT_ISLAND).def
+
+floorplan-check-fault: $(PLACED_DEF)
+	@mkdir -p $(dir $(FAULT_DEF))
+	python3 scripts/remove_island.py $(PLACED_DEF) $(FAULT_DEF) $(FAULT_REGION) $(FAULT_ISLAND)
+	@if python3 scripts/check_floorplan.py $(FAULT_DEF) > $(FAULT_DEF:.def=.log); then \
+		echo "floorplan-check-fault: the check passed without island $(FAULT_REGION) $(FAULT_ISLAND)"; exit 1; fi
+	@grep 'FAIL: spares' $(FAULT_DEF:.def=.log) || { echo "floorplan-check-fault: no spare check failed"; exit 1; }
+	@grep -q 'FAIL: spares: $(FAULT_REGION) has' $(FAULT_DEF:.def=.log) \
+		|| { echo "floorplan-check-fault: the failure does not name region $(FAULT_REGION)"; exit 1; }
+
 # documents name files relative to the checkout
 documents:
 	python3 scripts/check_documents.py
@@ -114,7 +128,7 @@ scan-shift-placed: $(PLACED_NETLIST)
 	python3 scripts/scan_shift.py $(PLACED_NETLIST)
 
 # continuous integration, one step at a time
-CI_STEPS := documents synth bench place equiv early floorplan-check scan-shift-placed xcheck
+CI_STEPS := documents synth bench place equiv early floorplan-check floorplan-check-fault scan-shift-placed xcheck
 
 ci-steps:
 	@echo $(CI_STEPS)

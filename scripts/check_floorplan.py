@@ -5,12 +5,14 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                     "E": "R270", "W": "R90", "FE": "MY90", "FW": "MX90"}
 ALLOWED_ORIENTATIONS = {"R0", "MX", "R180", "MY"}
 SIDES = ("west", "north", "south", "east")
+SPARE_SHARE = (0.01, 0.02)
+SPARE_NAME = re.compile(r"^spare_([a-z_]+?)_(\d+)_(.+)$")
 
 
 class CheckError(Exception):
@@ -114,7 +116,7 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set()}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set(), "supplies": set()}
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
                 elif name and words[0] == "SIZE":
@@ -125,6 +127,8 @@ def read_lef_masters(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION" and words[1] in ("OUTPUT", "INPUT"):
                     masters[name][words[1].lower() + "s"].add(pin)
+                elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    masters[name]["supplies"].add(pin)
     return masters
 
 
@@ -208,12 +212,16 @@ def segment_box(points, width):
 
 # checks
 
-def check(settings, layout, masters, failures, notes):
-    die = layout["die"]
+def core_of(layout):
     if not layout["rows"]:
         raise CheckError("DEF: no rows")
-    core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
+    return (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[3] for row in layout["rows"]))
+
+
+def check(settings, layout, masters, failures, notes):
+    die = layout["die"]
+    core = core_of(layout)
     components = layout["components"]
     unknown = {master for master, *_ in components.values() if master not in masters}
     if unknown:
@@ -419,6 +427,166 @@ def check(settings, layout, masters, failures, notes):
         failures.append(f"scan: chains hold {sum(lengths)} of {len(flops)} scan registers")
 
 
+def check_spares(settings, layout, masters, failures, notes):
+    core = core_of(layout)
+    components = layout["components"]
+    mix = tcl_words(setting(settings, "spare_mix"))
+    tie_low, tie_high = setting(settings, "spare_tie_low"), setting(settings, "spare_tie_high")
+    ties_low, ties_high = int(setting(settings, "spare_ties_low")), int(setting(settings, "spare_ties_high"))
+    fanout = int(setting(settings, "spare_tie_fanout"))
+    distance_max = float(setting(settings, "spare_distance_max"))
+    halo = float(setting(settings, "macro_halo"))
+    table = tcl_words(setting(settings, "spare_regions"))
+    if not mix or not table or len(table) % 5:
+        raise CheckError("settings: spare_mix or spare_regions can't be read")
+    planned = {region: int(count) for region, _, _, _, count in zip(*[iter(table)] * 5)}
+
+    # the cells of each island, by name
+    expected = {}
+    for slot, master in enumerate(mix):
+        expected[f"{slot:02d}_{master.removeprefix('sg13g2_')}"] = master
+    for tie in range(ties_low):
+        expected[f"tie_low_{tie}"] = tie_low
+    for tie in range(ties_high):
+        expected[f"tie_high_{tie}"] = tie_high
+    islands = defaultdict(dict)
+    for name, (master, *_) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in planned:
+            failures.append(f"spares: {name} does not name a region of the plan")
+            continue
+        islands[match.group(1), int(match.group(2))][match.group(3)] = name
+
+    # islands and their contents
+    for region, count in planned.items():
+        indices = sorted(index for found, index in islands if found == region)
+        cells = sum(len(islands[region, index]) for index in indices)
+        notes.append(f"spares: {region} {len(indices)} islands of {count} planned, {cells} cells")
+        if indices != list(range(count)):
+            missing = sorted(set(range(count)) - set(indices))
+            extra = sorted(set(indices) - set(range(count)))
+            failures.append(f"spares: {region} has {len(indices)} islands, planned {count}"
+                            + (f" (missing {' '.join(map(str, missing))})" if missing else "")
+                            + (f" (beyond the plan {' '.join(map(str, extra))})" if extra else ""))
+    for (region, index), cells in sorted(islands.items()):
+        found = Counter(components[name][0] for name in cells.values())
+        wanted = Counter(expected.values())
+        if found != wanted:
+            counts = [f"{count} {master} too few" for master, count in (wanted - found).items()]
+            counts += [f"{count} {master} too many" for master, count in (found - wanted).items()]
+            failures.append(f"spares: island {region} {index} has {', '.join(counts)}")
+        misnamed = sorted(cells[slot] for slot in cells if expected.get(slot) != components[cells[slot]][0])
+        if misnamed:
+            failures.append(f"spares: island {region} {index} has {len(misnamed)} cells named against the mix, "
+                            f"for example {misnamed[0]}")
+
+    # placement
+    spares = [name for cells in islands.values() for name in cells.values()]
+    blockages = layout["blockages"]
+    macros = []
+    for name, (master, x, y, orient) in components.items():
+        if masters[master]["class"] == "BLOCK" and x is not None:
+            box = component_box(masters[master], x, y, orient)
+            macros.append((name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+    misplaced = defaultdict(list)
+    for name in spares:
+        master, x, y, orient = components[name]
+        if x is None:
+            misplaced["not placed"].append(name)
+            continue
+        box = component_box(masters[master], x, y, orient)
+        if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
+            misplaced["outside the core"].append(name)
+        if any(overlaps(box, blockage) for blockage in blockages):
+            misplaced["in the keep-out"].append(name)
+        if any(overlaps(box, grown) for _, grown in macros):
+            misplaced["on a macro or its halo"].append(name)
+    for reason, names in misplaced.items():
+        failures.append(f"spares: {len(names)} cells {reason}, for example {names[0]}")
+
+    # ties and open outputs
+    net_of = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance.startswith("spare_"):
+                net_of[instance, pin] = net
+    loose = []
+    for (region, index), cells in islands.items():
+        prefix = f"spare_{region}_{index}_"
+        for slot, name in cells.items():
+            master = components[name][0]
+            info = masters[master]
+            if slot.startswith("tie_"):
+                net = net_of.get((name, next(iter(info["outputs"]), "")))
+                loads = [connection for connection in layout["nets"].get(net, []) if connection[0] != name]
+                if len(loads) > fanout:
+                    loose.append(f"{name} drives {len(loads)} pins, more than {fanout}")
+                foreign = [instance for instance, _ in loads if not instance.startswith(prefix)]
+                if foreign:
+                    loose.append(f"{name} drives {foreign[0]}, outside its island")
+                continue
+            for pin in sorted(info["inputs"] - info["supplies"]):
+                net = net_of.get((name, pin))
+                drivers = [instance for instance, driver_pin in layout["nets"].get(net, [])
+                           if instance in components and driver_pin in masters[components[instance][0]]["outputs"]]
+                low = "CLK" in info["inputs"]
+                tie = drivers[0].removeprefix(prefix) if len(drivers) == 1 and drivers[0].startswith(prefix) else ""
+                if not tie.startswith("tie_low_" if low else "tie_"):
+                    loose.append(f"{name} {pin} is on {net or 'no net'}, not on a {'low ' if low else ''}tie of its island")
+            for pin in sorted(info["outputs"]):
+                net = net_of.get((name, pin))
+                if net and len(layout["nets"][net]) > 1:
+                    loose.append(f"{name} {pin} drives {net}")
+    for problem in sorted(loose)[:10]:
+        failures.append(f"spares: {problem}")
+    if len(loose) > 10:
+        failures.append(f"spares: {len(loose) - 10} more tie or output faults")
+
+    # reach from the functional registers
+    def centre(name):
+        master, x, y, orient = components[name]
+        box = component_box(masters[master], x, y, orient)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    flop_masters = {name for name, info in masters.items() if "CLK" in info["inputs"] and "Q" in info["outputs"]}
+    registers = [name for name, (master, x, *_) in components.items()
+                 if master in flop_masters and x is not None
+                 and not name.startswith("spare_") and not name.startswith("scan_head_")]
+    if not registers:
+        failures.append("spares: no functional registers to measure from")
+    by_kind = defaultdict(list)
+    for name in spares:
+        master = components[name][0]
+        if components[name][1] is not None and master in mix:
+            by_kind[master].append(centre(name))
+    points = [(name, centre(name)) for name in registers]
+    for master in dict.fromkeys(mix):
+        kind = master.removeprefix("sg13g2_")
+        if not by_kind[master]:
+            failures.append(f"spares: no placed {kind}")
+            continue
+        worst, farthest = 0.0, ""
+        for name, (x, y) in points:
+            nearest = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in by_kind[master])
+            if nearest > worst:
+                worst, farthest = nearest, name
+        notes.append(f"spares: {kind} at most {worst:.1f} um from a register ({farthest})")
+        if worst > distance_max:
+            failures.append(f"spares: {farthest} is {worst:.1f} um from the nearest {kind}, over {distance_max:.0f} um")
+
+    # share of the standard cells
+    standard = sum(1 for master, x, *_ in components.values()
+                   if x is not None and masters[master]["class"] == "CORE"
+                   and not re.search(r"fill|decap|tap|antenna", master, re.I))
+    share = len(spares) / standard if standard else 0.0
+    notes.append(f"spares: {len(spares)} cells, {100 * share:.2f}% of {standard} placed standard cells")
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        failures.append(f"spares: {100 * share:.2f}% of the standard cells, outside "
+                        f"{100 * SPARE_SHARE[0]:.0f}% to {100 * SPARE_SHARE[1]:.0f}%")
+
+
 def component_box(master, x, y, orient):
     width, height = master["size"]
     if orient in ("E", "W", "FE", "FW"):
@@ -439,6 +607,7 @@ def main():
         masters = read_lef_masters(lefs)
         layout = read_def(arguments.def_file, float(setting(settings, "row_height")))
         check(settings, layout, masters, failures, notes)
+        check_spares(settings, layout, masters, failures, notes)
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

@@ -21,6 +21,16 @@ class CheckError(Exception):
     pass
 
 
+def is_spare(instance):
+    return instance.startswith("spare_")
+
+
+def is_tie(cell):
+    inputs = [pin for pin in cell.pins.values() if pin["direction"] == "input"]
+    outputs = [pin for pin in cell.pins.values() if pin["direction"] == "output"]
+    return not inputs and bool(outputs) and all(pin["function"] in ("0", "1") for pin in outputs)
+
+
 # liberty
 
 class Cell:
@@ -317,6 +327,7 @@ def measure(netlist, cells):
         return result
 
     flops = {}
+    spare_clocks = {}
     latches = 0
     macros = 0
     for instance, (cell, pins) in netlist.instances.items():
@@ -332,8 +343,24 @@ def measure(netlist, cells):
         clock_pins = [name for name, info in cells[cell].pins.items() if info["clock"]]
         if len(clock_pins) != 1 or clock_pins[0] not in pins or len(pins[clock_pins[0]]) != 1:
             raise CheckError(f"{instance} ({cell}): no single connected clock pin")
-        flops[instance] = trace(pins[clock_pins[0]][0], 0)
-    return flops, latches, macros, through
+        if is_spare(instance):
+            spare_clocks[instance] = pins[clock_pins[0]][0]
+        else:
+            flops[instance] = trace(pins[clock_pins[0]][0], 0)
+
+    # spares, traced after the count of clock path cells is taken
+    counted = Counter(through)
+    loose = {}
+    for instance, net in spare_clocks.items():
+        _, roots = trace(net, 0)
+        ties = {root for root in roots if root == "constant"
+                or (root in netlist.instances and netlist.instances[root][0] != "<assign>"
+                    and is_tie(cells[netlist.instances[root][0]]))}
+        if ties != roots:
+            loose[instance] = roots - ties
+    through.clear()
+    through.update(counted)
+    return flops, spare_clocks, loose, latches, macros, through
 
 
 def group_of(instance):
@@ -357,9 +384,16 @@ def main():
             if cells.get(name) is None or cells[name].kind != "gate":
                 raise CheckError(f"{name} is not read as a clock gate from the Liberty files")
         netlist = parse_netlist(args.netlist)
-        flops, latches, macros, through = measure(netlist, cells)
+        flops, spares, loose, latches, macros, through = measure(netlist, cells)
     except (CheckError, OSError) as error:
         print(f"gated share: FAIL ({error})")
+        return 1
+
+    # A spare whose clock is not tied off would be a working register hidden from the count.
+    if loose:
+        for instance, roots in sorted(loose.items())[:5]:
+            print(f"spare flip-flop {instance} is clocked from {', '.join(sorted(roots)[:3])}, not from a tie cell")
+        print(f"gated share: FAIL ({len(loose)} of {len(spares)} spare flip-flops are not tied off)")
         return 1
 
     if not flops:
@@ -370,6 +404,7 @@ def main():
     share = gated / len(flops)
     print(f"netlist {args.netlist}")
     print(f"flip-flops {len(flops)}, behind a clock gate {gated}, share {100 * share:.2f}% (limit {100 * args.min_share:.0f}%)")
+    print(f"spare flip-flops left out {len(spares)}")
     if latches:
         print(f"latches outside clock gates {latches} (not counted)")
     if macros:

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gated_share import DEFAULT_LIBERTY, CheckError, liberty_cells, parse_netlist  # noqa: E402
+from gated_share import DEFAULT_LIBERTY, CheckError, is_spare, is_tie, liberty_cells, parse_netlist  # noqa: E402
 
 SCAN_INPUTS = ["x_sample[0]", "x_sample[1]", "x_sample[2]", "y_sample[0]",
                "y_sample[1]", "y_sample[2]", "ref_sample[0]", "ref_sample[1]"]
@@ -97,6 +97,23 @@ class Design:
         if port != TEST_PORT:
             return None
         return "A0" if inversions % 2 else "A1"
+
+    def tied_off(self, net, depth=0):
+        """Whether a net is held by a tie cell or a constant, through buffers and inverters."""
+        if net.startswith("const:"):
+            return True
+        if net not in self.drivers or depth > 50:
+            return False
+        instance, _ = self.drivers[net]
+        cell = self.cell(instance)
+        if cell != "<assign>" and is_tie(self.cells[cell]):
+            return True
+        inputs = ["A"] if cell == "<assign>" else \
+            [pin for pin, info in self.cells[cell].pins.items()
+             if info["direction"] == "input" and pin in self.netlist.instances[instance][1]]
+        if len(inputs) != 1 or self.passes(instance, inputs[0]) is None:
+            return False
+        return self.tied_off(self.pin_net(instance, inputs[0]), depth + 1)
 
     def clock_of(self, net, depth=0):
         """Clock port and inversion count of a clock net in test mode."""
@@ -237,10 +254,21 @@ def main():
             chains.append((len(members), rising, inversions % 2))
             print(f"chain {index}: {scan_input} to {scan_output}, {len(members)} registers "
                   f"({len(members) - rising} on the falling edge), {'inverting' if inversions % 2 else 'not inverting'}")
-        missing = len(flops) - len(seen)
+        spares = [flop for flop in flops if is_spare(flop)]
+        print(f"spare flip-flops on no chain: {len(set(spares) - seen)}")
+        chained = sorted(seen.intersection(spares))
+        if chained:
+            raise CheckError(f"{len(chained)} spare flip-flops on a chain, for example {chained[0]}")
+        loose = []
+        for flop in spares:
+            clock_pin = [name for name, info in cells[design.cell(flop)].pins.items() if info["clock"]][0]
+            if not design.tied_off(design.pin_net(flop, clock_pin)):
+                loose.append(flop)
+        if loose:
+            raise CheckError(f"{len(loose)} spare flip-flops with a clock that is not tied off, for example {loose[0]}")
+        missing = sorted(set(flops) - seen - set(spares))
         if missing:
-            example = sorted(set(flops) - seen)[0]
-            raise CheckError(f"{missing} flip-flops on no chain, for example {example}")
+            raise CheckError(f"{len(missing)} flip-flops on no chain, for example {missing[0]}")
     except (CheckError, OSError) as error:
         print(f"scan shift: FAIL ({error})")
         return 1
