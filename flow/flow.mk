@@ -15,10 +15,11 @@ define layout_stage
 		echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: floorplan place-global place layout-picture final-picture
+.PHONY: floorplan place-global spares place layout-picture final-picture
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place-global: $(LAYOUT_DIR)/3_gpl.odb
+spares: $(LAYOUT_DIR)/3_spares.odb
 place: $(LAYOUT_DIR)/3_place.odb
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(NETLIST_STAMP) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
@@ -35,7 +36,12 @@ $(LAYOUT_DIR)/3_gpl.odb $(LAYOUT_DIR)/3_gpl.def &: $(LAYOUT_DIR)/2_pdn.odb flow/
 		listing && /^  [^ ]/ { name = $$1; if (!(name in skip)) { print "unconstrained endpoint: " name; bad = 1 }; next } \
 		{ listing = 0 } END { exit bad }' $(LAYOUT_DIR)/3_gpl.log || { rm -f $(LAYOUT_DIR)/3_gpl.odb; exit 1; }
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_gpl.odb flow/place.tcl
+# spare islands, on free sites after global placement
+$(LAYOUT_DIR)/3_spares.odb $(LAYOUT_DIR)/3_spares.def &: $(LAYOUT_DIR)/3_gpl.odb flow/spares.tcl
+	$(call layout_stage,3_spares,flow/spares.tcl)
+	@grep -E '^spares' $(LAYOUT_DIR)/3_spares.log
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_spares.odb flow/place.tcl
 	$(call layout_stage,3_place,flow/place.tcl)
 	@grep -E '^(utilization|worst slack|tns|scan)' $(LAYOUT_DIR)/3_place.log
 

@@ -1,4 +1,4 @@
-set stage_input 3_gpl
+set stage_input 3_spares
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]

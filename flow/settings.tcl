@@ -119,3 +119,31 @@ set scan_tie_high sg13g2_tiehi
 # placement
 set place_density 0.60
 set utilization_max 0.54
+
+# spare cells
+# Each island holds one of every kind in the mix and its own tie cells. The flip-flop's clock, data and
+# reset are tied low, so it sits in reset with its output at zero.
+set spare_mix {
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1
+    sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dfrbpq_1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_ties_low 3
+set spare_ties_high 1
+set spare_tie_fanout 8
+# region, instance patterns, grid pitch in um, fewest cells of the region in a grid square, islands
+set spare_regions {
+    channel_x      {*u_channel_x.*}                                           250.0 350 7
+    channel_y      {*u_channel_y.*}                                           250.0 200 10
+    channel_ref    {*u_channel_ref.*}                                         250.0 210 8
+    record_packer  {*u_record_packer.*}                                       250.0 100 2
+    results_buffer {*u_results_buffer.*}                                      250.0 200 2
+    result_pads    {*u_result_port.result_*}                                  400.0 1   5
+    result_port    {*u_result_port.*}                                         250.0 120 1
+    spi_control    {*u_spi_port.* *u_control_registers.* *u_reset_control.*}  250.0 100 3
+    capture_x      {*u_capture_x.*}                                           1000.0 20 1
+    capture_y      {*u_capture_y.*}                                           1000.0 20 1
+    capture_ref    {*u_capture_ref.*}                                         1000.0 20 1
+}
+set spare_distance_max 300.0
