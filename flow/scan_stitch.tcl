@@ -165,22 +165,35 @@ foreach members $chains scan_in $scan_inputs {
     lappend ordered $members
 }
 
-# A long hop gets a buffer at its start, so that its wire loads no functional net.
-set hop_master [[ord::get_db] findMaster $scan_hop_buffer]
+# A long hop gets a gate at its start, so that its wire loads no functional net. The gate passes the
+# scan data only while the scan enable is asserted, so the hop and the scan input behind it stay still
+# in the functional mode, where the register selects its functional data anyway.
+set hop_master [[ord::get_db] findMaster $scan_hop_gate]
 set hop_limit [expr {$scan_hop_limit * [$block getDbUnitsPerMicron]}]
+set hop_enable [[[lindex $ordered 0 0] findITerm SCE] getNet]
 set hops 0
 proc scan_hop {net from_x from_y to_x to_y} {
     if {abs($to_x - $from_x) + abs($to_y - $from_y) <= $::hop_limit} {
         return $net
     }
-    set buffer [odb::dbInst_create $::block $::hop_master scan_hop_$::hops]
+    set gate [odb::dbInst_create $::block $::hop_master scan_hop_$::hops]
     set hop_net [odb::dbNet_create $::block scan_hop_${::hops}_out]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $hop_net
-    $buffer setLocation [expr {min($from_x, [$::core_box xMax] - 10000)}] $from_y
-    $buffer setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $::hop_enable
+    [$gate findITerm X] connect $hop_net
+    $gate setLocation [expr {min($from_x, [$::core_box xMax] - 10000)}] $from_y
+    $gate setPlacementStatus PLACED
     incr ::hops
     return $hop_net
+}
+
+# the core's edge beside a scan input pad
+proc pad_point {scan_in} {
+    set pad_box [[[lindex [[[$::block findBTerm $scan_in] getNet] getITerms] 0] getInst] getBBox]
+    set inset [expr {5 * [$::block getDbUnitsPerMicron]}]
+    set x [expr {max([$::core_box xMin] + $inset, min([$::core_box xMax] - $inset, ([$pad_box xMin] + [$pad_box xMax]) / 2))}]
+    set y [expr {max([$::core_box yMin] + $inset, min([$::core_box yMax] - $inset, ([$pad_box yMin] + [$pad_box yMax]) / 2))}]
+    return [list $x $y]
 }
 
 # chain heads
@@ -281,11 +294,7 @@ proc chain_head {chain members scan_in} {
     [$head findITerm D] connect $low_net
     [$head findITerm SCE] connect [[$first findITerm SCE] getNet]
     [$head findITerm RESET_B] connect $high_net
-    # beside the scan input pad, at the core's edge
-    set pad_box [[[lindex [[[$::block findBTerm $scan_in] getNet] getITerms] 0] getInst] getBBox]
-    set inset [expr {5 * [$::block getDbUnitsPerMicron]}]
-    set x [expr {max([$::core_box xMin] + $inset, min([$::core_box xMax] - $inset, ([$pad_box xMin] + [$pad_box xMax]) / 2))}]
-    set y [expr {max([$::core_box yMin] + $inset, min([$::core_box yMax] - $inset, ([$pad_box yMin] + [$pad_box yMax]) / 2))}]
+    lassign [pad_point $scan_in] x y
     foreach inst [list $head $inverter $tie_low $tie_high] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -314,9 +323,10 @@ foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
     if {[llength $hooks] != 1} {
         error "scan: $hook_pattern matches [llength $hooks] scan-out buffers"
     }
-    # The input pad drives the chain's first register unbuffered, since a pad drives a long wire better.
+    # A chain whose first register lies far from its pad starts with a gated hop beside the pad, since the
+    # converter keeps that pin moving in every functional window.
     set previous [pad_output_net $scan_in]
-    lassign [[lindex $members 0] getLocation] from_x from_y
+    lassign [pad_point $scan_in] from_x from_y
     foreach inst $members {
         lassign [$inst getLocation] to_x to_y
         set previous [scan_hop $previous $from_x $from_y $to_x $to_y]
@@ -338,4 +348,4 @@ foreach members $ordered scan_in $scan_inputs hook_pattern $scan_out_cells {
     $hook setDoNotTouch 1
     puts "scan: chain [lsearch -exact $scan_out_cells $hook_pattern] from $scan_in to [lindex $hooks 0], [llength $members] registers"
 }
-puts "scan: $hops long hops buffered, $heads chain heads on the falling edge"
+puts "scan: $hops long hops gated by the scan enable, $heads chain heads on the falling edge"

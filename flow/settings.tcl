@@ -110,7 +110,7 @@ set scan_enable_port scan_en
 set sample_clock_port sample_clk
 set sync_first_stage *stage1*
 set scan_hop_limit 100.0
-set scan_hop_buffer sg13g2_buf_1
+set scan_hop_gate sg13g2_and2_1
 set scan_head_cell sg13g2_sdfrbpq_1
 set scan_head_inverter sg13g2_inv_2
 set scan_tie_low sg13g2_tielo

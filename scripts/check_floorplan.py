@@ -364,23 +364,46 @@ def check(settings, layout, masters, failures, notes):
     driver = {}
     scan_in = {}
     instance_inputs = defaultdict(list)
+    pin_nets = {}
     for net, connections in layout["nets"].items():
         for instance, pin in connections:
             if instance in flops and pin == "SCD":
                 scan_in[instance] = net
             if instance not in components:
                 continue
+            pin_nets[instance, pin] = net
             if pin in masters[components[instance][0]]["outputs"]:
                 driver[net] = instance
             if pin in masters[components[instance][0]]["inputs"]:
                 instance_inputs[instance].append(net)
 
-    # repair may have put buffers between a register and the next scan input
+    # the pad that a net comes from through buffers and inverters
+    enable_pad = f"u_pad_{setting(settings, 'scan_enable_port')}.u_cell"
+
+    def enable_root(net):
+        for _ in range(40):
+            instance = driver.get(net)
+            if instance is None or instance == enable_pad or len(instance_inputs[instance]) != 1:
+                return instance
+            net = instance_inputs[instance][0]
+        return None
+
+    # Repair may have put buffers between a register and the next scan input, and a long hop starts
+    # with a gate that the scan enable opens.
+    hop_gate = setting(settings, "scan_hop_gate")
+    bad_hops = set()
+
     def source_register(net):
         for _ in range(20):
             instance = driver.get(net)
             if instance in flops or instance is None:
                 return instance
+            if components[instance][0] == hop_gate and instance.startswith("scan_hop_"):
+                if enable_root(pin_nets.get((instance, "B"))) != enable_pad:
+                    bad_hops.add(instance)
+                    return instance
+                net = pin_nets.get((instance, "A"))
+                continue
             if len(instance_inputs[instance]) != 1:
                 return instance
             net = instance_inputs[instance][0]
@@ -419,6 +442,8 @@ def check(settings, layout, masters, failures, notes):
         if tail not in flops:
             failures.append(f"scan: {hooks[0]} is not driven by a chain")
         tails.add(tail)
+    if bad_hops:
+        failures.append(f"scan: {len(bad_hops)} hop gates are not opened by {enable_pad}, for example {sorted(bad_hops)[0]}")
     expected = int(setting(settings, "scan_chains"))
     notes.append(f"scan: {len(heads)} chains of {', '.join(str(length) for length in sorted(lengths))} registers")
     if len(heads) != expected:

@@ -34,6 +34,43 @@ class Design:
                     if direction in ("input", "inout"):
                         self.loads.setdefault(net, []).append((instance, pin))
 
+        # the scan enable as the registers see it, through every buffered and inverted branch of its tree
+        roots = set()
+        for instance, (cell, pins) in netlist.instances.items():
+            if cell != "<assign>" and cells[cell].kind == "flop" and len(pins.get("SCE", [])) == 1:
+                net, parity = pins["SCE"][0], 0
+                for _ in range(50):
+                    driver = self.drivers.get(net)
+                    if driver is None or driver[0] not in netlist.instances:
+                        break
+                    inputs = self.data_inputs(driver[0])
+                    inverted = self.passes(driver[0], inputs[0]) if len(inputs) == 1 else None
+                    if inverted is None:
+                        break
+                    net, parity = self.pin_net(driver[0], inputs[0]), parity ^ inverted
+                roots.add((net, parity))
+        self.scan_enable_nets = set()
+        seen = set()
+        pending = list(roots)
+        while pending:
+            net, parity = pending.pop()
+            if (net, parity) in seen:
+                continue
+            seen.add((net, parity))
+            if parity == 0:
+                self.scan_enable_nets.add(net)
+            for instance, pin in self.loads.get(net, []):
+                inverted = self.passes(instance, pin)
+                if inverted is not None and instance in netlist.instances:
+                    pending.append((self.pin_net(instance, self.output_pin(instance)), parity ^ inverted))
+
+    def data_inputs(self, instance):
+        cell = self.cell(instance)
+        if cell == "<assign>":
+            return ["A"]
+        return [pin for pin, info in self.cells[cell].pins.items()
+                if info["direction"] == "input" and pin in self.netlist.instances[instance][1]]
+
     def cell(self, instance):
         return self.netlist.instances[instance][0]
 
@@ -70,6 +107,23 @@ class Design:
         if function in (f"!{pin}", f"{pin}'"):
             return 1
         return None
+
+    def enable_gate_input(self, instance, pin):
+        """Whether this pin is the data input of a two-input AND whose other input is the scan enable."""
+        cell = self.cell(instance)
+        if cell == "<assign>":
+            return False
+        info = self.cells[cell]
+        pins = self.netlist.instances[instance][1]
+        inputs = [name for name, pin_info in info.pins.items() if pin_info["direction"] == "input" and name in pins]
+        outputs = [name for name, pin_info in info.pins.items() if pin_info["direction"] == "output" and name in pins]
+        if len(inputs) != 2 or len(outputs) != 1 or pin not in inputs:
+            return False
+        other = [name for name in inputs if name != pin][0]
+        function = re.sub(r"[\s()]", "", info.pins[outputs[0]]["function"] or "")
+        if function not in (f"{pin}&{other}", f"{other}&{pin}", f"{pin}*{other}", f"{other}*{pin}"):
+            return False
+        return self.pin_net(instance, other) in self.scan_enable_nets
 
     def port_behind(self, net, depth=0):
         """The input port that drives this net through buffers, inverters and pads, and the inversions."""
@@ -164,6 +218,8 @@ def trace_chain(design, scan_input, scan_output):
                 scan_loads.append(instance)
             elif cell == "<assign>" or design.cells[cell].kind in ("logic", "pad"):
                 inverted = design.passes(instance, pin)
+                if inverted is None and design.enable_gate_input(instance, pin):
+                    inverted = 0
                 if inverted is not None:
                     through.append((instance, inverted))
         if scan_output in design.netlist.ports and net == scan_output:
@@ -201,7 +257,8 @@ def reaches_scan(design, net, scan_output, depth=0):
             if pin == "SCD":
                 return True
             continue
-        if design.passes(instance, pin) is not None or (pin in ("A0", "A1") and design.test_mux_input(instance) == pin):
+        if design.passes(instance, pin) is not None or design.enable_gate_input(instance, pin) \
+                or (pin in ("A0", "A1") and design.test_mux_input(instance) == pin):
             if reaches_scan(design, design.pin_net(instance, design.output_pin(instance)), scan_output, depth + 1):
                 return True
     return False
