@@ -116,6 +116,7 @@ foreach pad {u_pad_clk.u_cell u_pad_sample_clk.u_cell} {
             }
             $inst swapMaster $master
             if {[load_slew $inst] <= $limit} {
+                set original_master($inst) $original
                 incr downsized
                 break
             }
@@ -124,6 +125,56 @@ foreach pad {u_pad_clk.u_cell u_pad_sample_clk.u_cell} {
     }
 }
 puts "always-on clock buffers sized down by slew: $downsized"
+
+# port skew of the capture registers
+# A capture register far from its pad, such as a marker register beside the marker vote, can end a long
+# branch whose buffers were all sized down. It then came 0.64 ns after the mean of the sample_clk port
+# registers at the slow corner, over sign-off's 0.5 ns (layout run s1). The sized-down buffers on the
+# latest register's path take their size back until the spread is within 0.35 ns on the placement's
+# estimate, which leaves room for the extracted wires.
+set port_skew_target 0.35
+set capture_clocks [get_pins -quiet {u_core.u_capture_*.sample*/CLK u_core.u_capture_*.marker*/CLK}]
+if {[llength $capture_clocks] != 45} {
+    error "port skew: [llength $capture_clocks] capture register clock pins, 45 expected"
+}
+set restored 0
+for {set round 0} {$round < 20} {incr round} {
+    set total 0.0
+    set latest ""
+    set latest_arrival -1.0
+    foreach pin $capture_clocks {
+        set arrival [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        if {$arrival > $latest_arrival} {
+            set latest_arrival $arrival
+            set latest $pin
+        }
+    }
+    set spread [expr {$latest_arrival - $total / [llength $capture_clocks]}]
+    puts [format "port skew: capture registers spread %.3f ns, latest %s" $spread [get_full_name $latest]]
+    if {$spread <= $port_skew_target} {
+        break
+    }
+    set net [[[$block findInst [get_full_name [get_property $latest instance]]] findITerm CLK] getNet]
+    set changed 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[info exists original_master($driver)]} {
+            $driver swapMaster $original_master($driver)
+            unset original_master($driver)
+            incr restored
+            incr changed
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "always-on clock buffers given their size back for port skew: $restored"
 
 # channel coarse gates at the head of their trunk segments
 # The tree builder balances each channel's coarse gate with a chain of buffers that serves that gate
