@@ -171,6 +171,28 @@ def parse_corner(text, log_path, min_annotated):
     return {"groups": groups, "annotated": share, "unannotated_drivers": int(unannotated.group(1))}
 
 
+def spare_power(typ_dir):
+    """Leakage and total power of the spare cells in each window, from the breakdown's cell tables."""
+    found = {}
+    for window in WINDOWS:
+        path = need(os.path.join(typ_dir, f"{window}.cells.tsv"), "cell power table")
+        cells = leakage = total = 0
+        with open(path) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            columns = {name: header.index(name) for name in ("instance", "leakage_w", "total_w")}
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                if not fields[columns["instance"]].startswith("spare_"):
+                    continue
+                cells += 1
+                leakage += float(fields[columns["leakage_w"]])
+                total += float(fields[columns["total_w"]])
+        if not cells:
+            raise CheckError(f"{path} holds no spare cell")
+        found[window] = {"cells": cells, "leakage": 1e3 * leakage, "total": 1e3 * total}
+    return found
+
+
 def gated_share(args, netlist):
     command = [sys.executable, os.path.join(ROOT, "scripts", "gated_share.py"), netlist]
     _, text = power_ratio.run(command, os.path.join(args.out, "gated_share.log"), args.power_timeout)
@@ -276,7 +298,7 @@ def heading(text):
 
 
 def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
-              split_tolerance):
+              split_tolerance, spares):
     typ = power["typ"]
     title = "Churubusco-BPM power report"
     lines = ["=" * len(title), title, "=" * len(title), ""]
@@ -328,6 +350,18 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
         "output added to it. The generator stops if a sum differs from its group by more than "
         f"{percent(split_tolerance, 2)} of the standard-cell power. In every run at least "
         f"{percent(annotation['min'], 2)} of the pins took their activity from the VCD."), ""]
+
+    lines += heading("Spare cells")
+    counts = {item["cells"] for item in spares.values()}
+    if len(counts) != 1:
+        raise CheckError("the windows' cell tables hold different numbers of spare cells")
+    lines += [paragraph(
+        f"The {counts.pop():,} spare cells are tied off and switch in no window, so they draw leakage alone. "
+        "Their power was summed cell by cell at the typical corner, and it is counted in the standard-cell "
+        "rows above (the flip-flops with the registers, the gates and tie cells with the logic)."), ""]
+    rows = [[TITLES[window], f"{1e3 * spares[window]['leakage']:.2f}", f"{1e3 * spares[window]['total']:.2f}",
+             percent(spares[window]["total"] / typ[window]["cells"], 3)] for window in ORDER]
+    lines += [table(["window", "spare leakage, uW", "spare total, uW", "share of standard cells"], rows), ""]
 
     lines += heading("Ratios")
     lines += [paragraph(
@@ -448,6 +482,7 @@ def main():
         annotation = {"min": min(logs[window]["annotated"] for window in WINDOWS)}
         split = breakdown_split(result)
         agreement = check_split(power, split, args.split_tolerance)
+        spares = spare_power(typ_dir)
 
         # other corners from the same VCDs
         jobs = {}
@@ -484,7 +519,7 @@ def main():
              [("sign-off report", os.path.join(args.signoff, "report.json"))]
     inputs = [(key, checkout_name(value)) for key, value in inputs]
     write_doc(args.doc, args.run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
-              args.split_tolerance)
+              args.split_tolerance, spares)
 
     print(f"run {args.run}, commit {commit}")
     print(f"{'corner':6s} {'window':9s} {'clock':>8s} {'regs':>8s} {'logic':>8s} {'cells':>8s} {'sram':>8s} {'pads':>8s}")
@@ -495,6 +530,9 @@ def main():
                                                          ("clock", "registers", "logic", "cells", "sram", "pads")))
     for window, limit in LIMITS.items():
         print(f"{window} / full at typ {100 * ratios['typ'][window]:.2f}% (limit {100 * limit:.0f}%)")
+    for window in ORDER:
+        print(f"spares at typ {window:9s} {spares[window]['cells']} cells, leakage {1e3 * spares[window]['leakage']:.3f} uW, "
+              f"total {1e3 * spares[window]['total']:.3f} uW")
     for window in ORDER:
         item = split[window]
         print(f"split at typ {window:9s} clock tree {item['tree']:.6f} + no output {item['no output']:.6f} "
