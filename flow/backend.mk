@@ -88,5 +88,5 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.def scripts/gds_merge.py scripts/density_fil
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(BACKEND_DIR)/6_filled.gds -rd no_activ \
 		$(BACKEND_DIR)/6_sealed.gds >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
 	$(PYTHON_EXE) scripts/density_fill.py --input $(BACKEND_DIR)/6_filled.gds --def $(LAYOUT_DIR)/6_final.def \
-		--top $(TOP) --output $@ >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
+		--top $(TOP) --jobs $(THREADS) --output $@ >> $(GDS_LOG) 2>&1 || { tail -5 $(GDS_LOG); exit 1; }
 	@grep -E '^(gds merge|fill)' $(GDS_LOG)

@@ -95,3 +95,71 @@ over the SRAMs is the kit's own, the same 1,711 shapes as before the fill script
 
 The fill script now takes 29 minutes on one core against about 11 before, and the GDS grows from
 117 MB to 138 MB.
+
+Parallel fill
+-------------
+
+In the clean-clone build of release 1.4 the fill script ran for 73 minutes on one core, while the
+whole layout before it took 10 minutes. A copy of the script with timers, run on the same GDS, put
+the time into the metal top-up. Reading the GDS, the room and all of the Activ fill take about 35 s.
+Each metal layer then spends its time as follows (the run was stopped after the first grid passes of
+Metal2):
+
+=========================== ======= =======
+step, one process           Metal1  Metal2
+=========================== ======= =======
+merge of the metal          41.5 s  37.3 s
+room of the first pass      42.3 s  15.5 s
+squares of the first pass   3.2 s   72.7 s
+room of the second pass     48.1 s  17.2 s
+squares of the second pass  15.3 s  344.1 s
+coverage of the windows     24.2 s  9.7 s
+=========================== ======= =======
+
+Placing the squares in the room of the whole die is far slower than placing them in narrow stripes
+of it, where the grid passes of all five layers take 68 s with 4 processes. Metal2 to Metal4 then run
+both grid passes a second time outside their low windows, and fill the low windows densely.
+
+The fill script now takes the flow's thread count (``--jobs``, 4 today) and runs its work as tasks
+in that many processes. The grid passes of every metal layer run in vertical stripes 132 um wide,
+one task per stripe and layer. The width is a multiple of 33 um, the least common multiple of the
+two square grids (2.2 and 1.5 um), and both grids start at the origin, so every grid cell lies in
+exactly one stripe and a stripe places the same squares as the fill of the whole die. A stripe reads
+the metal 5 um beyond its edges. Its first pass also fills the grid cells just outside either edge,
+because their squares lie within the fill space of the second pass inside the stripe.
+
+Each stripe returns its metal and fill area in every 800 um window. The areas are integers in
+database units, so their sums are the whole die's areas, and the low windows are chosen on these sums
+as before. A layer with low windows runs its stripes again outside those windows, and the stripes
+return the room of the dense fill, which is merged over the die. The dense fill takes its origin from
+each piece of room, so the pieces go to the processes whole, in groups of about equal vertex count.
+The Activ and GatPoly fill runs unchanged as one task. A queue starts every stage of a layer as soon
+as the stage before it ends, and the largest dense parts first.
+
+The run time is now set by one piece of the dense room of Metal2, a network of gaps of about 840,000
+vertices over the low windows, whose fill takes about 230 s and cannot be split.
+
+The figures below are from the release 1.4 build (run r6): its kit-filled, sealed GDS and its final
+DEF, with the one-process output made by the fill script of commit b6c7a2b. The machine ran other
+work at the same time, and three runs with 4 processes took 4 min 22 s, 4 min 42 s and 4 min 58 s.
+
+============================== ========= ============ =================================
+fill script                    processes wall time    layers equal to the reference
+============================== ========= ============ =================================
+before (commit b6c7a2b)        1         35 min 37 s  (reference)
+stripes and tasks              1         9 min 35 s   62 of 62
+stripes and tasks              4         4 min 58 s   62 of 62
+============================== ========= ============ =================================
+
+The layer comparison (``scripts/compare_gds_layers.py``) flattens the shapes of the top cell on
+every layer found in either file, and requires equal shape counts, equal areas and an empty XOR.
+It took 150 s with 4 processes. The fill lines of both logs are the same, apart from the new line
+that gives the number of jobs. On a copy of the one-process output with one dense square of Metal2
+removed, the comparison reports the layer and exits with status 1::
+
+   compare: 10/22 DIFFERENT: 350139 and 350140 shapes, area 1806889150000 and 1806893150000 dbu2, xor 1 polygons of 4000000 dbu2
+   compare: 62 layers, 1 different
+
+The GDS grows from 134 MB to 139 MB, because each row of grid squares is written as an array of its
+own. The 73 minutes of the release build were not repeated here, and the fill script was not run
+inside a whole clean-clone build.

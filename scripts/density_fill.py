@@ -3,8 +3,12 @@ the kit's fill leaves, inside the seal ring."""
 
 import argparse
 import fnmatch
+import heapq
+import itertools
+import multiprocessing
 import os
 import sys
+import time
 
 import klayout.db as kdb
 
@@ -67,6 +71,13 @@ DENSE_METAL = ((2.0, 2.0), (1.0, 3.0), (3.0, 1.0), (1.0, 1.0))
 # Dense Activ keeps 1.1 um from the tiles outside its windows, the space of Activ fill to GatPoly.
 TILE_CLEARANCE = 1.1
 
+# The metal grid passes run in vertical stripes, each a task of its own. The stripe width is a multiple
+# of 33 um, so both square grids (2.2 and 1.5 um) from the origin have a cell edge on every stripe edge
+# and every square falls in one stripe. A stripe reads the metal 5 um beyond its edges, more than one
+# grid cell and the fill space.
+STRIPE = 132.0
+STRIPE_HALO = 5.0
+
 
 def density_windows(die, dbu):
     def starts(low, high):
@@ -82,18 +93,22 @@ def density_windows(die, dbu):
             for x in starts(die.left, die.right) for y in starts(die.bottom, die.top)]
 
 
-def low_windows(name, shapes, fill, windows, dbu):
-    """Windows where the merged shapes and the fill cover less than the dense target."""
+def low_windows(name, coverages, windows, dbu):
+    """Windows where the merged shapes and the fill cover less than the dense target, with a line for each."""
     low = kdb.Region()
-    for window in windows:
-        coverage = 100.0 * (shapes.area(window) + fill.area(window)) / window.area()
+    lines = []
+    for window, coverage in zip(windows, coverages):
         if coverage < DENSE_TARGET:
             corner = window.p1.to_dtype(dbu)
-            print(f"fill: {name} window at ({corner.x:.0f}, {corner.y:.0f}) has {coverage:.2f}%, dense fill",
-                  flush=True)
+            lines.append(f"fill: {name} window at ({corner.x:.0f}, {corner.y:.0f}) has {coverage:.2f}%, "
+                         "dense fill")
             low.insert(window)
     low.merge()
-    return low
+    return low, lines
+
+
+def coverage(shapes, fill, windows):
+    return [100.0 * (shapes.area(window) + fill.area(window)) / window.area() for window in windows]
 
 
 def grid_fill(room, shapes, dbu):
@@ -126,13 +141,209 @@ def count_instances(top, cell):
     return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
 
 
+# state of the parent, seen by the stripe processes after the fork
+shared = {}
+
+
+def grid_squares(layout, number, metal, allowed, stripe, dense):
+    """Both passes of grid squares in one stripe, as (size, x, y) of each square's grid cell."""
+    dbu = layout.dbu
+    space = int(round(METAL_SPACE / dbu))
+    scratch = kdb.Layout()
+    scratch.dbu = dbu
+    fill_layer = scratch.layer(number, 22)
+    group = scratch.create_cell("group")
+    region = allowed - dense if dense is not None else allowed
+
+    # The first pass also fills one grid cell beyond either edge, because those squares are within
+    # the fill space of the second pass inside the stripe.
+    first_pitch = int(round(METAL_TILE / dbu))
+    reach = (stripe.enlarged(first_pitch, 0), stripe)
+    placed = []
+    squares = kdb.Region()
+    for (size, tile), bounds in zip(((METAL_SQUARE, METAL_TILE), (SMALL_SQUARE, SMALL_TILE)), reach):
+        room = (region & kdb.Region(bounds)) - (metal + squares).sized(space)
+        border = (tile - size) / 2
+        pitch = int(round(tile / dbu))
+        cell = scratch.create_cell(f"square_{int(round(size * 1000))}")
+        cell.shapes(fill_layer).insert(kdb.DBox(border, border, border + size, border + size))
+        group.fill_region(room, cell.cell_index(), kdb.Box(0, 0, pitch, pitch), kdb.Point(0, 0))
+        for instance in group.each_inst():
+            if instance.cell_index == cell.cell_index():
+                for trans in instance.cell_inst.each_trans():
+                    x, y = trans.disp.x, trans.disp.y
+                    if stripe.left <= x and x + pitch <= stripe.right:
+                        placed.append((size, x, y))
+        squares = kdb.Region(group.begin_shapes_rec(fill_layer))
+    squares.merged_semantics = False
+    return placed, squares
+
+
+def square_box(size, x, y, dbu):
+    tile = METAL_TILE if size == METAL_SQUARE else SMALL_TILE
+    border = int(round((tile - size) / 2 / dbu))
+    width = int(round(size / dbu))
+    return kdb.Box(x + border, y + border, x + border + width, y + border + width)
+
+
+def metal_stripe(task):
+    """Grid squares of one layer in one stripe, with the window areas or the dense fill's room."""
+    number, left, right, dense_polygons = task
+    layout, top = shared["layout"], shared["top"]
+    dbu = layout.dbu
+    extent = top.bbox()
+    stripe = kdb.Box(left, extent.bottom, right, extent.top)
+    stripe_region = kdb.Region(stripe)
+
+    halo = int(round(STRIPE_HALO / dbu))
+    near = stripe.enlarged(halo, 0)
+    metal = kdb.Region()
+    for datatype in (0, 2, 22):
+        layer = layout.find_layer(number, datatype)
+        if layer is not None:
+            metal += kdb.Region(top.begin_shapes_rec_overlapping(layer, near))
+    metal.merge()
+    allowed = shared["allowed"][number] & kdb.Region(near)
+
+    dense = None
+    if dense_polygons is not None:
+        dense = kdb.Region()
+        for text in dense_polygons:
+            dense.insert(kdb.Polygon.from_s(text))
+        dense.merge()
+    placed, squares = grid_squares(layout, number, metal, allowed, stripe, dense)
+
+    # window areas of this stripe alone, which add up to the whole die's
+    if dense is None:
+        metal_inside = metal & stripe_region
+        fill_inside = kdb.Region()
+        fill_inside.merged_semantics = False
+        for size, x, y in placed:
+            fill_inside.insert(square_box(size, x, y, dbu))
+        areas = [(metal_inside.area(window), fill_inside.area(window)) for window in shared["windows"]]
+        return "first", number, (placed, areas)
+
+    # Squares of the next stripe keep at least 0.25 um from the edge, more than the half space, so
+    # they cannot reach into this stripe's room.
+    half_space = int(round(HALF_SPACE / dbu))
+    room = (shared["allowed"][number] & dense & stripe_region) - (metal + squares).sized(half_space)
+    return "second", number, (placed, [str(polygon) for polygon in room.each()])
+
+
+def box_list(region):
+    return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in region.each())]
+
+
+def activ_fill(task):
+    """Activ and GatPoly tiles, with dense Activ squares in the low windows."""
+    layout, top, room, windows = shared["layout"], shared["top"], shared["room"], shared["windows"]
+    dbu = layout.dbu
+    tile = layout.cell("activ_poly_fill")
+    tile_box = kdb.DBox(0, 0, *TILE).to_itype(dbu)
+    activ = kdb.Region()
+    for number, datatype in ACTIV_LAYERS:
+        layer = layout.find_layer(number, datatype)
+        if layer is not None:
+            activ += kdb.Region(top.begin_shapes_rec(layer))
+    activ.merge()
+    trial_cell = layout.create_cell("activ_poly_trial")
+    trial_cell.fill_region(room, tile.cell_index(), tile_box, kdb.Vector(tile_box.width(), 0),
+                           kdb.Vector(0, tile_box.height()), kdb.Vector(0, 0), None, kdb.Vector(0, 0), None)
+    trial = kdb.Region(trial_cell.begin_shapes_rec(layout.layer(*ACTIV_FILL)))
+    trial.merged_semantics = False
+    dense, lines = low_windows("Activ", coverage(activ, trial, windows), windows, dbu)
+    # the trial region reads its shapes from the cell, so it goes first
+    del trial
+    layout.delete_cell(trial_cell.cell_index())
+
+    # The tiles go into a cell of their own, because this process keeps the layout for later tasks.
+    # The parent places the same arrays in the top cell.
+    placed = layout.create_cell("activ_poly_placed")
+    placed.fill_region(room - dense, tile.cell_index(), tile_box, kdb.Vector(tile_box.width(), 0),
+                       kdb.Vector(0, tile_box.height()), kdb.Vector(0, 0), None, kdb.Vector(0, 0), None)
+    arrays = []
+    for instance in placed.each_inst():
+        array = instance.cell_inst
+        arrays.append((array.trans.disp.x, array.trans.disp.y, array.a.x, array.a.y, array.b.x, array.b.y,
+                       max(array.na, 1), max(array.nb, 1)))
+    squares = None
+    if not dense.is_empty():
+        tiled = kdb.Region()
+        for layer in (ACTIV_FILL, GATPOLY_FILL):
+            index = layout.layer(*layer)
+            tiled += kdb.Region(top.begin_shapes_rec(index)) + kdb.Region(placed.begin_shapes_rec(index))
+        boxes = grid_fill((room & dense) - tiled.sized(int(round(TILE_CLEARANCE / dbu))), DENSE_ACTIV, dbu)
+        squares = box_list(boxes)
+    layout.delete_cell(placed.cell_index())
+    return "activ", lines, arrays, squares
+
+
+def dense_part(task):
+    number, polygons = task
+    room = kdb.Region()
+    for text in polygons:
+        room.insert(kdb.Polygon.from_s(text))
+    boxes = grid_fill(room, DENSE_METAL, shared["layout"].dbu)
+    return "dense", number, box_list(boxes)
+
+
+def split_room(room, parts):
+    """Pieces of the room in groups of about equal vertex count, with the count of each group. A piece is
+    never split, because the dense fill takes its origin from the whole piece."""
+    groups = [[0, []] for _ in range(parts)]
+    for polygon in sorted(room.each(), key=lambda polygon: -polygon.num_points()):
+        lightest = min(groups, key=lambda group: group[0])
+        lightest[0] += polygon.num_points()
+        lightest[1].append(str(polygon))
+    return [(weight, texts) for weight, texts in groups if texts]
+
+
+class Done:
+    """Result of a task run in this process, for a single job."""
+
+    def __init__(self, value):
+        self.value = value
+
+    def ready(self):
+        return True
+
+    def get(self):
+        return self.value
+
+
+def place_squares(layout, group, number, placed):
+    """Rows of grid squares as instance arrays, one row per run of neighbouring grid cells."""
+    fill_layer = layout.layer(number, 22)
+    counts = {}
+    for size, tile in ((METAL_SQUARE, METAL_TILE), (SMALL_SQUARE, SMALL_TILE)):
+        cell = layout.create_cell(f"metal_fill_{number}_{int(round(size * 1000))}")
+        border = (tile - size) / 2
+        cell.shapes(fill_layer).insert(kdb.DBox(border, border, border + size, border + size))
+        pitch = int(round(tile / layout.dbu))
+        cells = sorted((y, x) for square, x, y in placed if square == size)
+        start = 0
+        while start < len(cells):
+            end = start + 1
+            while (end < len(cells) and cells[end][0] == cells[start][0]
+                   and cells[end][1] == cells[start][1] + (end - start) * pitch):
+                end += 1
+            y, x = cells[start]
+            group.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(kdb.Vector(x, y)),
+                                           kdb.Vector(pitch, 0), kdb.Vector(0, 0), end - start, 1))
+            start = end
+        counts[size] = len(cells)
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
+    jobs = max(1, args.jobs)
 
     layout = kdb.Layout()
     layout.read(args.input)
@@ -172,44 +383,14 @@ def main():
     outlines.merge()
     room -= outlines
 
-    # fill tile, with the low Activ windows left to dense squares
+    # fill tile of Activ and GatPoly, placed by its own task
     tile = layout.create_cell("activ_poly_fill")
     for (number, datatype), box in ((ACTIV_FILL, ACTIV_BOX), (GATPOLY_FILL, GATPOLY_BOX)):
         tile.shapes(layout.layer(number, datatype)).insert(kdb.DBox(*box))
-    tile_box = kdb.DBox(0, 0, *TILE).to_itype(dbu)
-
-    activ = kdb.Region()
-    for number, datatype in ACTIV_LAYERS:
-        layer = layout.find_layer(number, datatype)
-        if layer is not None:
-            activ += kdb.Region(top.begin_shapes_rec(layer))
-    activ.merge()
-    trial_cell = layout.create_cell("activ_poly_trial")
-    trial_cell.fill_region(room, tile.cell_index(), tile_box, kdb.Vector(tile_box.width(), 0),
-                           kdb.Vector(0, tile_box.height()), kdb.Vector(0, 0), None, kdb.Vector(0, 0), None)
-    trial = kdb.Region(trial_cell.begin_shapes_rec(layout.layer(*ACTIV_FILL)))
-    trial.merged_semantics = False
-    dense = low_windows("Activ", activ, trial, windows, dbu)
-    # the trial region reads its shapes from the cell, so it goes first
-    del trial
-    layout.delete_cell(trial_cell.cell_index())
-
-    top.fill_region(room - dense, tile.cell_index(), tile_box, kdb.Vector(tile_box.width(), 0),
-                    kdb.Vector(0, tile_box.height()), kdb.Vector(0, 0), None, kdb.Vector(0, 0), None)
-    tiles = count_instances(top, tile)
-    print(f"fill: {tiles} tiles of Activ and GatPoly, {room.area() * dbu * dbu * 1e-6:.3f} mm2 of room", flush=True)
-    if not dense.is_empty():
-        tiled = kdb.Region()
-        for layer in (ACTIV_FILL, GATPOLY_FILL):
-            tiled += kdb.Region(top.begin_shapes_rec(layout.layer(*layer)))
-        squares = grid_fill((room & dense) - tiled.sized(int(round(TILE_CLEARANCE / dbu))), DENSE_ACTIV, dbu)
-        top.shapes(layout.layer(*ACTIV_FILL)).insert(squares)
-        print(f"fill: {squares.count()} dense Activ squares", flush=True)
 
     # metal top-up
     # The squares outside the dense windows sit on one grid from the origin, so that all lie on the
     # manufacturing grid and no two squares from neighbouring gaps come closer than the grid's own spacing.
-    space = int(round(METAL_SPACE / dbu))
     memories = kdb.Region()
     for instance in top.each_inst():
         if fnmatch.fnmatch(instance.cell.name, MEMORY_CELLS):
@@ -221,47 +402,130 @@ def main():
     trans_layer = layout.find_layer(*TRANS)
     if trans_layer is not None:
         trans = kdb.Region(top.begin_shapes_rec(trans_layer)).sized(int(round(TRANS_SPACE / dbu)))
+    allowed = {}
     for number in METAL_LAYERS:
-        metal = kdb.Region()
-        for datatype in (0, 2, 22):
-            layer = layout.find_layer(number, datatype)
-            if layer is not None:
-                metal += kdb.Region(top.begin_shapes_rec(layer))
-        metal.merge()
-        allowed = inner - keepout - trans
+        allowed[number] = inner - keepout - trans
         if number in MEMORY_LAYERS:
-            allowed -= memories
-        fill_layer = layout.layer(number, 22)
+            allowed[number] -= memories
 
-        def grid_passes(region):
-            group = layout.create_cell(f"metal_fill_{number}")
-            squares = kdb.Region()
-            for size, tile in ((METAL_SQUARE, METAL_TILE), (SMALL_SQUARE, SMALL_TILE)):
-                room = region - (metal + squares).sized(space)
-                border = (tile - size) / 2
-                pitch = int(round(tile / dbu))
-                cell = layout.create_cell(f"metal_fill_{number}_{int(round(size * 1000))}")
-                cell.shapes(fill_layer).insert(kdb.DBox(border, border, border + size, border + size))
-                group.fill_region(room, cell.cell_index(), kdb.Box(0, 0, pitch, pitch), kdb.Point(0, 0))
-                squares = kdb.Region(group.begin_shapes_rec(fill_layer))
-            squares.merged_semantics = False
-            return group, squares
+    width = int(round(STRIPE / dbu))
+    extent = inner.bbox()
+    first = extent.left // width * width
+    stripes = [(left, left + width) for left in range(first, extent.right, width)]
+    print(f"fill: jobs {jobs}, metal in {len(stripes)} stripes of {STRIPE:.0f} um", flush=True)
 
-        group, squares = grid_passes(allowed)
-        dense = low_windows(LAYER_NAMES[number], metal, squares, windows, dbu)
-        if not dense.is_empty():
-            del squares
-            layout.prune_cell(group.cell_index(), -1)
-            group, squares = grid_passes(allowed - dense)
+    shared.update(layout=layout, top=top, room=room, allowed=allowed, windows=windows)
+    pool = multiprocessing.get_context("fork").Pool(jobs) if jobs > 1 else None
+
+    # The tasks wait in a queue of their own, so that each stage of a layer starts as soon as the one
+    # before it ends: the Activ first, then the dense fill, largest part first, then the stripes of the
+    # second grid pass and last those of the first.
+    queue = []
+    order = itertools.count()
+
+    def submit(rank, function, task):
+        heapq.heappush(queue, (rank, next(order), function, task))
+
+    submit((0, 0), activ_fill, None)
+    for index, number in enumerate(METAL_LAYERS):
+        for left, right in stripes:
+            submit((3, index), metal_stripe, (number, left, right, None))
+
+    placed = {number: [] for number in METAL_LAYERS}
+    areas = {number: [[0, 0] for _ in windows] for number in METAL_LAYERS}
+    rooms = {number: kdb.Region() for number in METAL_LAYERS}
+    dense_boxes = {number: [] for number in METAL_LAYERS}
+    dense = {}
+    lines = {}
+    waiting = {number: len(stripes) for number in METAL_LAYERS}
+    stage = {number: "first" for number in METAL_LAYERS}
+    running = []
+    while queue or running:
+        while queue and len(running) < jobs:
+            _, _, function, task = heapq.heappop(queue)
+            running.append(pool.apply_async(function, (task,)) if pool else Done(function(task)))
+        finished = [result for result in running if result.ready()]
+        if not finished:
+            time.sleep(0.05)
+            continue
+        for result in finished:
+            running.remove(result)
+            kind, *values = result.get()
+            if kind == "activ":
+                activ_result = values
+                continue
+            number, payload = values
+            index = METAL_LAYERS.index(number)
+            if kind == "first":
+                placed[number] += payload[0]
+                for total, (metal_area, fill_area) in zip(areas[number], payload[1]):
+                    total[0] += metal_area
+                    total[1] += fill_area
+            elif kind == "second":
+                placed[number] += payload[0]
+                for text in payload[1]:
+                    rooms[number].insert(kdb.Polygon.from_s(text))
+            else:
+                dense_boxes[number] += payload
+            waiting[number] -= 1
+            if waiting[number]:
+                continue
+
+            # next stage of this layer
+            if stage[number] == "first":
+                coverages = [100.0 * (metal_area + fill_area) / window.area()
+                             for window, (metal_area, fill_area) in zip(windows, areas[number])]
+                dense[number], lines[number] = low_windows(LAYER_NAMES[number], coverages, windows, dbu)
+                if not dense[number].is_empty():
+                    placed[number] = []
+                    polygons = [str(polygon) for polygon in dense[number].each()]
+                    for left, right in stripes:
+                        submit((2, index), metal_stripe, (number, left, right, polygons))
+                    stage[number] = "second"
+                    waiting[number] = len(stripes)
+            elif stage[number] == "second":
+                rooms[number].merge()
+                parts = split_room(rooms[number], 4 * jobs)
+                for weight, part in parts:
+                    submit((1, -weight), dense_part, (number, part))
+                stage[number] = "dense"
+                waiting[number] = len(parts)
+    if pool:
+        pool.close()
+        pool.join()
+
+    # results in the layout
+    lines_activ, arrays, squares = activ_result
+    for line in lines_activ:
+        print(line, flush=True)
+    tile = layout.cell("activ_poly_fill")
+    for x, y, ax, ay, bx, by, na, nb in arrays:
+        if na * nb > 1:
+            top.insert(kdb.CellInstArray(tile.cell_index(), kdb.Trans(kdb.Vector(x, y)), kdb.Vector(ax, ay),
+                                         kdb.Vector(bx, by), na, nb))
+        else:
+            top.insert(kdb.CellInstArray(tile.cell_index(), kdb.Trans(kdb.Vector(x, y))))
+    tiles = count_instances(top, tile)
+    print(f"fill: {tiles} tiles of Activ and GatPoly, {room.area() * dbu * dbu * 1e-6:.3f} mm2 of room", flush=True)
+    if squares is not None:
+        shapes = top.shapes(layout.layer(*ACTIV_FILL))
+        for box in sorted(squares):
+            shapes.insert(kdb.Box(*box))
+        print(f"fill: {len(squares)} dense Activ squares", flush=True)
+
+    for number in METAL_LAYERS:
+        for line in lines[number]:
+            print(line, flush=True)
+        group = layout.create_cell(f"metal_fill_{number}")
+        counts = place_squares(layout, group, number, placed[number])
         top.insert(kdb.CellInstArray(group.cell_index(), kdb.Trans()))
         for size in (METAL_SQUARE, SMALL_SQUARE):
-            cell = layout.cell(f"metal_fill_{number}_{int(round(size * 1000))}")
-            print(f"fill: {count_instances(group, cell)} metal squares of {size} um on layer {number}", flush=True)
-        if not dense.is_empty():
-            room = (allowed & dense) - (metal + squares).sized(int(round(HALF_SPACE / dbu)))
-            boxes = grid_fill(room, DENSE_METAL, dbu)
-            top.shapes(fill_layer).insert(boxes)
-            print(f"fill: {boxes.count()} dense metal shapes on layer {number}", flush=True)
+            print(f"fill: {counts[size]} metal squares of {size} um on layer {number}", flush=True)
+        if not dense[number].is_empty():
+            shapes = top.shapes(layout.layer(number, 22))
+            for box in sorted(dense_boxes[number]):
+                shapes.insert(kdb.Box(*box))
+            print(f"fill: {len(dense_boxes[number])} dense metal shapes on layer {number}", flush=True)
 
     save = kdb.SaveLayoutOptions()
     save.write_context_info = False
