@@ -290,6 +290,10 @@ same cycle, so a pattern returns after one cycle less than the register count: 4
 chains 0 to 5, 473 on chain 6 and 513 on chain 7. The simulation shifted a pattern through every
 chain of r6 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
+A hop of more than 100 µm between neighbours in a chain, and the hop from ``y_sample[0]`` to
+the ``result_clk`` divider at the head of chain 3, starts with an AND gate that the scan enable
+opens. With ``scan_en`` low these hops and the scan inputs behind them stay still.
+
 The other pins are held during shift as the scan shift simulation holds them.
 
 ================================ ======================================================
@@ -308,6 +312,55 @@ rising edge of either clock and with the outputs sampled up to 10 ns before the 
 Sign-off of release run r6 met the shift mode at every corner, with 2.747 ns of setup between
 registers and 0.753 ns at the ``result_clk`` output (slow), 0.102 ns of hold (fast) and 1.136 ns
 of removal (fast) at the worst ends.
+
+Spare cells
+===========
+
+The layout holds 41 islands of spare cells for metal-only changes, 697 cells in all. Every island
+has the same mix: ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and one ``sg13g2_dfrbpq_1``, with three
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell. The plan behind the mix, the count and the places is in
+the Churubusco-BPM specification, section Floorplan, Spare cells.
+
+================= ========================== ======= ==================================================
+region            name prefix                islands centres (x, y), µm from the die's corner
+================= ========================== ======= ==================================================
+X tile            ``spare_channel_x_N``      7       (475, 1294), (467, 1443), (710, 1288),
+                                                     (699, 1447), (970, 1289), (954, 1455),
+                                                     (1160, 1428)
+Y tile            ``spare_channel_y_N``      10      (1233, 1974), (1282, 2122), (1457, 1802),
+                                                     (1430, 1957), (1466, 2134), (1738, 1816),
+                                                     (1736, 1979), (1717, 2128), (1901, 1826),
+                                                     (1921, 1966)
+reference tile    ``spare_channel_ref_N``    8       (1041, 728), (1269, 560), (1220, 730),
+                                                     (1470, 539), (1473, 691), (1413, 885),
+                                                     (1662, 541), (1685, 704)
+record packer     ``spare_record_packer_N``  2       (1484, 1234), (1421, 1428)
+results buffer    ``spare_results_buffer_N`` 2       (1725, 1265), (1972, 1267)
+result port pads  ``spare_result_pads_N``    5       (1717, 1503), (2296, 1019), (2291, 1333),
+                                                     (2297, 1737), (2295, 2050)
+result port       ``spare_result_port_N``    1       (1729, 1401)
+SPI and control   ``spare_spi_control_N``    3       (1300, 1241), (1423, 1237), (1482, 1389)
+X capture         ``spare_capture_x_N``      1       (623, 1567)
+Y capture         ``spare_capture_y_N``      1       (1563, 2175)
+reference capture ``spare_capture_ref_N``    1       (1220, 505)
+================= ========================== ======= ==================================================
+
+The centres are those of release run r7. A cell's name gives its island and kind, for example
+``spare_channel_x_3_04_nand2_1``, and the island's ties are ``spare_channel_x_3_tie_low_0`` to
+``_2`` and ``spare_channel_x_3_tie_high_0``.
+
+Every input of a spare is tied to one of its own island's ties, at most eight inputs to a tie. The
+flip-flop's clock, data and reset share a low tie, so the register sits in reset with its output at
+zero, and it is on no clock tree and no scan chain. Every output is left open. The gates and ties
+are marked dont_touch, and the flip-flop is not, because a dont_touch register stops the clock tree
+builder. A change that uses a spare cuts the input from its tie and connects the cell's output.
+The project's gated-share and scan checks count the spare flip-flops apart.
+
+A metal-only change may change Metal1 to Metal5 and the vias between them (Via1 to Via4). The base
+layers, the cells' own layouts, TopMetal1, TopMetal2 and TopVia1 stay as they are, and so does the
+supply grid. No metal-only change has been made or tried on this layout.
 
 Hand-off views
 ==============

@@ -655,11 +655,77 @@ registers and reset control. The places in the table are the plan's.
 
 Each channel's logic is held to its band by a soft guide, not a fence, so that buffers can cross.
 
+Spare cells
+-----------
+
+The die is sold on its own, so its first corrections after silicon are expected to be metal-only
+changes. Spare cells are therefore placed with the design, in islands of one fixed mix. Every island
+holds the cells below, which rebuild small logic and one register without new base layers.
+
+====================== ===== ==============================================================
+cell                   count use
+====================== ===== ==============================================================
+``sg13g2_inv_1``       1     inverter
+``sg13g2_inv_4``       1     inverter of four times the drive
+``sg13g2_buf_1``       1     buffer
+``sg13g2_buf_4``       1     buffer of four times the drive
+``sg13g2_nand2_1``     1     two-input NAND
+``sg13g2_nor2_1``      1     two-input NOR
+``sg13g2_and2_1``      1     two-input AND
+``sg13g2_or2_1``       1     two-input OR
+``sg13g2_xor2_1``      1     two-input XOR
+``sg13g2_mux2_1``      1     two-input multiplexer
+``sg13g2_a21oi_1``     1     AND-OR-invert
+``sg13g2_o21ai_1``     1     OR-AND-invert
+``sg13g2_dfrbpq_1``    1     flip-flop with reset, the netlist's register before scan
+``sg13g2_tielo``       3     low tie
+``sg13g2_tiehi``       1     high tie
+====================== ===== ==============================================================
+
+The 13 logic cells have 26 inputs, and the SDC allows a fanout of 8, so each island needs four tie
+cells. The flip-flop's clock, data and reset share a low tie, so the register sits in reset with its
+output at zero and is on no clock tree and no scan chain. Every other input goes to one of the
+island's own ties, and the outputs are left open. The gates and ties are marked dont_touch. The
+flip-flop is not, because a dont_touch register stops the clock tree builder.
+
+The islands are placed after global placement, from the cells that the placement puts in each
+region. A region's cells are counted on a grid from the core's south-west corner, and every grid
+square that holds at least the region's threshold of them takes one island. The island goes to the
+region cell nearest the centroid of those cells, so it lies among the region's logic and never in
+the keep-out or over an SRAM. Each threshold lies in the gap between the squares that hold a share
+of the region's logic and those that hold only stray cells at its edge (for the X tile, 472 cells
+against 297). The flow stops if a region gets a different number of islands than this table gives.
+
+============== =================================================== ======= ========= =======
+region         cells                                               pitch   threshold islands
+============== =================================================== ======= ========= =======
+X tile         channel X                                           250 µm  350       7
+Y tile         channel Y                                           250 µm  200       10
+reference tile channel ref                                         250 µm  210       8
+packer         record packer                                       250 µm  100       2
+results buffer results buffer                                      250 µm  200       2
+result pads    result port's output registers beside the east pads 400 µm  1         5
+result port    rest of the result port                             250 µm  120       1
+control        SPI port, control registers, reset control          250 µm  100       3
+X capture      X capture port, beside the X converter bus          1000 µm 20        1
+Y capture      Y capture port, beside the Y converter bus          1000 µm 20        1
+ref capture    reference capture port, beside its converter bus    1000 µm 20        1
+============== =================================================== ======= ========= =======
+
+The channel tiles take a pitch of 250 µm so that no register is more than about 300 µm of wire from
+a spare. Over that distance a Metal3 connection adds about 65 fF, which the smallest spare drives
+within the slow corner's slew limits. The result port's output registers lie in a column along the
+east pads, one per pad, so they form a region of their own with a coarser pitch. The 41 islands hold
+697 cells, 1.57% of the 44,360 standard cells placed before the clock tree and 1.87% of the 37,329
+standard cells of the final layout. No functional register lies more than 287 µm (Manhattan) from a
+spare of any kind, against a limit of 300 µm. The floorplan check holds every placed layout to these
+numbers.
+
 Utilization
 -----------
 
-Utilization is the standard-cell area (without fill, decap and tap cells) plus the macro area,
-over the core area less the keep-out. It must stay at or below 54%.
+Utilization is the standard-cell area (without fill, decap and tap cells, with the spare cells)
+plus the macro area, over the core area less the keep-out. It must stay at or below 54%.
 
 =============================================== ==================== ============
 quantity                                        area                 status
