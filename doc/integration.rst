@@ -27,20 +27,20 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of release run r6. The currents are estimates, because they include
+The figures below are those of release run r7. The currents are estimates, because they include
 the SRAMs, whose Liberty holds only a scalar energy per access.
 
 ================================================ ================================ ========================
 quantity                                         value                            source
 ================================================ ================================ ========================
-VDD current, full load, typical corner           25.6 mA                          power report, r6
-VDD current, full load, slow and fast corners    23.9 mA and 29.4 mA              power report, r6
-VDD current, idle, typical corner                1.4 mA                           power report, r6
-current fed into VDD and into VSS                25.7 mA (30.8 mW at 1.2 V)       sign-off IR analysis, r6
-static IR drop                                   2.36 mV on VDD, 1.91 mV on VSS   sign-off IR analysis, r6
-largest current in one grid segment              4.45 mA on VDD, 5.60 mA on VSS   sign-off IR analysis, r6
-worst current density against the DC limits      24.1% (VDD, Via4)                own check on the same
-                                                                                  currents, r6
+VDD current, full load, typical corner           25.5 mA                          power report, r7
+VDD current, full load, slow and fast corners    23.8 mA and 29.3 mA              power report, r7
+VDD current, idle, typical corner                1.4 mA                           power report, r7
+current fed into VDD and into VSS                25.6 mA (30.7 mW at 1.2 V)       sign-off IR analysis, r7
+static IR drop                                   2.30 mV on VDD, 2.21 mV on VSS   sign-off IR analysis, r7
+largest current in one grid segment              4.43 mA on VDD, 5.56 mA on VSS   sign-off IR analysis, r7
+worst current density against the DC limits      22.6% (VDD, Via1)                own check on the same
+                                                                                  currents, r7
 ================================================ ================================ ========================
 
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
@@ -94,7 +94,7 @@ crossing it                        the TopMetal1 and TopMetal2 straps of VDD and
                                    joined by TopVia2 where they cross
 strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
 fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
-Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r6)
+Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r7)
 ================================== ==============================================================
 
 The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
@@ -104,7 +104,7 @@ the margin between the I/O row and the core edge.
 
 The kit's density rule asks for at least 25% Activ in every 800 µm window. Decap cells fill the
 free sites of the rows within 400 µm of the keep-out, so that the windows over it reach the rule
-with the keep-out empty. Sign-off's DRC of release run r6, density included, found no marker. A
+with the keep-out empty. Sign-off's DRC of release run r7, density included, found no marker. A
 monitor that brings Activ of its own keeps those windows above the rule.
 
 Clocks
@@ -270,7 +270,7 @@ input. Eight scan inputs on the converter buses and eight scan outputs on ``resu
 serve eight chains, which never mix clock domains.
 
 ===== ============== ================== ==================== ===================
-chain clock          scan input         scan output          registers in r6
+chain clock          scan input         scan output          registers in r7
 ===== ============== ================== ==================== ===================
 0     ``clk``        ``x_sample[0]``    ``result_data[0]``   473
 1     ``clk``        ``x_sample[1]``    ``result_data[1]``   473
@@ -282,13 +282,13 @@ chain clock          scan input         scan output          registers in r6
 7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   513
 ===== ============== ================== ==================== ===================
 
-The counts are the registers of each chain in the routed netlist of release run r6, as the
+The counts are the registers of each chain in the routed netlist of release run r7, as the
 project's scan shift simulation traced them. Each ``clk`` chain holds one register on the falling
 edge, which shifts first: a head register beside the scan input pad on chains 0, 1, 2, 4, 5 and 6,
 and the divider of ``result_clk`` on chain 3. A bit passes that register and the next one in the
 same cycle, so a pattern returns after one cycle less than the register count: 472 cycles on
 chains 0 to 5, 473 on chain 6 and 513 on chain 7. The simulation shifted a pattern through every
-chain of r6 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
+chain of r7 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
 A hop of more than 100 µm between neighbours in a chain, and the hop from ``y_sample[0]`` to
 the ``result_clk`` divider at the head of chain 3, starts with an AND gate that the scan enable
@@ -309,9 +309,9 @@ markers, unused sample bits      low
 
 The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
 rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
-Sign-off of release run r6 met the shift mode at every corner, with 2.747 ns of setup between
-registers and 0.753 ns at the ``result_clk`` output (slow), 0.102 ns of hold (fast) and 1.136 ns
-of removal (fast) at the worst ends.
+Sign-off of release run r7 met the shift mode at every corner, with 2.765 ns of setup between
+registers and 0.837 ns at the ``result_clk`` output (slow), 0.090 ns of hold (fast) and 1.112 ns
+of removal (typical) at the worst ends.
 
 Spare cells
 ===========

@@ -8,9 +8,9 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r6, taken in the three windows of the workload run at the slow,
+The figures are those of layout run r7, taken in the three windows of the workload run at the slow,
 typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit f9025a6. It is
+folder, its sign-off folder and the run name, and this version was written at commit 062a869. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -60,19 +60,35 @@ contains the leakage of the decap, antenna and fill cells (0.014 mW at the typic
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       0.913 3.429         3.423         4.622
-registers        0.492 4.480         4.467         6.375
-logic            0.217 3.220         3.200         4.718
-standard cells   1.622 11.129        11.090        15.714
+clock tree       0.969 3.455         3.382         4.589
+registers        0.486 4.464         4.458         6.360
+logic            0.262 3.149         3.139         4.641
+standard cells   1.717 11.068        10.979        15.589
 SRAMs (estimate) 0.001 10.035        10.035        14.965
-pads             5.085 12.167        11.656        13.254
-total (estimate) 6.708 33.332        32.781        43.934
+pads             5.078 12.161        11.650        13.248
+total (estimate) 6.796 33.264        32.663        43.802
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
 each clock from its pad through buffers, inverters, gates and the mux, and the cells without an
 output added to it. The generator stops if a sum differs from its group by more than 0.10% of the
 standard-cell power. In every run at least 99.95% of the pins took their activity from the VCD.
+
+Spare cells
+===========
+
+The 697 spare cells are tied off and switch in no window, so they draw leakage alone. Their power
+was summed cell by cell at the typical corner, and it is counted in the standard-cell rows above
+(the flip-flops with the registers, the gates and tie cells with the logic).
+
+============= ================= =============== =======================
+window        spare leakage, uW spare total, uW share of standard cells
+============= ================= =============== =======================
+idle          0.10              0.10            0.006%
+Y channel off 0.10              0.10            0.001%
+X channel off 0.10              0.10            0.001%
+full load     0.10              0.10            0.001%
+============= ================= =============== =======================
 
 Ratios
 ======
@@ -83,13 +99,13 @@ comparison.
 ============================ =========== ====== ======= ====== ======
 ratio                        limit       slow   typical fast   result
 ============================ =========== ====== ======= ====== ======
-idle over full load          15% or less 10.56% 10.32%  10.27% met
-Y channel off over full load 72% or less 70.91% 70.82%  70.78% met
-X channel off over full load 72% or less 70.67% 70.57%  70.50% met
+idle over full load          15% or less 11.23% 11.01%  10.97% met
+Y channel off over full load 72% or less 71.06% 71.00%  70.96% met
+X channel off over full load 72% or less 70.55% 70.43%  70.34% met
 ============================ =========== ====== ======= ====== ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-70.82% of full load at the typical corner.
+71.00% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -104,49 +120,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.766 0.913   1.092
-registers        0.424 0.492   0.589
-logic            0.191 0.217   0.276
-standard cells   1.381 1.622   1.957
+clock tree       0.812 0.969   1.160
+registers        0.419 0.486   0.582
+logic            0.225 0.262   0.334
+standard cells   1.456 1.717   2.076
 SRAMs (estimate) 0.009 0.001   0.003
-pads             4.155 5.085   6.161
-total (estimate) 5.546 6.708   8.122
+pads             4.149 5.078   6.154
+total (estimate) 5.615 6.796   8.233
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        2.806  3.429   4.134
-registers         3.860  4.480   5.380
-logic             2.610  3.220   3.973
-standard cells    9.277  11.129  13.487
+clock tree        2.825  3.455   4.168
+registers         3.842  4.464   5.359
+logic             2.547  3.149   3.896
+standard cells    9.213  11.068  13.423
 SRAMs (estimate)  8.569  10.035  13.291
-pads              9.932  12.167  14.758
-total (estimate)  27.778 33.332  41.536
+pads              9.927  12.161  14.750
+total (estimate)  27.709 33.264  41.464
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        2.802  3.423   4.126
-registers         3.845  4.467   5.365
-logic             2.599  3.200   3.942
-standard cells    9.245  11.090  13.433
+clock tree        2.769  3.382   4.076
+registers         3.835  4.458   5.352
+logic             2.543  3.139   3.877
+standard cells    9.146  10.979  13.305
 SRAMs (estimate)  8.569  10.035  13.290
-pads              9.515  11.656  14.137
-total (estimate)  27.329 32.781  40.860
+pads              9.509  11.650  14.130
+total (estimate)  27.224 32.663  40.725
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       3.772  4.622   5.579
-registers        5.494  6.375   7.658
-logic            3.816  4.718   5.818
-standard cells   13.082 15.714  19.055
+clock tree       3.744  4.589   5.542
+registers        5.475  6.360   7.636
+logic            3.746  4.641   5.737
+standard cells   12.965 15.589  18.915
 SRAMs (estimate) 12.774 14.965  19.815
-pads             10.819 13.254  16.077
-total (estimate) 36.675 43.934  54.947
+pads             10.813 13.248  16.070
+total (estimate) 36.551 43.802  54.800
 ================ ====== ======= ======
 
 Core supply current
@@ -158,20 +174,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 25.856                   23.9                  1.3
-typical 1.20 V 30.680                   25.6                  1.4
-fast    1.32 V 38.870                   29.4                  1.5
+slow    1.08 V 25.738                   23.8                  1.4
+typical 1.20 V 30.555                   25.5                  1.4
+fast    1.32 V 38.730                   29.3                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r6 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r7 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 30.800    25.7        6    2.36           4.45
-VSS 30.800    25.7        6    1.91           5.60
+VDD 30.700    25.6        6    2.30           4.43
+VSS 30.700    25.6        6    2.21           5.56
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -183,9 +199,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   15.845   15.714      -0.8%
+standard cells   15.716   15.589      -0.8%
 SRAMs (estimate) 14.964   14.965      +0.0%
-pads             13.253   13.254      +0.0%
+pads             13.247   13.248      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

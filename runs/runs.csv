@@ -46,3 +46,8 @@ a1,synth,6_final,0.222,0.000,0.083,6,0,,35.12,channel_off_power.rst,capture hold
 a4,synth,6_final,0.231,0.000,0.055,5,0,,35.12,channel_off_power.rst,a1 with coarse gates moved to the head of their own buffer chains and hold repair on global routes for missed ends only; Y off 71.04% and X off 70.78%; full load 15.682 mW
 a5,synth,6_final,0.246,0.000,0.102,5,0,,35.12,channel_off_power.rst,a4 with always-on clock buffers sized by slew (dafe140); sign-off parasitics slack clocks electrical and power pass (setup 0.413 ns and hold 0.102 ns); Y off 70.82% and X off 70.57%; full load 15.714 mW; idle 10.32%
 r6,synth,6_final,0.246,0.000,0.102,5,0,,35.12,release_1_4.rst,release build of commit f9025a6 from a clean clone (capture hold and the layout changes of a5); SIGNOFF PASS (setup 0.413 ns and hold 0.102 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 10.32% and channel off 70.85% (Y) and 70.59% (X) on sign-off extraction by the power check; full load 15.710 mW
+s1,synth,6_final,0.196,0.000,0.084,17,0,,35.42,release_1_5.rst,spare islands (41 of 18 cells with two flip-flops each) inserted after global placement among the unlegalized cells and scan hops gated by the scan enable; sign-off clocks failed on the sample_clk port skew of the reference marker register (0.643 ns against 0.5)
+s2,synth,6_final,0.561,0.000,0.059,7,0,,35.36,release_1_5.rst,s1 with one flip-flop per island and every buffer leading to the capture ports kept at its size; sign-off parasitics slack clocks electrical and power pass; Y off 71.18% and X off 70.61% on sign-off extraction; full load 15.720 mW; idle 10.71%
+s3,synth,6_final,0.546,0.000,0.053,10,0,,35.36,release_1_5.rst,s2 keeping only the buffers that lead to the marker registers; Y off 71.06% and X off 70.62%; full load 15.690 mW; idle 10.61%
+s4,synth,6_final,0.570,0.000,0.080,0,0,,35.36,release_1_5.rst,islands on free sites after the functional cells are legalized and held; capture-port skew repaired by giving sized-down buffers back their size only where the spread exceeds 0.35 ns (none needed); sign-off parasitics slack clocks electrical power structure and equiv pass (setup 0.745 ns and hold 0.078 ns); Y off 70.94% and X off 70.43%; full load 15.590 mW; idle 11.01%
+r7,synth,6_final,0.570,0.000,0.080,0,0,,35.36,release_1_5.rst,release build of commit 062a869 from a clean clone (spare islands and gated scan hops of s4); SIGNOFF PASS (setup 0.745 ns and hold 0.078 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 11.01% and channel off 70.94% (Y) and 70.43% (X) on sign-off extraction by the power check; full load 15.590 mW; 36632 functional and 697 spare cells
