@@ -870,3 +870,12 @@ the always-on clock buffers by slew and repairs hold on global routes only where
 build from a clean checkout (layout run r6) passed the whole sign-off and its release bars, and
 meets every target: idle is 10.3% of full load, one channel off 70.85% with Y disabled and
 70.59% with X disabled (the power check), at 15.71 mW of full-load standard-cell power.
+
+Release 1.5 is commit 5bc1a0a, whose build inputs are those of commit 062a869 and whose
+``runs/signoff.csv`` holds sign-off's record of that build. It adds 41 islands of spare cells for
+metal-only changes (section Spare cells), gates the long scan hops and the chain 3 scan input with
+the scan enable, and keeps the RTL, constraints, testbench and limits of release 1.4. Its build from
+a clean checkout (layout run r7) passed the whole sign-off and its release bars, and meets every
+target: idle is 11.0% of full load, one channel off 70.94% with Y disabled and 70.43% with X
+disabled (the power check), at 15.59 mW of full-load standard-cell power, of which the spares'
+leakage is 0.1 µW.
