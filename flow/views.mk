@@ -122,14 +122,35 @@ foreach lib {$(call view_libs,$(1))} {
 read_verilog $(VIEWS_DIR)/$(TOP).v
 link_design $(TOP)
 read_spef $(VIEWS_DIR)/$(TOP)_$(1).spef
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $$annotation -> unannotated]} {
     error "no annotation report"
 }
-if {$$unannotated > [llength [get_ports *]]} {
-    error "$$unannotated drivers have no parasitics"
+# The port nets and the spare cells' open outputs carry no parasitics, any other driver must.
+set listed 0
+set ports 0
+set spares 0
+foreach line [lrange [split [lindex [regexp -inline {unannotated drivers\.?\n(.*)} $$annotation] 1] "\n"] 0 end] {
+    set name [string trim $$line]
+    if {$$name eq "" || [string match "Found *" $$name]} {
+        continue
+    }
+    incr listed
+    if {[llength [get_ports -quiet $$name]]} {
+        incr ports
+    } elseif {[set net [get_nets -quiet -of_objects [get_pins $$name]]] ni {{} NULL}
+              && [llength [get_ports -quiet [get_full_name $$net]]]} {
+        incr ports
+    } elseif {[string match spare_* $$name] && [get_nets -quiet -of_objects [get_pins $$name]] in {{} NULL}} {
+        incr spares
+    } else {
+        error "$$name drives a net without parasitics"
+    }
 }
-puts "result spef $(1): read on $(TOP).v, [llength [get_nets *]] nets, $$unannotated drivers without parasitics (the port nets)"
+if {$$listed != $$unannotated} {
+    error "$$unannotated unannotated drivers reported, $$listed listed"
+}
+puts "result spef $(1): read on $(TOP).v, [llength [get_nets *]] nets, $$unannotated drivers without parasitics ($$ports port nets, $$spares open spare outputs)"
 endef
 
 define view_check_sdc
