@@ -12,7 +12,10 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
+# The router writes its report only where it finds congestion, so a report from an earlier pass or run
+# is removed first, or the overflow below would count it.
 set congestion_report $layout_dir/reports/5_1_grt_congestion.rpt
+file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report
 
 # repair on global routes, setup at the slow corner and hold at the fast one, as after the tree
@@ -26,6 +29,7 @@ repair_design
 repair_timing -setup -setup_margin 0.04
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
 # antennas
