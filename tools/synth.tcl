@@ -34,7 +34,8 @@ set_keep_hierarchy {
 }
 
 read_rtl -top churubusco $sources
-read_sdc constraints/func.sdc
+# the constraints that the layout closes against, from the make file
+read_sdc $::env(SYNTH_SDC)
 
 # an instantiated clock gate whose enable folds to 1 would otherwise be removed
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
