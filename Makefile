@@ -17,6 +17,11 @@ RTL_FILES := $(call design_list,["files"])
 BENCH_INPUTS := $(shell find tb tests -type f 2>/dev/null | sort)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
+# One layout serves both grades, and synthesis and the layout flow close against the faster one's
+# constraints; sign-off judges the result under each grade's own.
+FLOW_SDC := constraints/func_150.sdc
+FLOW_SHIFT_SDC := constraints/shift_150.sdc
+
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 NETLIST_STAMP := $(SYNTH_DIR)/netlist.sha256
@@ -42,12 +47,12 @@ endef
 # synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc FORCE
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) FORCE
 	$(call stamp,$(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_SDC=$(FLOW_SDC) $(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
 
 # the layout follows the netlist's content, so a synthesis run that writes the same netlist moves nothing

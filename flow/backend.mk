@@ -23,8 +23,8 @@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/3_place.odb flo
 	@grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/4_cts.log
 
 # hold in the shift mode, timed by the shift constraints alone
-$(LAYOUT_DIR)/4_1_shift_hold.odb: private LAYOUT_SDC = constraints/shift.sdc
-$(LAYOUT_DIR)/4_1_shift_hold.odb $(LAYOUT_DIR)/4_1_shift_hold.def &: $(LAYOUT_DIR)/4_cts.odb flow/hold_shift.tcl constraints/shift.sdc
+$(LAYOUT_DIR)/4_1_shift_hold.odb: private LAYOUT_SDC = $(FLOW_SHIFT_SDC)
+$(LAYOUT_DIR)/4_1_shift_hold.odb $(LAYOUT_DIR)/4_1_shift_hold.def &: $(LAYOUT_DIR)/4_cts.odb flow/hold_shift.tcl $(FLOW_SHIFT_SDC)
 	$(call layout_stage,4_1_shift_hold,flow/hold_shift.tcl)
 	@grep -E '^worst slack min' $(LAYOUT_DIR)/4_1_shift_hold.log
 
@@ -47,10 +47,10 @@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def &: $(LAYOUT_DIR)/5_1_grt
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 
-$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_SDC = constraints/shift.sdc
+$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_SDC = $(FLOW_SHIFT_SDC)
 $(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_ENV += ECO_INPUT=5_2_route ECO_STAGE=5_3_eco_shift ECO_REPAIRS=hold \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-$(LAYOUT_DIR)/5_3_eco_shift.odb $(LAYOUT_DIR)/5_3_eco_shift.def &: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc
+$(LAYOUT_DIR)/5_3_eco_shift.odb $(LAYOUT_DIR)/5_3_eco_shift.def &: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_SHIFT_SDC)
 	$(call layout_stage,5_3_eco_shift,flow/eco.tcl)
 	@grep -E '^(before|eco|worst slack|tns)' $(LAYOUT_DIR)/5_3_eco_shift.log
 

@@ -1,4 +1,4 @@
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= $(FLOW_SDC)
 LAYOUT_PIN ?=
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC)
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC)
