@@ -250,6 +250,77 @@ puts "buffers below the moved coarse gates: $moved_buffers"
 detailed_placement
 check_placement -verbose
 
+# capture registers balanced
+# The converter bits of each channel sit behind that channel's capture gate and the markers on branches
+# of their own, and the tree builder leaves these branches up to 0.5 ns apart at the slow corner (the Y
+# bits and marker late, being reached over more buffers). Each early branch gets buffers at its head,
+# just below the capture gate or just ahead of the marker register, until its mean arrival is within
+# one buffer's delay of the latest branch.
+proc capture_branches {} {
+    set branches {}
+    foreach channel {x y ref} {
+        dict set branches $channel.sample [get_pins u_core.u_capture_$channel.sample*/CLK]
+        dict set branches $channel.marker [get_pins u_core.u_capture_$channel.marker*/CLK]
+    }
+    return $branches
+}
+proc branch_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set balance_tolerance 0.08
+set balance_buffer sg13g2_buf_4
+set balance_inserted 0
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict map {branch pins} [capture_branches] {branch_arrival $pins}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "capture branches: [join [lmap {branch arrival} $arrivals {format %s\ %.3f $branch $arrival}] {, }]"
+    set inserted 0
+    dict for {branch arrival} $arrivals {
+        if {$arrival >= $latest - $balance_tolerance} {
+            continue
+        }
+        lassign [split $branch .] channel kind
+        if {$kind eq "sample"} {
+            set gate [$block findInst u_core.u_capture_$channel.u_sample_clock_gate.u_cell]
+            set net [[$gate findITerm GCLK] getNet]
+            set location [$gate getLocation]
+            insert_buffer -buffer_cell $balance_buffer -net [$net getName] -buffer_name capture_balance_$channel \
+                -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+        } else {
+            set pin [lindex [dict get [capture_branches] $branch] 0]
+            set register [$block findInst [get_full_name [get_property $pin instance]]]
+            set location [$register getLocation]
+            insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] -buffer_name capture_balance_${channel}_marker \
+                -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+        }
+        incr inserted
+    }
+    if {!$inserted} {
+        break
+    }
+    incr balance_inserted $inserted
+    detailed_placement
+}
+puts "capture balance buffers: $balance_inserted"
+set capture_clocks [get_pins {u_core.u_capture_*.sample*/CLK u_core.u_capture_*.marker*/CLK}]
+set total 0.0
+set latest_arrival 0.0
+foreach pin $capture_clocks {
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set latest_arrival [expr {max($latest_arrival, $arrival)}]
+}
+puts [format "port skew: capture registers spread %.3f ns after balancing" [expr {$latest_arrival - $total / [llength $capture_clocks]}]]
+check_placement -verbose
+
 # port budgets after the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -118,6 +118,9 @@ set scan_tie_high sg13g2_tiehi
 
 # placement
 set place_density 0.60
+# capture registers, from the core edge facing their pad, and rows or row heights along the edge
+set capture_inset 3.0
+set capture_shift_max 40
 set utilization_max 0.54
 
 # spare cells
@@ -132,18 +135,18 @@ set spare_tie_high sg13g2_tiehi
 set spare_ties_low 3
 set spare_ties_high 1
 set spare_tie_fanout 8
-# region, instance patterns, grid pitch in um, fewest cells of the region in a grid square, islands
+# region, instance patterns, grid pitch in um, fewest cells of the region in an island's square, islands
 set spare_regions {
-    channel_x      {*u_channel_x.*}                                           250.0 350 7
-    channel_y      {*u_channel_y.*}                                           250.0 200 10
-    channel_ref    {*u_channel_ref.*}                                         250.0 210 8
+    channel_x      {*u_channel_x.*}                                           250.0 100 7
+    channel_y      {*u_channel_y.*}                                           250.0 100 10
+    channel_ref    {*u_channel_ref.*}                                         250.0 100 8
     record_packer  {*u_record_packer.*}                                       250.0 100 2
     results_buffer {*u_results_buffer.*}                                      250.0 200 2
     result_pads    {*u_result_port.result_*}                                  400.0 1   5
     result_port    {*u_result_port.*}                                         250.0 120 1
-    spi_control    {*u_spi_port.* *u_control_registers.* *u_reset_control.*}  250.0 100 3
-    capture_x      {*u_capture_x.*}                                           1000.0 20 1
-    capture_y      {*u_capture_y.*}                                           1000.0 20 1
-    capture_ref    {*u_capture_ref.*}                                         1000.0 20 1
+    spi_control    {*u_spi_port.* *u_control_registers.* *u_reset_control.*}  250.0 50  3
+    capture_x      {*u_capture_x.sample* *u_capture_x.marker*}                500.0 1   4
+    capture_y      {*u_capture_y.sample* *u_capture_y.marker*}                400.0 1   4
+    capture_ref    {*u_capture_ref.sample* *u_capture_ref.marker*}            400.0 1   4
 }
 set spare_distance_max 300.0

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 }
 foreach {region patterns pitch fewest planned} $spare_regions {
     set members($region) {}
+    set registers($region) {}
 }
 foreach inst $functional {
     set name [$inst getName]
@@ -54,15 +55,20 @@ foreach inst $functional {
         }
         if {$hit} {
             set box [$inst getBBox]
-            lappend members($region) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend members($region) $point
+            if {[string match {*df*} [[$inst getMaster] getName]]} {
+                lappend registers($region) $point
+            }
             break
         }
     }
 }
 
 # island places
-# The region's cells are counted on a grid from the core's corner. Each square with enough of them
-# takes an island at the region cell nearest their centroid, which is placeable by construction.
+# The region's cells are counted on a grid from the core's corner. The fullest squares, as many as the
+# plan gives the region, each take an island at the region cell nearest their centroid, which is
+# placeable by construction. Each of them must hold at least the region's floor of cells.
 set islands {}
 foreach {region patterns pitch fewest planned} $spare_regions {
     if {![llength $members($region)]} {
@@ -76,23 +82,21 @@ foreach {region patterns pitch fewest planned} $spare_regions {
         lappend squares($key) $point
     }
     puts "spares: $region squares [lsort -integer -decreasing [lmap key [array names squares] {llength $squares($key)}]]"
-    set chosen [lsort [lmap key [array names squares] {
-        if {[llength $squares($key)] < $fewest} continue
-        set key
-    }]]
-    if {![llength $chosen]} {
-        set most 0
-        foreach key [array names squares] {
-            if {[llength $squares($key)] > $most} {
-                set most [llength $squares($key)]
-                set chosen [list $key]
-            }
+    set ranked [lsort -decreasing -integer -index 1 [lmap key [lsort [array names squares]] {list $key [llength $squares($key)]}]]
+    if {[llength $ranked] < $planned} {
+        error "spares: region $region covers [llength $ranked] squares where the plan has $planned islands"
+    }
+    set chosen {}
+    foreach entry [lrange $ranked 0 [expr {$planned - 1}]] {
+        lassign $entry key count
+        if {$count < $fewest} {
+            error "spares: region $region takes a square with $count cells, under its floor of $fewest"
         }
+        lappend chosen $key
     }
-    if {[llength $chosen] != $planned} {
-        error "spares: region $region takes [llength $chosen] islands where the plan has $planned"
-    }
+    set chosen [lsort $chosen]
     set index 0
+    set places {}
     foreach key $chosen {
         set sum_x 0.0
         set sum_y 0.0
@@ -111,6 +115,59 @@ foreach {region patterns pitch fewest planned} $spare_regions {
                 set place $point
             }
         }
+        lappend places $place
+    }
+
+    # Each island then moves to the region cell nearest the centre of the registers that it serves,
+    # the centre that halves their largest Manhattan distance, so that outlying registers at a square's
+    # edge are not left beyond the reach of every island.
+    for {set round 0} {$round < 10 && [llength $registers($region)]} {incr round} {
+        set served [lrepeat [llength $places] {}]
+        foreach point $registers($region) {
+            lassign $point x y
+            set nearest 0
+            set best ""
+            set island 0
+            foreach place $places {
+                set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $island
+                }
+                incr island
+            }
+            lset served $nearest [concat [lindex $served $nearest] [list $point]]
+        }
+        set moved 0
+        set island 0
+        foreach group $served {
+            if {[llength $group]} {
+                set sums [lmap point $group {expr {[lindex $point 0] + [lindex $point 1]}}]
+                set differences [lmap point $group {expr {[lindex $point 0] - [lindex $point 1]}}]
+                set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+                set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+                set centre_x [expr {($sum + $difference) / 2}]
+                set centre_y [expr {($sum - $difference) / 2}]
+                set best ""
+                foreach point $members($region) {
+                    set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+                    if {$best eq "" || $distance < $best} {
+                        set best $distance
+                        set place $point
+                    }
+                }
+                if {$place ne [lindex $places $island]} {
+                    lset places $island $place
+                    set moved 1
+                }
+            }
+            incr island
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    foreach place $places {
         if {[avoided {*}$place]} {
             error "spares: island $region $index falls into the keep-out or a macro"
         }

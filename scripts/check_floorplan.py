@@ -612,6 +612,91 @@ def check_spares(settings, layout, masters, failures, notes):
                         f"{100 * SPARE_SHARE[0]:.0f}% to {100 * SPARE_SHARE[1]:.0f}%")
 
 
+def capture_cost(edge, core, macros, width, height, pad_centre, offset):
+    depth = 0.0
+    moved = True
+    while moved:
+        moved = False
+        for box in macros:
+            if edge in ("west", "east"):
+                low = pad_centre - height / 2 + offset
+                if low >= box[3] or low + height <= box[1]:
+                    continue
+                inner = (core[0] + depth, core[0] + depth + width) if edge == "west" else (core[2] - depth - width, core[2] - depth)
+                if box[0] < inner[1] and box[2] > inner[0]:
+                    depth = box[2] - core[0] if edge == "west" else core[2] - box[0]
+                    moved = True
+            else:
+                low = pad_centre - width / 2 + offset
+                if low >= box[2] or low + width <= box[0]:
+                    continue
+                inner = (core[1] + depth, core[1] + depth + height) if edge == "south" else (core[3] - depth - height, core[3] - depth)
+                if box[1] < inner[1] and box[3] > inner[0]:
+                    depth = box[3] - core[1] if edge == "south" else core[3] - box[1]
+                    moved = True
+    return abs(offset) + depth
+
+
+def check_captures(settings, layout, masters, failures, notes):
+    components = layout["components"]
+    core = core_of(layout)
+    halo = float(setting(settings, "macro_halo"))
+    inset = float(setting(settings, "capture_inset"))
+    row_height = float(setting(settings, "row_height"))
+    shift_max = int(setting(settings, "capture_shift_max")) * row_height
+    slack = inset + 4 * row_height
+    macros = []
+    for master, x, y, orient in components.values():
+        if x is not None and masters[master]["class"] == "BLOCK":
+            box = component_box(masters[master], x, y, orient)
+            macros.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+
+    # each capture register at the core edge in line with its pad, or at the nearest place past or
+    # beside the macro that faces the pad
+    held = 0
+    worst = 0.0
+    for name, (master, x, y, orient) in sorted(components.items()):
+        match = re.match(r"^u_core\.u_capture_(x|y|ref)\.(?:sample\\?\[(\d+)\\?\]|marker)", name)
+        if not match or "df" not in master:
+            continue
+        channel, index = match.groups()
+        pad_name = f"u_pad_{channel}_sample_{index}.u_cell" if index else f"u_pad_{channel}_marker.u_cell"
+        if pad_name not in components or components[pad_name][1] is None:
+            failures.append(f"captures: {name} has no placed pad {pad_name}")
+            continue
+        if x is None:
+            failures.append(f"captures: {name} is not placed")
+            continue
+        held += 1
+        pad_master, pad_x, pad_y, pad_orient = components[pad_name]
+        pad = component_box(masters[pad_master], pad_x, pad_y, pad_orient)
+        cell = component_box(masters[master], x, y, orient)
+        width, height = cell[2] - cell[0], cell[3] - cell[1]
+        if pad[2] <= core[0] or pad[0] >= core[2]:
+            edge = "west" if pad[2] <= core[0] else "east"
+            centre = (pad[1] + pad[3]) / 2
+            along = (cell[1] + cell[3]) / 2 - centre
+            across = cell[0] - core[0] if edge == "west" else core[2] - cell[2]
+        else:
+            edge = "south" if pad[3] <= core[1] else "north"
+            centre = (pad[0] + pad[2]) / 2
+            along = (cell[0] + cell[2]) / 2 - centre
+            across = cell[1] - core[1] if edge == "south" else core[3] - cell[3]
+        steps = int(shift_max / row_height)
+        best = min(capture_cost(edge, core, macros, width, height, centre, step * row_height)
+                   for step in range(-steps, steps + 1))
+        excess = abs(along) + across - best
+        worst = max(worst, excess)
+        if abs(along) > shift_max:
+            failures.append(f"captures: {name} is {abs(along):.1f} um along the edge from {pad_name}")
+        if excess > slack:
+            failures.append(f"captures: {name} is {abs(along) + across:.1f} um from the core edge at {pad_name}, "
+                            f"{excess:.1f} um more than the nearest free place")
+    notes.append(f"captures: {held} capture registers, at most {worst:.1f} um further from their pad than the nearest free place")
+    if held != 45:
+        failures.append(f"captures: {held} capture registers found, 45 expected")
+
+
 def component_box(master, x, y, orient):
     width, height = master["size"]
     if orient in ("E", "W", "FE", "FW"):
@@ -633,6 +718,7 @@ def main():
         layout = read_def(arguments.def_file, float(setting(settings, "row_height")))
         check(settings, layout, masters, failures, notes)
         check_spares(settings, layout, masters, failures, notes)
+        check_captures(settings, layout, masters, failures, notes)
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1
