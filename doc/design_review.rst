@@ -8,8 +8,8 @@ from the first review and S1 to S3 from a second review of the fixed plan. Each 
 in the design as the table says, and every testbench run named below passes on the RTL of
 release 1.1. S4 to S6 come from a review of the layout's scan heads and change stages, A1 to
 A5 from a review of the channels' activity gating, both described after the table, B1 from
-the reset tests of release 1.3, and C1 from a review of the hold on a disabled channel's converter
-bits, described last.
+the reset tests of release 1.3, C1 from a review of the hold on a disabled channel's converter
+bits, described last, and G1 and G2 from a review of the plan for the 150 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +255,25 @@ bits, described last.
      - gating bench probe of the held bits (commit 2ba1ad3), which fails on a copy without the
        hold; released testbench, channel, gating and reset benches and the equivalence check,
        unchanged; channel-off power windows with X and with Y disabled
+   * - G1
+     - The grade's limit bounds the ``set_max_delay`` of every mode at 6.6 ns, while ``shift.sdc``
+       bounds the crossings between ``clk`` and ``sample_clk`` at 7.2 ns. Sign-off's sdc check of the
+       shift mode fails on every build with "set_max_delay 7.2 (at most 6.6)".
+     - high
+     - ``constraints/shift_150.sdc`` bounds those crossings at 6.6 ns, and the 150 MHz grade's
+       configuration and its layout use it.
+     - the sdc check of ``signoff/churubusco_150.toml`` passing in both modes: CI's early run on the
+       placed layout, and the whole sign-off of release 1.6 (release run r8)
+   * - G2
+     - The project's power ratio script read ``design.json`` and ``func.sdc`` by name, the power
+       breakdown held the 137.5 MHz frequencies, the extra benches took their period from
+       ``design.json`` and the timing views read ``func.sdc``. The grade's idle and channel-off
+       figures and its views would therefore have come from 137.5 MHz.
+     - medium
+     - Every project check takes a grade's design file and constraints as make variables
+       (``GRADE=137.5`` or ``GRADE=150``) and is run once for each grade.
+     - power ratios, power report, current density, netlist benches and views of both grades from
+       one build, each naming its clock period (release run r8)
 
 Two margins are thin but were not counted as faults. The phasor loop has one cycle of margin and
 the record latency about 1.3 cycles, so any timing fix in either path must buy its cycle back in

@@ -8,6 +8,10 @@ receiver of the intra-train feedback, and an SPI host. The ports, registers and 
 given in the Churubusco-BPM interface specification, and the function in the Churubusco-BPM
 specification.
 
+The die is sold in two grades, with ``clk`` at 137.5 MHz or at 150 MHz. Both grades are one layout
+and one netlist, so the pinout, the pads, the supplies, the port budgets and the scan chains are the
+same, and only the core clock and the timing margins that follow from it differ (section Clocks).
+
 Supplies
 ========
 
@@ -27,8 +31,8 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of release run r7. The currents are estimates, because they include
-the SRAMs, whose Liberty holds only a scalar energy per access.
+The figures below are those of release run r7, with ``clk`` at 137.5 MHz. The currents are
+estimates, because they include the SRAMs, whose Liberty holds only a scalar energy per access.
 
 ================================================ ================================ ========================
 quantity                                         value                            source
@@ -46,8 +50,9 @@ worst current density against the DC limits      22.6% (VDD, Via1)              
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
 pads' own power, and feeds each net from its six pads on TopMetal2. The current-density check reads
 the current of every grid segment of that analysis against the DC limits of the technology LEF. The
-pads and the core ring were sized for 260 mA per net, about nine times the fast-corner figure. The
-IR analysis does not cover IOVDD and IOVSS.
+pads and the core ring were sized for 260 mA per net, about nine times the fast-corner figure. At
+150 MHz the power of the ``clk`` domain grows at most in proportion to the frequency, by 9%, which
+stays well inside that room. The IR analysis does not cover IOVDD and IOVSS.
 
 I/O supply
 ----------
@@ -110,18 +115,19 @@ monitor that brings Activ of its own keeps those windows above the rule.
 Clocks
 ======
 
-==================== ====== ===================== ============================================
-clock                pin    frequency             relation
-==================== ====== ===================== ============================================
-``clk``              north  137.5 MHz (7.2727 ns) none to ``sample_clk``
-``sample_clk``       north  100 MHz (10 ns)       the converters' clock, forwarded with their
-                                                  buses
-``result_clk``       east   68.75 MHz, output     forwarded with the result port
-==================== ====== ===================== ============================================
+============== ====== ===================== ===================== ==================================
+clock          pin    137.5 MHz grade       150 MHz grade         relation
+============== ====== ===================== ===================== ==================================
+``clk``        north  137.5 MHz (7.2727 ns) 150 MHz (6.6667 ns)   none to ``sample_clk``
+``sample_clk`` north  100 MHz (10 ns)       100 MHz (10 ns)       the converters' clock, forwarded
+                                                                  with their buses
+``result_clk`` east   68.75 MHz, output     75 MHz, output        forwarded with the result port
+============== ====== ===================== ===================== ==================================
 
-``clk`` and ``sample_clk`` have no phase relation. The three converters must share one sample
-clock, and ``sample_clk`` is the copy of it that they forward with their buses, so it is routed with
-the three buses. The chip is timed with 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty
+Each grade is signed off at its own ``clk`` frequency, so a board that runs ``clk`` at 150 MHz needs
+parts of the 150 MHz grade. ``clk`` and ``sample_clk`` have no phase relation. The three converters
+must share one sample clock, and ``sample_clk`` is the copy of it that they forward with their
+buses, so it is routed with the three buses. The chip is timed with 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty
 on every clock.
 
 The result port forwards its own clock. ``result_clk`` leaves beside the data, and the receiver
@@ -152,10 +158,26 @@ result outputs         rising ``result_clk`` stable from 6.5 ns before to 1.0 ns
 The samples and markers are ``x_sample``, ``y_sample``, ``ref_sample`` and the three markers. The
 result outputs are ``result_data``, ``result_valid`` and ``result_frame``.
 
-The result outputs change on every second rising edge of ``clk``, and ``result_clk`` rises 10.9 ns
-after each change. The limits on ``spi_sclk`` and ``spi_cs_n`` (10 MHz at most, 50 ns high and low,
-50 ns from ``spi_cs_n`` to the first and after the last clock edge, 200 ns between frames) and the
-SPI frame are given in the interface specification, section SPI.
+The result outputs change on every second rising edge of ``clk``, and ``result_clk`` rises 1.5
+``clk`` periods after each change, 10.9 ns in the 137.5 MHz grade and 10.0 ns in the 150 MHz grade.
+The outputs change again half a ``clk`` period after that edge. The window at the pins in the table
+is the same in both grades, so the receiver sees the result port at 75 MHz with the same budget as
+at 68.75 MHz. Each interval less that window and the clock uncertainty is the chip's margin for
+skew between the outputs and ``result_clk``, with T the ``clk`` period:
+
+====== ===================== =============== =============
+margin derivation            137.5 MHz grade 150 MHz grade
+====== ===================== =============== =============
+setup  1.5 T - 6.5 - 0.22 ns 4.19 ns         3.28 ns
+hold   0.5 T - 1.0 - 0.05 ns 2.59 ns         2.28 ns
+====== ===================== =============== =============
+
+``spi_miso`` changes only in the ``clk`` cycle after a synchronized falling edge of ``spi_sclk`` and
+is timed as a two-cycle path against an output delay of 3.6 ns. This leaves 2 T - 0.22 - 3.6 ns from
+the ``clk`` pin to the pad, 10.7 ns in the 137.5 MHz grade and 9.5 ns in the 150 MHz grade. The SPI
+timing at the pins is the same in both grades. The limits on ``spi_sclk`` and ``spi_cs_n`` (10 MHz
+at most, 50 ns high and low, 50 ns from ``spi_cs_n`` to the first and after the last clock edge,
+200 ns between frames) and the SPI frame are given in the interface specification, section SPI.
 
 Reset, start-up and arming
 ==========================
@@ -209,9 +231,9 @@ write.
 Reading results
 ===============
 
-The result port carries every record to the feedback receiver within 20 core cycles (145 ns) of
-the window's last sample at the converter pins. The host reads the same records, more slowly,
-from the results buffer over SPI.
+The result port carries every record to the feedback receiver within 20 core cycles of the
+window's last sample at the converter pins, 145.5 ns in the 137.5 MHz grade and 133.3 ns in the
+150 MHz grade. The host reads the same records, more slowly, from the results buffer over SPI.
 
 Record n after ``rst_n`` goes to slot n mod 128, and ``RECORD_COUNT`` counts the records written,
 wrapping at 65,536. To read record n:
@@ -368,9 +390,12 @@ Hand-off views
 The views are written from the final database into ``build/views`` and are not kept in the
 repository. ``make signoff`` builds them after the sign-off run, and ``make views`` builds them
 alone. Both take the layout from ``LAYOUT_DIR`` (``build/layout``) and the parasitics from
-``SIGNOFF_PARASITICS`` (``build/signoff/churubusco/parasitics``). Where sign-off's SPEF of a corner
-is missing, the router extracts that corner with the platform's rules, which read the slow corner
-optimistic.
+``SIGNOFF_PARASITICS`` (``build/signoff/churubusco/parasitics``). These are the folders of the
+137.5 MHz grade. Each grade has views of its own, written from its own constraints and from the
+parasitics of its own sign-off run, and ``make views GRADE=150`` writes those of the 150 MHz grade
+into ``build/views_150``. The first line of each constraints view names the grade and its ``clk``
+period. Where sign-off's SPEF of a corner is missing, the router extracts that corner with the
+platform's rules, which read the slow corner optimistic.
 
 ====================================== ======================================================
 file                                   view

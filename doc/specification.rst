@@ -8,7 +8,8 @@ bunch-marker bit. For every bunch, each channel subtracts the predicted ringdown
 earlier bunches, fits the remaining window against M complex basis waveforms and updates its
 tail phasor. One 128-bit record per bunch leaves on a 16-bit result port and is kept in a
 results buffer of 128 records for read-back over SPI. The core runs at 137.5 MHz on IHP
-SG13G2. The design is implemented flat as one level, ``churubusco``.
+SG13G2, or at 150 MHz in the faster of the two grades in which the die is sold. The design is
+implemented flat as one level, ``churubusco``.
 
 The ports, the SPI frame, the register map, the record format and the output timing are given
 in the Churubusco-BPM interface specification. This document gives the function, the
@@ -252,6 +253,9 @@ FIFOs (Gray pointers, two-flop synchronizers) and the reset and flush synchroniz
 forwarded ``result_clk`` rises 1.5 core cycles (10.9 ns) after each ``result_launch_clk``
 edge. In test mode ``result_launch_clk`` is replaced by ``clk`` through a clock multiplexer.
 
+The periods in the table are those of the 137.5 MHz grade. The 150 MHz grade is given in the
+section Speed grades.
+
 Resets
 ======
 
@@ -303,6 +307,87 @@ is ``clk``. The eight scan inputs are ``x_sample[2:0]``, ``y_sample[2:0]`` and
 ``ref_sample[1:0]``, and the eight scan outputs are ``result_data[7:0]``, selected by
 ``test_mode``. Chain 7 holds the ``sample_clk`` registers and chains 0 to 6 the ``clk``
 registers.
+
+Speed grades
+============
+
+The die is sold in two grades, the released 137.5 MHz grade and a 150 MHz grade. One build serves
+both: the synthesized netlist, the DEF and the GDS are the same. The RTL, the pins, the pad ring, the
+outline, the floorplan, the SRAMs, the scan chains and the spare islands are those of the 137.5 MHz
+grade. The grades differ only in the core clock and in the bounds that follow from it.
+
+====================================== =============== ===============
+clock or bound                         137.5 MHz grade 150 MHz grade
+====================================== =============== ===============
+``clk``                                7.2727 ns       6.6667 ns
+``result_launch_clk``, ``result_clk``  14.5455 ns      13.3334 ns
+                                       (68.75 MHz)     (75 MHz)
+``sample_clk``                         10 ns           10 ns
+``set_max_delay`` bounds               7.2 ns          6.6 ns
+scan shift, both clocks                40 ns           40 ns
+====================================== =============== ===============
+
+The ``set_max_delay`` bounds are those of the crossings between ``clk`` and ``sample_clk`` in both
+modes, and of ``rst_n`` and the SPI inputs in the functional mode. The mode names, the clock
+uncertainty (0.22 ns for setup, 0.05 ns for hold), the derates of 5% for on-chip variation and every
+port budget are the same in both grades.
+
+The 150 MHz grade has its own constraints, ``constraints/func_150.sdc`` and
+``constraints/shift_150.sdc``. The functional constraints differ from those of the 137.5 MHz grade
+in the ``clk`` period and the ``set_max_delay`` bounds, and the shift constraints in the bounds
+alone. The period is written as exactly 6.6667 ns, so that the divided clocks come out at
+13.3334 ns. The shift mode needs a file of its own because the grade's sign-off limits hold the
+``set_max_delay`` of every mode to 6.6 ns. The grade's design file, ``design_150.json``, differs
+from that of the 137.5 MHz grade only in the ``clk`` period and the constraints that the flow reads.
+
+Synthesis and the layout flow close timing against the 150 MHz grade's constraints, because no
+check of the slower grade is tighter. Sign-off judges the one build twice, under the configuration
+of the 137.5 MHz grade with its locked limits, and under that of the 150 MHz grade, which includes
+the locked limits of that grade. The project's checks, the extra testbenches and the timing views
+are run once for each grade, with that grade's design file and constraints.
+
+Budgets
+-------
+
+With T the ``clk`` period, the budgets that depend on it are:
+
+========================================== ====================== ========= =========
+budget                                     derivation             137.5 MHz 150 MHz
+========================================== ====================== ========= =========
+result port, launch to forwarded edge      1.5 T                  10.9 ns   10.0 ns
+result port, setup margin for skew         1.5 T - 6.5 - 0.22 ns  4.19 ns   3.28 ns
+result port, hold margin for skew          0.5 T - 1.0 - 0.05 ns  2.59 ns   2.28 ns
+``spi_miso``, ``clk`` pin to pad           2 T - 0.22 - 3.6 ns    10.7 ns   9.5 ns
+phasor loop, 11 cycles                     11 T                   80.0 ns   73.3 ns
+record latency, 20 cycles                  20 T                   145.5 ns  133.3 ns
+========================================== ====================== ========= =========
+
+The result outputs change on a ``result_launch_clk`` edge, ``result_clk`` rises 1.5 core cycles
+later, and the outputs change again half a core cycle after that. The receiver takes the words
+from 6.5 ns before to 1.0 ns after the rising edge of ``result_clk`` in both grades, so the board
+sees the result port at 75 MHz with the same output budget as at 68.75 MHz. Each interval less the
+receiver's window and the clock uncertainty is the margin for skew between the outputs and
+``result_clk`` on the chip, 3.28 ns for setup and 2.28 ns for hold at 150 MHz. ``spi_miso`` is
+timed as a two-cycle path against an output delay of 3.6 ns, which leaves 9.5 ns from the ``clk``
+pin to the pad at 150 MHz.
+
+The phasor loop and the record latency are counted in core cycles, and their schedules (sections
+Phasor loop and Record latency) are the same in both grades. The bound of 11 cycles on the phasor
+loop is 80.0 ns at 137.5 MHz and 73.3 ns at 150 MHz, so in both grades it fits within the 80 ns
+from a marker to the next window's first fitted sample. In the record latency, the segments up to
+the FIFO write are timed by ``sample_clk`` and take about 9% more core cycles at 150 MHz. This
+brings the total of that section's table to about 19 cycles, within the bound of 20 cycles
+(133.3 ns).
+
+Release run r7 closed the register paths at 137.5 MHz with 0.745 ns of setup slack at the slow
+corner. The period is 0.606 ns shorter at 150 MHz, so about 0.14 ns of that slack would remain
+before any repair against the tighter clock.
+
+Power of the 150 MHz grade is measured on the same testbench with ``clk`` at 6.6667 ns, against the
+targets of the section Power targets. The core supply pads and grid leave room for about 1.8 times
+the estimated core current (section Core supply pads), and the power of the ``clk`` domain grows at
+most in proportion to the frequency, by 9%, so the pad ring serves both grades. The I/O supply pads
+are set by the output edges, which do not change with the grade.
 
 Power intent
 ============
@@ -393,30 +478,36 @@ Power targets
 -------------
 
 Standard-cell power is the core's power less that of the SRAMs and the pads. Every figure is
-taken on the final netlist with extracted parasitics at the typical corner, from the activity of
-the testbench's workload run. That run prints the bounds of its three windows as FIGURE lines.
+taken on the final netlist with the extracted parasitics of the typical, slow and fast corners, from
+the activity of the testbench's workload run with ``clk`` at the grade's period. The targets are the
+same for both grades. The workload run prints the bounds of its three windows as FIGURE lines.
 The power script runs the workload a second time with a case folder whose channel-off case
 disables the X channel in place of Y, and takes that run's channel-off window as
 ``chan_off_x_start_ns`` to ``chan_off_x_end_ns``.
 
-====================== ========================= ===================================== ==========================================
-figure                 limit                     measured by                           window (FIGURE lines)
-====================== ========================= ===================================== ==========================================
-full load              reference                 sign-off power check                  ``full_start_ns`` to ``full_end_ns``
-idle                   15% of full load or less  project power script, same netlist    ``idle_start_ns`` to ``idle_end_ns``
-                                                 and parasitics
-one dipole channel off 72% of full load or less, project power script, as above        Y off: ``chan_off_start_ns`` to ``chan_off_end_ns``
-                       X and Y off in turn                                             X off: ``chan_off_x_start_ns`` to ``chan_off_x_end_ns``
-flops behind gates     85% or more               project script on the final netlist   none
-====================== ========================= ===================================== ==========================================
+====================== =========================== ===================================== ==========================================
+figure                 limit                       measured by                           window (FIGURE lines)
+====================== =========================== ===================================== ==========================================
+full load              reference                   sign-off power check (typical), and   ``full_start_ns`` to ``full_end_ns``
+                                                   project power script
+idle                   15% of full load or less    project power script, same netlist    ``idle_start_ns`` to ``idle_end_ns``
+                                                   and parasitics
+one dipole channel off under 72% of full load at   project power script, as above        Y off: ``chan_off_start_ns`` to ``chan_off_end_ns``
+                       each corner, and 71.0% or                                         X off: ``chan_off_x_start_ns`` to ``chan_off_x_end_ns``
+                       less at the typical corner,
+                       X and Y off in turn
+flops behind gates     85% or more                 project script on the final netlist   none
+====================== =========================== ===================================== ==========================================
 
 The full-load window is a train of 40 bunches at the minimum spacing followed by 40 at irregular
 spacing, with all three channels enabled. The idle window has the chip armed and the converters
 running with no marker. The channel-off window replays the same train as the full-load window
 (the same samples, markers and spacings) with one dipole channel disabled, Y in the workload run
 and X in the power script's second run. A station may disable either dipole channel, so the
-one-channel-off figure is the worse of the two. A flop counts as gated when at least one clock
-gate, fine or coarse, lies between its clock pin and the clock port.
+one-channel-off figure is the worse of the two. The ratios of each corner are taken against that
+corner's own full-load figure, and the typical corner's full-load figure is compared with
+sign-off's. A flop counts as gated when at least one clock gate, fine or coarse, lies between its
+clock pin and the clock port.
 
 The channel-off target sets a budget for the logic that no channel owns. With one dipole channel
 off, power must fall by 28% of full load. If each channel takes a share c of full-load
@@ -635,8 +726,9 @@ The SRAMs (784.48 × 118.78 µm, pins on one long edge) are placed in R0, MX, R1
 Metal5 runs horizontally, so only in these orientations do the Metal5 straps cross the macros'
 vertical Metal4 supply pins. Each channel is a tile about 800 µm wide and 670 µm tall. Its two
 SRAMs face each other, one in R0 with its pins down and one in MX with its pins up, and the
-channel's datapath fills the band of about 430 µm between the two pin edges. The capture and
-FIFO logic sit at the end of the band nearest the channel's pads. Every SRAM output feeds only
+channel's datapath fills the band of about 430 µm between the two pin edges. The FIFO logic sits
+at the end of the band nearest the channel's pads, and the capture registers beside the pads
+themselves (section Capture registers). Every SRAM output feeds only
 registers placed along its pin edge, because its read takes 5.2 ns at the slow corner.
 
 ====================== ==================================================== =======================================
@@ -654,6 +746,26 @@ The central logic is the marker vote, packer, results buffer, result port, SPI p
 registers and reset control. The places in the table are the plan's.
 
 Each channel's logic is held to its band by a soft guide, not a fence, so that buffers can cross.
+
+Capture registers
+-----------------
+
+The 45 capture registers are the 14 converter bits and the marker of each of the X, Y and
+reference buses, all on ``sample_clk``. Each is placed beside its own pad, so that its input wire
+is short and the ``sample_clk`` tree reaches the capture registers along the three converter edges
+instead of at the ends of long branches inside the core.
+
+Before global placement the layout flow puts each capture register at the nearest free place to
+its pad and holds it there (FIRM). The place is 3 µm inside the core edge, in line with the pad.
+Where an SRAM faces the pad, it is past the SRAM and its halo or beside the SRAM along the edge,
+whichever is nearer in Manhattan distance, counting the shift along the edge (at most 40 row
+heights, 151 µm) and the depth into the core. Every register already placed is an obstacle for the
+next.
+
+The floorplan check, run in CI on the placed layout, fails if a capture register lies more than
+about 18 µm (the inset and four rows) further from its pad than the nearest free place, or more
+than 151 µm along the edge from its pad. Its fault run moves one capture register 60 µm into the
+core, which the check must fail.
 
 Spare cells
 -----------
@@ -689,37 +801,46 @@ island's own ties, and the outputs are left open. The gates and ties are marked 
 flip-flop is not, because a dont_touch register stops the clock tree builder.
 
 The islands are placed after global placement, from the cells that the placement puts in each
-region. A region's cells are counted on a grid from the core's south-west corner, and every grid
-square that holds at least the region's threshold of them takes one island. The island goes to the
-region cell nearest the centroid of those cells, so it lies among the region's logic and never in
-the keep-out or over an SRAM. Each threshold lies in the gap between the squares that hold a share
-of the region's logic and those that hold only stray cells at its edge (for the X tile, 472 cells
-against 297). The flow stops if a region gets a different number of islands than this table gives.
+region. A region's cells are counted on a grid from the core's south-west corner, and the region
+takes its fullest grid squares, as many as the table gives it islands. Each of these squares must
+hold at least the region's floor of cells, and the flow stops if one holds fewer or if the region
+covers fewer squares than it has islands. An island first goes to the region cell nearest the
+centroid of its square's cells. It then moves to the region cell nearest the centre of the
+registers that it serves, the point that halves their largest Manhattan distance, so that registers
+at a square's edge are not left out of reach. A register is served by the nearest island of its
+region, and the moves are repeated, for at most ten rounds, until no island moves. An island
+therefore always lies on a cell of its region, never in the keep-out or over an SRAM.
 
-============== =================================================== ======= ========= =======
-region         cells                                               pitch   threshold islands
-============== =================================================== ======= ========= =======
-X tile         channel X                                           250 µm  350       7
-Y tile         channel Y                                           250 µm  200       10
-reference tile channel ref                                         250 µm  210       8
-packer         record packer                                       250 µm  100       2
-results buffer results buffer                                      250 µm  200       2
-result pads    result port's output registers beside the east pads 400 µm  1         5
-result port    rest of the result port                             250 µm  120       1
-control        SPI port, control registers, reset control          250 µm  100       3
-X capture      X capture port, beside the X converter bus          1000 µm 20        1
-Y capture      Y capture port, beside the Y converter bus          1000 µm 20        1
-ref capture    reference capture port, beside its converter bus    1000 µm 20        1
-============== =================================================== ======= ========= =======
+============== =================================================== ======= ===== =======
+region         cells                                               pitch   floor islands
+============== =================================================== ======= ===== =======
+X tile         channel X                                           250 µm  100   7
+Y tile         channel Y                                           250 µm  100   10
+reference tile channel ref                                         250 µm  100   8
+packer         record packer                                       250 µm  100   2
+results buffer results buffer                                      250 µm  200   2
+result pads    result port's output registers beside the east pads 400 µm  1     5
+result port    rest of the result port                             250 µm  120   1
+control        SPI port, control registers, reset control          250 µm  50    3
+X capture      X capture registers, along the west edge            500 µm  1     4
+Y capture      Y capture registers, along the north edge           400 µm  1     4
+ref capture    reference capture registers, along the south edge   400 µm  1     4
+============== =================================================== ======= ===== =======
 
 The channel tiles take a pitch of 250 µm so that no register is more than about 300 µm of wire from
 a spare. Over that distance a Metal3 connection adds about 65 fF, which the smallest spare drives
 within the slow corner's slew limits. The result port's output registers lie in a column along the
-east pads, one per pad, so they form a region of their own with a coarser pitch. The 41 islands hold
-697 cells, 1.57% of the 44,360 standard cells placed before the clock tree and 1.87% of the 37,329
-standard cells of the final layout. No functional register lies more than 287 µm (Manhattan) from a
-spare of any kind, against a limit of 300 µm. The floorplan check holds every placed layout to these
-numbers.
+east pads, one per pad, so they form a region of their own with a coarser pitch. The capture
+registers lie beside their pads along the three converter edges (section Capture registers), so
+each capture region has a row of islands along its edge, and only the capture registers are
+counted for it.
+
+The 50 islands hold 850 cells. The floorplan check holds every placed layout to the island count
+of each region, to a share of spare cells of 1% to 2% of the placed standard cells, and to a
+distance of at most 300 µm (Manhattan) from every functional register to a spare of each kind.
+Release 1.5 had 41 islands of 697 cells, 1.57% of the 44,360 standard cells placed before the clock
+tree and 1.87% of the 37,329 standard cells of its final layout, with no functional register more
+than 287 µm from a spare of any kind.
 
 Utilization
 -----------
@@ -768,10 +889,19 @@ Clock trees
 -----------
 
 ``clk`` enters on the north side and reaches the tiles through a trunk. The SRAM clock pins are
-on the register tree with a small early skew. ``sample_clk`` reaches the three capture regions
-with balanced latency, because the converter buses are timed against the same pin. The result
-port's output registers sit beside their pads on clock leaves of at most eight sinks, balanced
-with the register that forms ``result_clk``.
+on the register tree with a small early skew. The result port's output registers sit beside their
+pads on clock leaves of at most eight sinks, balanced with the register that forms ``result_clk``.
+
+``sample_clk`` reaches the three capture regions with balanced latency, because the converter
+buses are timed against the same pin. Each channel's 14 converter bits sit behind its capture
+clock gate, and each marker register is on a leaf of its own. After the tree is built, the flow
+compares the mean clock arrival of each of these six branches with the mean arrival of all
+``sample_clk`` registers, on the placement's estimate of the wires. A branch that is late moves its
+head (the capture gate or the marker register) one buffer up the tree, and one that is early gets a
+buffer at its head, until every branch is within 0.1 ns of the mean. Sign-off bounds the port skew
+of ``sample_clk`` at 0.5 ns from the mean, the larger of 3% of the period and the 500 ps that it
+allows a design with macros. The release that brings the 150 MHz grade aims at 0.40 ns or less at
+the slow corner in both grades.
 
 Sizing
 ======
