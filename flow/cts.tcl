@@ -251,11 +251,13 @@ detailed_placement
 check_placement -verbose
 
 # capture registers balanced
-# The converter bits of each channel sit behind that channel's capture gate and the markers on branches
-# of their own, and the tree builder leaves these branches up to 0.5 ns apart at the slow corner (the Y
-# bits and marker late, being reached over more buffers). Each early branch gets buffers at its head,
-# just below the capture gate or just ahead of the marker register, until its mean arrival is within
-# one buffer's delay of the latest branch.
+# Sign-off holds each capture register to within 0.5 ns of the mean arrival of every sample_clk
+# register. The converter bits of each channel sit behind that channel's capture gate and the markers
+# on leaves of their own, and the tree builder leaves these branches up to 0.45 ns from that mean at
+# the slow corner (the Y bits and the markers late, over more buffers). A late branch loses a ballast
+# buffer that the tree builder left beside its load, or else moves its head (the capture gate or the
+# marker register) one buffer up the tree, and an early one gets a buffer at its head, until every
+# branch is within 0.1 ns of the mean.
 proc capture_branches {} {
     set branches {}
     foreach channel {x y ref} {
@@ -264,61 +266,147 @@ proc capture_branches {} {
     }
     return $branches
 }
-proc branch_arrival {pins} {
+proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
     }
     return [expr {$total / [llength $pins]}]
 }
+proc branch_head {branch} {
+    set block [ord::get_db_block]
+    lassign [split $branch .] channel kind
+    if {$kind eq "sample"} {
+        return [[$block findInst u_core.u_capture_$channel.u_sample_clock_gate.u_cell] findITerm CLK]
+    }
+    set pin [lindex [dict get [capture_branches] $branch] 0]
+    return [[$block findInst [get_full_name [get_property $pin instance]]] findITerm CLK]
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set balance_tolerance 0.08
+set sample_registers {}
+foreach pin [all_registers -clock sample_clk -rise_clock sample_clk -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+        lappend sample_registers $pin
+    }
+}
+set balance_tolerance 0.1
+# sign-off allows 150 ps at the typical corner
+set balance_slew_max 0.15
 set balance_buffer sg13g2_buf_4
 set balance_inserted 0
-for {set round 0} {$round < 8} {incr round} {
+set balance_bypassed 0
+for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set arrivals [dict map {branch pins} [capture_branches] {branch_arrival $pins}]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts "capture branches: [join [lmap {branch arrival} $arrivals {format %s\ %.3f $branch $arrival}] {, }]"
-    set inserted 0
+    set target [mean_arrival $sample_registers]
+    set arrivals [dict map {branch pins} [capture_branches] {mean_arrival $pins}]
+    puts [format "capture branches against %.3f: %s" $target [join [lmap {branch arrival} $arrivals {format %s\ %.3f $branch $arrival}] {, }]]
+    set changed 0
     dict for {branch arrival} $arrivals {
-        if {$arrival >= $latest - $balance_tolerance} {
-            continue
+        set head [branch_head $branch]
+        set location [[$head getInst] getLocation]
+        set place [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+        if {$arrival > $target + $balance_tolerance} {
+            # a ballast buffer on the branch, between two nets of one load each and beside its load
+            set ballast ""
+            set net [$head getNet]
+            for {set depth 0} {$depth < 12 && $ballast eq ""} {incr depth} {
+                set driver [$net getFirstDriverInst]
+                if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+                    break
+                }
+                set upper [[$driver findITerm A] getNet]
+                if {[string match {capture_*} [$driver getName]]} {
+                    set net $upper
+                    continue
+                }
+                set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+                if {[llength $loads] == 1 && [llength [$upper getITerms]] == 2} {
+                    set load_location [[[lindex $loads 0] getInst] getLocation]
+                    set driver_location [$driver getLocation]
+                    if {abs([lindex $load_location 0] - [lindex $driver_location 0]) + abs([lindex $load_location 1] - [lindex $driver_location 1]) < 25000} {
+                        set ballast $driver
+                    }
+                }
+                set net $upper
+            }
+            if {$ballast ne ""} {
+                set output [[$ballast findITerm X] getNet]
+                set input [[$ballast findITerm A] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                odb::dbInst_destroy $ballast
+                odb::dbNet_destroy $output
+                incr balance_bypassed
+                incr changed
+                continue
+            }
+
+            # otherwise the head itself moves one buffer up, and a marker register whose clock pin then
+            # ends a long wire gets a repeater beside it, which is the head from then on
+            if {[string match {*marker} $branch]} {
+                set driver [[$head getNet] getFirstDriverInst]
+                if {$driver ne "NULL" && [string match {capture_repeater*} [$driver getName]]} {
+                    set head [$driver findITerm A]
+                }
+            }
+            set net [$head getNet]
+            set driver [$net getFirstDriverInst]
+            if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set upper [[$driver findITerm A] getNet]
+            if {[llength [$upper getITerms]] > 8} {
+                continue
+            }
+            $head disconnect
+            $head connect $upper
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+            if {[string match {*marker} $branch] && [[$head getMTerm] getName] eq "CLK"} {
+                estimate_parasitics -placement
+                if {[get_property [get_pins [[$head getInst] getName]/CLK] slew_max] > $balance_slew_max} {
+                    lassign [split $branch .] channel kind
+                    insert_buffer -buffer_cell $balance_buffer -load_pins [dict get [capture_branches] $branch] \
+                        -buffer_name capture_repeater_${channel}_marker -location $place
+                }
+            }
+            incr balance_bypassed
+            incr changed
+        } elseif {$arrival < $target - $balance_tolerance} {
+            lassign [split $branch .] channel kind
+            if {$kind eq "sample"} {
+                insert_buffer -buffer_cell $balance_buffer -net [[[$head getInst] findITerm GCLK] getNet] \
+                    -buffer_name capture_balance_$channel -location $place
+            } else {
+                insert_buffer -buffer_cell $balance_buffer -load_pins [dict get [capture_branches] $branch] \
+                    -buffer_name capture_balance_${channel}_marker -location $place
+            }
+            incr balance_inserted
+            incr changed
         }
-        lassign [split $branch .] channel kind
-        if {$kind eq "sample"} {
-            set gate [$block findInst u_core.u_capture_$channel.u_sample_clock_gate.u_cell]
-            set net [[$gate findITerm GCLK] getNet]
-            set location [$gate getLocation]
-            insert_buffer -buffer_cell $balance_buffer -net [$net getName] -buffer_name capture_balance_$channel \
-                -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
-        } else {
-            set pin [lindex [dict get [capture_branches] $branch] 0]
-            set register [$block findInst [get_full_name [get_property $pin instance]]]
-            set location [$register getLocation]
-            insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] -buffer_name capture_balance_${channel}_marker \
-                -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
-        }
-        incr inserted
     }
-    if {!$inserted} {
+    if {!$changed} {
         break
     }
-    incr balance_inserted $inserted
     detailed_placement
 }
+puts "capture branch heads moved up the tree: $balance_bypassed"
 puts "capture balance buffers: $balance_inserted"
-set capture_clocks [get_pins {u_core.u_capture_*.sample*/CLK u_core.u_capture_*.marker*/CLK}]
-set total 0.0
-set latest_arrival 0.0
-foreach pin $capture_clocks {
-    set arrival [get_property $pin arrival_max_rise]
-    set total [expr {$total + $arrival}]
-    set latest_arrival [expr {max($latest_arrival, $arrival)}]
+estimate_parasitics -placement
+set target [mean_arrival $sample_registers]
+set worst 0.0
+foreach pin [get_pins {u_core.u_capture_*.sample*/CLK u_core.u_capture_*.marker*/CLK}] {
+    set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $target))}]
 }
-puts [format "port skew: capture registers spread %.3f ns after balancing" [expr {$latest_arrival - $total / [llength $capture_clocks]}]]
+puts [format "port skew: capture registers at most %.3f ns from the mean of the sample_clk registers" $worst]
 check_placement -verbose
 
 # port budgets after the tree
