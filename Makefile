@@ -22,6 +22,19 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func_150.sdc
 FLOW_SHIFT_SDC := constraints/shift_150.sdc
 
+# the grade that a check, the views or the bench runs take (GRADE=150)
+# The 137.5 MHz grade has the base names, any other grade G appends _G to each of them.
+GRADES := 137.5 150
+GRADE ?= 137.5
+grade_suffix = $(if $(filter 137.5,$(1)),,_$(1))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+GRADE_DESIGN := design$(GRADE_SUFFIX).json
+GRADE_SDC := constraints/func$(GRADE_SUFFIX).sdc
+GRADE_SHIFT_SDC := constraints/shift$(GRADE_SUFFIX).sdc
+GRADE_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
+GRADE_SIGNOFF := build/signoff/$(TOP)$(GRADE_SUFFIX)
+GRADE_FILES := $(GRADE_DESIGN) $(GRADE_SDC) $(GRADE_SHIFT_SDC) $(GRADE_CONFIG)
+
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 NETLIST_STAMP := $(SYNTH_DIR)/netlist.sha256
@@ -34,7 +47,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early documents floorplan-check floorplan-check-fault scan-shift-placed ci ci-steps signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
+.PHONY: all synth equiv bench early documents floorplan-check floorplan-check-fault scan-shift-placed ci ci-steps grade-files signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -124,6 +137,11 @@ floorplan-check-fault: $(PLACED_DEF)
 	@grep -q 'FAIL: spares: $(FAULT_REGION) has' $(FAULT_DEF:.def=.log) \
 		|| { echo "floorplan-check-fault: the failure does not name region $(FAULT_REGION)"; exit 1; }
 
+# a grade's own files, which every check of the grade needs
+grade-files:
+	@missing=""; for file in $(GRADE_FILES); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "grade $(GRADE): missing$$missing"; exit 1; fi
+
 # documents name files relative to the checkout
 documents:
 	python3 scripts/check_documents.py
@@ -179,26 +197,33 @@ scan-shift:
 gated-share:
 	python3 scripts/gated_share.py $(FINAL_NETLIST)
 
-power-ratio:
-	python3 scripts/power_ratio.py $(FINAL_NETLIST) --def $(ROUTED_DEF) --spef build/signoff/churubusco/parasitics/typ_1p20V_25C.spef
+# the grade's design file and constraints, and its sign-off run's extraction, report and currents
+GRADE_ARGS = --design $(GRADE_DESIGN) --sdc $(GRADE_SDC) --grade $(GRADE)
 
-current-density:
-	python3 scripts/current_density.py --run build/signoff/churubusco --def $(ROUTED_DEF)
+power-ratio: grade-files
+	python3 scripts/power_ratio.py $(FINAL_NETLIST) $(GRADE_ARGS) --def $(ROUTED_DEF) --parasitics $(GRADE_SIGNOFF)/parasitics \
+		--signoff $(GRADE_SIGNOFF)/report.json --jobs $(THREADS) --out build/checks/power$(GRADE_SUFFIX)
 
-# every extra bench of the sign-off configuration on the synthesized and the final netlist
-netlist-benches:
-	python3 scripts/netlist_benches.py --synth $(NETLIST) --final $(FINAL_NETLIST)
+current-density: grade-files
+	python3 scripts/current_density.py --run $(GRADE_SIGNOFF) --def $(ROUTED_DEF) --design $(GRADE_DESIGN) --grade $(GRADE)
+
+# every extra bench of the grade's sign-off configuration on the synthesized and the final netlist
+netlist-benches: grade-files
+	python3 scripts/netlist_benches.py --synth $(NETLIST) --final $(FINAL_NETLIST) --design $(GRADE_DESIGN) \
+		--config $(GRADE_CONFIG) --grade $(GRADE) --out build/netlist_benches$(GRADE_SUFFIX)
 
 # power ratios of an unfinished stage, with wires estimated from its placement (STAGE=4_cts, 5_1_grt)
-power-stage:
+power-stage: grade-files
 	@if [ -z "$(STAGE)" ]; then echo "power-stage: give the layout stage as STAGE"; exit 1; fi
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=constraints/func.sdc STAGE=$(STAGE) $(PNR_RUN) flow/stage_netlist.tcl > $(LAYOUT_DIR)/$(STAGE)_netlist.log 2>&1
-	python3 scripts/power_ratio.py $(LAYOUT_DIR)/$(STAGE).v --def $(LAYOUT_DIR)/$(STAGE).def --no-signoff --out $(LAYOUT_DIR)/power_$(STAGE)
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=$(GRADE_SDC) STAGE=$(STAGE) $(PNR_RUN) flow/stage_netlist.tcl > $(LAYOUT_DIR)/$(STAGE)_netlist.log 2>&1
+	python3 scripts/power_ratio.py $(LAYOUT_DIR)/$(STAGE).v $(GRADE_ARGS) --def $(LAYOUT_DIR)/$(STAGE).def --no-signoff \
+		--jobs $(THREADS) --out $(LAYOUT_DIR)/power_$(STAGE)$(GRADE_SUFFIX)
 
 # power report of the final layout, named after its run (LAYOUT_RUN=name)
-power-report:
+power-report: grade-files
 	@if [ -z "$(LAYOUT_RUN)" ]; then echo "power-report: give the layout's run name as LAYOUT_RUN"; exit 1; fi
-	python3 scripts/power_report.py $(LAYOUT_DIR) build/signoff/churubusco $(LAYOUT_RUN)
+	python3 scripts/power_report.py $(LAYOUT_DIR) $(GRADE_SIGNOFF) $(LAYOUT_RUN) $(GRADE_ARGS) \
+		--doc doc/power$(GRADE_SUFFIX).rst --out build/power_report$(GRADE_SUFFIX)
 
 # equivalence proofs of the surviving mutants against the RTL
 mutant-proofs:
@@ -207,62 +232,69 @@ mutant-proofs:
 model:
 	python3 model/test_model.py
 
-# every bench run in the simulator, from four-state start
-SIM_DIR := build/synth/sim
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(call design_list,["bench"]["files"])
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# every bench run in the simulator, from four-state start, at the grade's clk period
+# The grade's files are read only where they are there, so that grade-files names what is missing.
+SIM_DIR := build/synth/sim$(GRADE_SUFFIX)
+grade_design = $(if $(wildcard $(GRADE_DESIGN)),$(shell python3 -c 'import json; design = json.load(open("$(GRADE_DESIGN)")); print($(1))'))
+GRADE_RTL_FILES := $(call grade_design," ".join(design["files"]))
+BENCH_TOP := $(call grade_design,design["bench"]["top"])
+BENCH_FILES := $(call grade_design," ".join(design["bench"]["files"]))
+BENCH_RUNS := $(if $(wildcard $(GRADE_DESIGN)),$(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(GRADE_DESIGN)"))["bench"]["plusargs"]))'))
+CLK_PERIOD := $(call grade_design,[clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0])
 
 # the activity gating bench, registered as an extra bench in the sign-off configuration
 # Its RTL runs define GATING_PROBE, which also reads the channels' gate enables through the hierarchy.
 GATING_TOP := gating_tb
-gating_list = $(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(GATING_TOP)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(1)"]))')
+gating_list = $(if $(wildcard $(GRADE_CONFIG)),$(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(GATING_TOP)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(1)"]))'))
 GATING_FILES := $(call gating_list,files)
 GATING_RUNS := $(call gating_list,plusargs)
 
 # the reset bench, another extra bench of the same top; its runs with the RTL probe and random
 # starts are in make random-starts
-extra_bench_list = $(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(1)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(2)"]))')
+extra_bench_list = $(if $(wildcard $(GRADE_CONFIG)),$(shell python3 -c 'import tomllib; bench = [b for b in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(1)"][0]; print(" ".join(a.replace(" ", ",") for a in bench["$(2)"]))'))
 RESET_TOP := reset_tb
 RESET_FILES := $(call extra_bench_list,$(RESET_TOP),files)
 RESET_RUNS := $(call extra_bench_list,$(RESET_TOP),plusargs)
 
-test: model
+# The wake comparison with release 1.0's channel keeps its own bench's clk period in every grade.
+test: grade-files model
 	@mkdir -p $(SIM_DIR)
+	@echo "clk period $(CLK_PERIOD) ns (grade $(GRADE))"
 	@failed=0; for run in $(BENCH_RUNS); do \
 		log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
-		if $(SIM_RUN) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+		if $(SIM_RUN) $(GRADE_RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed $$run"; \
 		else echo "failed $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	log=$(SIM_DIR)/channel.log; \
-	if $(SIM_RUN) $(RTL_FILES) tb/channel_tb.sv --top channel_tb > $$log 2>&1 && grep -q 'phasor_latency_cycles' $$log; then \
+	if $(SIM_RUN) $(GRADE_RTL_FILES) tb/channel_tb.sv --top channel_tb +period_ns=$(CLK_PERIOD) > $$log 2>&1 && grep -q 'phasor_latency_cycles' $$log; then \
 		echo "passed channel bench: $$(grep -m1 'phasor_latency_cycles' $$log)"; \
 	else echo "failed channel bench ($$log)"; failed=$$((failed + 1)); fi; \
 	for run in $(GATING_RUNS); do \
 		log=$(SIM_DIR)/gating_$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
-		if $(SIM_RUN) -DGATING_PROBE $(RTL_FILES) $(GATING_FILES) --top $(GATING_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+		if $(SIM_RUN) -DGATING_PROBE $(GRADE_RTL_FILES) $(GATING_FILES) --top $(GATING_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed gating $$run"; \
 		else echo "failed gating $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	for run in $(RESET_RUNS); do \
 		log=$(SIM_DIR)/reset_$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
-		if $(SIM_RUN) $(RTL_FILES) $(RESET_FILES) --top $(RESET_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+		if $(SIM_RUN) $(GRADE_RTL_FILES) $(RESET_FILES) --top $(RESET_TOP) $${run//,/ } +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed reset $$run"; \
 		else echo "failed reset $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	if WAKE_OUT=$(SIM_DIR)/wake_compare scripts/wake_compare.sh > $(SIM_DIR)/wake_compare.log 2>&1; then \
 		echo "passed wake comparison: $$(tail -1 $(SIM_DIR)/wake_compare.log)"; \
 	else echo "failed wake comparison ($(SIM_DIR)/wake_compare.log)"; failed=$$((failed + 1)); fi; \
-	if python3 scripts/random_starts.py > $(SIM_DIR)/random_starts.log 2>&1; then \
+	if python3 scripts/random_starts.py $(RANDOM_START_ARGS) > $(SIM_DIR)/random_starts.log 2>&1; then \
 		echo "passed random starts: $$(tail -1 $(SIM_DIR)/random_starts.log)"; \
 	else echo "failed random starts ($(SIM_DIR)/random_starts.log)"; failed=$$((failed + 1)); fi; \
 	[ $$failed -eq 0 ]
 
 # the released and gating benches from random start states, with the listed misses of tb/pending
-random-starts:
-	python3 scripts/random_starts.py
+RANDOM_START_ARGS = --design $(GRADE_DESIGN) --config $(GRADE_CONFIG) --grade $(GRADE) --out build/checks/random_starts$(GRADE_SUFFIX)
+
+random-starts: grade-files
+	python3 scripts/random_starts.py $(RANDOM_START_ARGS)
 
 # the channel against release 1.0's channel around quiet gaps, with synchronizers as built and late
 wake-compare:

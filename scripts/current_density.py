@@ -4,6 +4,8 @@
 import argparse
 import csv
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -400,9 +402,33 @@ def check_net(net, path, layers, kinds, limits, wires, vias, pins, placed, macro
     return rows, worst, inside_cells
 
 
+# grade
+
+def grade_period(design_path, grade, run):
+    """The clk period of the grade's design file, checked against the design file that the sign-off run read."""
+    with open(design_path) as stream:
+        design = json.load(stream)
+    periods = [clock.get("period_ns") for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1:
+        raise CheckError(f"{design_path} gives no single clk period")
+    if run:
+        report = os.path.join(run, "report.json")
+        if not os.path.exists(report):
+            raise CheckError(f"sign-off report {report} not found")
+        with open(report) as stream:
+            inputs = json.load(stream).get("inputs", {})
+        with open(design_path, "rb") as stream:
+            digest = hashlib.sha256(stream.read()).hexdigest()
+        if digest not in inputs.values():
+            raise CheckError(f"the sign-off run in {run} did not read {design_path} as it is now")
+    return f"clk period {periods[0]:g} ns ({'grade ' + grade if grade else design_path})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", help="sign-off run folder; its ir/NET.current.csv files are read")
+    parser.add_argument("--design", required=True, help="the grade's design file, which the sign-off run read")
+    parser.add_argument("--grade", help="name of the grade, for the output")
     parser.add_argument("--csv", action="append", default=[], help="NET=FILE, instead of or besides --run")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the currents were solved on")
     parser.add_argument("--lef", default=TECH_LEF, help="technology LEF with DCCURRENTDENSITY")
@@ -413,6 +439,7 @@ def main():
     args = parser.parse_args()
 
     try:
+        print(grade_period(args.design, args.grade, args.run))
         files = {}
         if args.run:
             for path in glob.glob(os.path.join(args.run, "ir", "*.current.csv")):
@@ -433,7 +460,7 @@ def main():
         for net in args.nets:
             results[net] = check_net(net, files[net], layers, kinds, limits, wires[net], vias[net], pins[net],
                                      placed, macros, args.via_limit_per_cut)
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, ValueError) as error:
         print(f"current density: FAIL ({error})")
         return 1
 

@@ -111,7 +111,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--synth", default="build/synth/churubusco.v")
     parser.add_argument("--final", default="build/layout/6_final.v")
-    parser.add_argument("--config", default="signoff/churubusco.toml")
+    parser.add_argument("--design", required=True, help="the grade's design file, which gives the clk period")
+    parser.add_argument("--config", required=True, help="the grade's sign-off configuration, with the extra benches")
+    parser.add_argument("--grade", help="name of the grade, for the output")
     parser.add_argument("--out", default="build/netlist_benches")
     parser.add_argument("-j", "--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock seconds for each run")
@@ -126,12 +128,18 @@ def main():
     try:
         with open(ROOT / args.config, "rb") as handle:
             config = tomllib.load(handle)
-        design = json.loads((ROOT / "design.json").read_text())
-        period = design["clocks"][0]["period_ns"]
+        design = json.loads((ROOT / args.design).read_text())
+        if (ROOT / config.get("design", "")).resolve() != (ROOT / args.design).resolve():
+            raise ValueError(f"{args.config} names the design file {config.get('design')}, not {args.design}")
+        periods = [clock["period_ns"] for clock in design["clocks"] if clock.get("port") == "clk"]
+        if len(periods) != 1:
+            raise ValueError(f"{args.design} gives no single clk period")
+        period = periods[0]
         runs = bench_runs(config, period)
     except (OSError, KeyError, IndexError, tomllib.TOMLDecodeError, ValueError) as error:
         print(f"netlist benches: FAIL (configuration: {error})")
         return 1
+    print(f"clk period {period:g} ns ({'grade ' + args.grade if args.grade else args.design})")
     if not runs:
         print(f"netlist benches: FAIL (no [[extra_bench]] run in {args.config})")
         return 1

@@ -15,14 +15,13 @@ from collections import Counter, defaultdict
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import power_ratio  # noqa: E402
-from power_ratio import CheckError, WINDOWS, LIMITS  # noqa: E402
+from power_ratio import CheckError, RATIO_WINDOWS, WINDOWS  # noqa: E402
 
 TITLES = {"idle": "idle", "chan_off": "Y off", "chan_off_x": "X off", "full": "full load"}
 DISPLAY = ["idle", "chan_off", "chan_off_x", "full"]
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 PAD = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
-FREQUENCY_HZ = {"clk": 1e9 / 7.2727, "sample_clk": 1e8, "result_launch_clk": 1e9 / 14.5454}
 
 BRANCHES = [
     "clk trunk",
@@ -63,8 +62,15 @@ def optional(text, where):
 
 # power tool runs
 
+def clock_frequencies(design, path):
+    clk = power_ratio.clock_period(design, path)
+    # result_launch_clk is clk divided by two
+    return {"clk": 1e9 / clk, "sample_clk": 1e9 / power_ratio.clock_period(design, path, "sample_clk"),
+            "result_launch_clk": 1e9 / (2 * clk)}
+
+
 def run_power(args, window, vcd_file):
-    env = dict(os.environ, POWER_VCD=vcd_file, POWER_DEF=args.def_file, POWER_SPEF=args.spef,
+    env = dict(os.environ, POWER_VCD=vcd_file, POWER_DEF=args.def_file, POWER_SPEF=args.spef, POWER_SDC=args.sdc,
                BREAKDOWN_DIR=args.out, BREAKDOWN_WINDOW=window)
     log_path = os.path.join(args.out, f"{window}.log")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_breakdown.tcl")
@@ -81,6 +87,7 @@ def read_log(args, window):
     text = open(log_path, errors="replace").read()
     if f"BREAKDOWN WRITTEN {window}" not in text:
         raise CheckError(f"{log_path} did not finish")
+    power_ratio.check_timer_period(text, args.period, log_path)
     ideal, _, rest = text.partition("power ideal")[2].partition("power propagated")
     if not rest:
         raise CheckError(f"{log_path} lacks one of its two power reports")
@@ -289,7 +296,7 @@ def branch_delays(cells):
 
 # breakdown
 
-def breakdown(args, windows):
+def breakdown(args, windows, frequency):
     logs = {window: read_log(args, window) for window in WINDOWS}
     cell_rows = {window: read_table(os.path.join(args.out, f"{window}.cells.tsv")) for window in WINDOWS}
     clock_rows = {window: read_table(os.path.join(args.out, f"{window}.clock.tsv")) for window in WINDOWS}
@@ -416,7 +423,7 @@ def breakdown(args, windows):
         open_share = {}
         for window in WINDOWS:
             rate = node.toggles.get(window)
-            open_share[window] = None if rate is None else rate / (2 * FREQUENCY_HZ[node.clock])
+            open_share[window] = None if rate is None else rate / (2 * frequency[node.clock])
         branch_gates.append({
             "gate": node.name, "clock": node.clock, "loads": len(node.children),
             "registers": sum(node.name in gates for gates in register_gates.values()),
@@ -456,7 +463,7 @@ def breakdown(args, windows):
 
 def ratios(cell_power, saving):
     after = {window: cell_power[window] - saving.get(window, 0.0) for window in WINDOWS}
-    return {window: after[window] / after["full"] for window in LIMITS}
+    return {window: after[window] / after["full"] for window in RATIO_WINDOWS}
 
 
 def estimates(result):
@@ -496,17 +503,20 @@ def estimates(result):
 # report
 
 def format_report(result, directions):
-    lines = []
+    lines = [result["clock"], ""]
     check = result["check"]
     lines.append("window      from ns    to ns   cells mW  report mW  propagated mW  VCD pins")
     for window in DISPLAY:
         lines.append(f"{window:10s} {result['windows'][window + '_start_ns']:8.0f} {result['windows'][window + '_end_ns']:8.0f} "
                      f"{check[window]['cells_mw']:10.4f} {check[window]['report_mw']:10.4f} {check[window]['propagated_mw']:14.4f} "
                      f"{100 * result['logs'][window]['annotated']:8.2f}%")
-    for window, limit in LIMITS.items():
+    for window in RATIO_WINDOWS:
         ideal = check[window]["cells_mw"] / check["full"]["cells_mw"]
         propagated = check[window]["propagated_mw"] / check["full"]["propagated_mw"]
-        lines.append(f"{window} / full {100 * ideal:.2f}% (limit {100 * limit:.0f}%), with propagated clocks {100 * propagated:.2f}%")
+        lines.append(f"{window} / full {100 * ideal:.2f}%, with propagated clocks {100 * propagated:.2f}%")
+    _, checks = power_ratio.ratio_checks({window: check[window]["cells_mw"] for window in WINDOWS}, "typ")
+    for name, value, limit, passed in checks:
+        lines.append(f"{name} / full {100 * value:.2f}% (limit {limit} at typ): {'met' if passed else 'missed'}")
 
     lines.append("")
     lines.append("window      clock tree mW  no output mW     sum mW  clock group mW  difference")
@@ -575,6 +585,9 @@ def format_report(result, directions):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="gate-level netlist to simulate")
+    parser.add_argument("--design", required=True, help="the grade's design file, with the bench and the clock periods")
+    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
+    parser.add_argument("--grade", help="name of the grade, for the output")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout with the same instances")
     parser.add_argument("--spef", required=True, help="extracted parasitics at the typical corner")
     parser.add_argument("--out", default="build/checks/power_breakdown")
@@ -595,11 +608,12 @@ def main():
     windows_path = os.path.join(args.out, "windows.json")
 
     try:
+        design, args.period, period_line = power_ratio.read_grade(args.design, args.sdc, args.grade)
+        frequency = clock_frequencies(design, args.design)
         for path in (args.netlist, args.def_file, args.spef):
             if not os.path.exists(path):
                 raise CheckError(f"{path} not found")
         if args.reuse == "none":
-            design = json.load(open("design.json"))
             windows = power_ratio.dump_windows(args, design, args.out)
             with open(windows_path, "w") as stream:
                 json.dump(windows, stream, indent=1)
@@ -618,20 +632,22 @@ def main():
             if not args.keep_vcd:
                 for window in WINDOWS:
                     os.remove(os.path.join(args.out, f"{window}.vcd"))
-        result = breakdown(args, windows)
+        result = breakdown(args, windows, frequency)
         directions = estimates(result)
     except (CheckError, OSError, json.JSONDecodeError, KeyError) as error:
         print(f"power breakdown: FAIL ({error})")
         return 1
 
     result["directions"] = directions
-    result["inputs"] = {"netlist": args.netlist, "def": args.def_file, "spef": args.spef}
+    result["clock"] = period_line
+    result["inputs"] = {"netlist": args.netlist, "def": args.def_file, "spef": args.spef, "design": args.design,
+                        "sdc": args.sdc}
     with open(os.path.join(args.out, "breakdown.json"), "w") as stream:
         json.dump(result, stream, indent=1)
     text = format_report(result, directions)
     with open(os.path.join(args.out, "breakdown.txt"), "w") as stream:
         stream.write(text)
-    print(f"netlist {args.netlist}, layout {args.def_file}, SPEF {args.spef}, typical corner")
+    print(f"netlist {args.netlist}, layout {args.def_file}, SPEF {args.spef}, constraints {args.sdc}, typical corner")
     print(text, end="")
     print("power breakdown: done")
     return 0

@@ -25,7 +25,8 @@ foreach lib [list \
 
 # layout, constraints and wires
 read_def $::env(POWER_DEF)
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
+puts "clk period [format %g [get_property [get_clocks clk] period]]"
 source $platform_dir/setRC.tcl
 read_spef $::env(POWER_SPEF)
 report_parasitic_annotation

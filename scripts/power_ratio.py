@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Idle and one-channel-off standard-cell power against full load, from the workload's windows."""
+"""Idle and one-channel-off standard-cell power against full load at each corner, from the workload's windows."""
 
 import argparse
 import concurrent.futures
+import glob
+import hashlib
 import json
 import os
 import re
@@ -17,8 +19,18 @@ import sys
 BENCH_WINDOWS = ["idle", "full", "chan_off"]
 WINDOWS = ["idle", "full", "chan_off", "chan_off_x"]
 CHANNEL_OFF = ["chan_off", "chan_off_x"]
-LIMITS = {"idle": 0.15, "chan_off": 0.72, "chan_off_x": 0.72}
+RATIO_WINDOWS = ["idle", "chan_off", "chan_off_x"]
 TITLES = {"idle": "idle", "full": "full load", "chan_off": "channel off (Y)", "chan_off_x": "channel off (X)"}
+CORNERS = ["typ", "slow", "fast"]
+
+# Idle and the worse of the two channel-off windows against full load. Channel off must stay under 72%
+# at every corner, and release 1.5 holds it to 71.0% at the typical corner.
+RULES = [
+    # ratio, corners (None for every corner), bound, strict
+    ("idle", None, 0.15, False),
+    ("channel off", None, 0.72, True),
+    ("channel off", ["typ"], 0.710, False),
+]
 CASES = "tests/cases"
 X_CASE = "workload_chan_off_x"
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
@@ -49,6 +61,93 @@ def figures(text):
     return found
 
 
+# grade
+
+def clock_period(design, path, port="clk"):
+    periods = [clock.get("period_ns") for clock in design.get("clocks", []) if clock.get("port") == port]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)):
+        raise CheckError(f"{path} gives no single period for {port}")
+    return float(periods[0])
+
+
+def sdc_clock_period(path, name="clk"):
+    found = []
+    for line in open(path):
+        if re.match(r"\s*create_clock\b", line) and re.search(rf"-name\s+{name}\b", line):
+            period = re.search(r"-period\s+([\d.]+)", line)
+            if period:
+                found.append(float(period.group(1)))
+    if len(found) != 1:
+        raise CheckError(f"{path} creates no single clock {name} with a period")
+    return found[0]
+
+
+def read_grade(design_path, sdc_path, grade=None):
+    """Reads a grade's design file and checks that its constraints give clk the same period."""
+    for path in (design_path, sdc_path):
+        if not os.path.exists(path):
+            raise CheckError(f"{path} not found")
+    design = json.load(open(design_path))
+    period = clock_period(design, design_path)
+    constrained = sdc_clock_period(sdc_path)
+    if abs(constrained - period) > 1e-6:
+        raise CheckError(f"{sdc_path} gives clk {constrained:g} ns and {design_path} {period:g} ns: not one grade")
+    label = f"clk period {period:g} ns ({'grade ' + grade if grade else design_path})"
+    return design, period, label
+
+
+def check_timer_period(text, period, log_path):
+    """Fails unless the power run's timer took clk at the grade's period."""
+    found = re.search(r"^clk period (\S+)$", text, re.M)
+    if not found:
+        raise CheckError(f"no clk period in {log_path}")
+    if abs(float(found.group(1)) - period) > 1e-4:
+        raise CheckError(f"the timer took clk at {found.group(1)} ns, the grade at {period:g} ns (see {log_path})")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_signoff_inputs(report_path, paths):
+    """Fails unless the sign-off run of report_path read every file of paths as it is now."""
+    if not os.path.exists(report_path):
+        raise CheckError(f"sign-off report {report_path} not found")
+    inputs = json.load(open(report_path)).get("inputs")
+    if not isinstance(inputs, dict) or not inputs:
+        raise CheckError(f"{report_path} lists no inputs")
+    for path in paths:
+        if sha256(path) not in inputs.values():
+            raise CheckError(f"{report_path} was not run on {path} as it is now")
+
+
+def corner_spefs(folder, corners):
+    spefs = {}
+    for corner in corners:
+        found = glob.glob(os.path.join(folder, f"{corner}_*.spef"))
+        if len(found) != 1:
+            raise CheckError(f"{len(found)} SPEF files for the {corner} corner in {folder}, expected 1")
+        spefs[corner] = found[0]
+    return spefs
+
+
+def ratio_checks(cell_power, corner):
+    """The ratios of one corner against RULES: the worse channel-off window and (ratio, value, limit, passed)."""
+    worse = max(CHANNEL_OFF, key=lambda window: cell_power[window])
+    values = {"idle": cell_power["idle"] / cell_power["full"], "channel off": cell_power[worse] / cell_power["full"]}
+    checks = []
+    for name, corners, bound, strict in RULES:
+        if corners is not None and corner not in corners:
+            continue
+        passed = values[name] < bound if strict else values[name] <= bound
+        checks.append((name, values[name], f"{'under' if strict else 'at most'} {100 * bound:.1f}%", passed))
+    return worse, checks
+
+
 def simulate(args, design, dump_args, log_name, cases=None):
     simulator = os.environ.get("SIM_RUN")
     if not simulator:
@@ -56,8 +155,8 @@ def simulate(args, design, dump_args, log_name, cases=None):
     bench = design["bench"]
     workload = [entry for entry in bench["plusargs"] if "workload" in entry]
     if len(workload) != 1:
-        raise CheckError("design.json names no single workload run")
-    period = design["clocks"][0]["period_ns"]
+        raise CheckError(f"{args.design} names no single workload run")
+    period = clock_period(design, args.design)
     command = shlex.split(simulator) + [args.netlist] + bench["files"] + [
         os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio_tb.sv"),
         "--top", bench["top"], "--top", "power_ratio_dump"] + shlex.split(workload[0]) + [f"+period_ns={period}"] + dump_args
@@ -255,17 +354,21 @@ def signoff_cell_power(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="gate-level netlist to simulate")
+    parser.add_argument("--design", required=True, help="the grade's design file, with the bench and the clk period")
+    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
+    parser.add_argument("--grade", help="name of the grade, for the output")
     parser.add_argument("--def", dest="def_file", help="layout with the same instances, for wire estimates")
-    parser.add_argument("--spef", help="extracted parasitics; without it wires are estimated from placement")
-    parser.add_argument("--corner", choices=["typ", "slow", "fast"], default="typ")
-    parser.add_argument("--signoff", default="build/signoff/churubusco/report.json",
-                        help="sign-off report whose full-load figure is compared")
+    parser.add_argument("--parasitics", help="folder with one extracted SPEF a corner (CORNER_*.spef); "
+                        "without it wires are estimated from placement")
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
+    parser.add_argument("--signoff", help="sign-off report.json of the same grade, whose full-load figure is compared")
     parser.add_argument("--no-signoff", action="store_true", help="do not compare with sign-off (said in the output)")
     parser.add_argument("--tolerance", type=float, default=0.10, help="allowed relative difference from sign-off")
     parser.add_argument("--min-annotated", type=float, default=0.95)
     parser.add_argument("--allow-bench-fail", action="store_true",
                         help="take the activity even if the workload's own checks fail (said in the output)")
     parser.add_argument("--out", default="build/checks/power")
+    parser.add_argument("--jobs", type=int, default=4, help="power runs side by side")
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--power-timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -276,12 +379,20 @@ def main():
     openroad = os.environ.get("OPENROAD", "openroad")
 
     try:
-        if not args.def_file and not args.spef:
-            raise CheckError("neither --def nor --spef: no parasitics for the netlist")
-        for path in [args.netlist, args.def_file, args.spef]:
+        design, period, period_line = read_grade(args.design, args.sdc, args.grade)
+        print(period_line)
+        if not args.def_file and not args.parasitics:
+            raise CheckError("neither --def nor --parasitics: no parasitics for the netlist")
+        if not args.no_signoff and not args.signoff:
+            raise CheckError("no sign-off report to compare with: give --signoff or --no-signoff")
+        if not args.no_signoff and "typ" not in args.corners:
+            raise CheckError("sign-off's full-load figure is at the typical corner, which --corners leaves out")
+        for path in [args.netlist, args.def_file, args.parasitics]:
             if path and not os.path.exists(path):
                 raise CheckError(f"{path} not found")
-        design = json.load(open("design.json"))
+        spefs = corner_spefs(args.parasitics, args.corners) if args.parasitics else {}
+        if not args.no_signoff:
+            check_signoff_inputs(args.signoff, [args.design, args.sdc] + ([args.def_file] if args.def_file else []))
 
         # windows, then activity within them
         windows = dump_windows(args, design, args.out)
@@ -289,55 +400,67 @@ def main():
             for edge in ("start", "end"):
                 print(f"FIGURE {window}_{edge}_ns {windows[f'{window}_{edge}_ns']:.0f}")
 
-        # power of each window
-        def power_run(window):
-            vcd_file = os.path.join(args.out, f"{window}.vcd")
-            env = dict(os.environ, POWER_VCD=vcd_file, POWER_CORNER=args.corner,
-                       POWER_NETLIST=args.netlist, POWER_DEF=args.def_file or "", POWER_SPEF=args.spef or "")
-            log_path = os.path.join(args.out, f"{window}.log")
+        # power of each window at each corner
+        def power_run(corner, window):
+            env = dict(os.environ, POWER_VCD=os.path.join(args.out, f"{window}.vcd"), POWER_CORNER=corner,
+                       POWER_NETLIST=args.netlist, POWER_DEF=args.def_file or "", POWER_SPEF=spefs.get(corner, ""),
+                       POWER_SDC=args.sdc)
+            log_path = os.path.join(args.out, f"{window}_{corner}.log")
             status, text = run([openroad, "-no_init", "-no_splash", "-exit",
                                 os.path.join(root, "scripts", "power_ratio.tcl")], log_path, args.power_timeout, env)
             if status != 0:
-                raise CheckError(f"power run for {window} failed (exit {status}, see {log_path})")
+                raise CheckError(f"power run for {window} at {corner} failed (exit {status}, see {log_path})")
+            check_timer_period(text, period, log_path)
             groups = parse_power(text, log_path)
             share = annotation(text, log_path)
             if share < args.min_annotated:
-                raise CheckError(f"{window}: activity of {100 * share:.1f}% of pins from the VCD, "
+                raise CheckError(f"{window} at {corner}: activity of {100 * share:.1f}% of pins from the VCD, "
                                  f"below {100 * args.min_annotated:.0f}% (see {log_path})")
-            os.remove(vcd_file)
             return groups, share
 
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
-            jobs = {window: pool.submit(power_run, window) for window in WINDOWS}
-            results = {window: job.result() for window, job in jobs.items()}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            jobs = {(corner, window): pool.submit(power_run, corner, window)
+                    for corner in args.corners for window in WINDOWS}
+            results = {key: job.result() for key, job in jobs.items()}
+        for window in WINDOWS:
+            os.remove(os.path.join(args.out, f"{window}.vcd"))
     except (CheckError, OSError, json.JSONDecodeError) as error:
         print(f"power ratio: FAIL ({error})")
         return 1
 
-    parasitics = f"SPEF {args.spef}" if args.spef else f"wires estimated from the placement in {args.def_file}"
-    print(f"netlist {args.netlist}, {parasitics}, {args.corner} corner")
-    print(f"{'window':10s} {'from ns':>9s} {'to ns':>9s} {'cells mW':>9s} {'seq':>8s} {'comb':>8s} {'clock':>8s} "
-          f"{'macro mW':>9s} {'pad mW':>8s} {'VCD pins':>8s}")
+    if spefs:
+        parasitics = "SPEF " + ", ".join(spefs[corner] for corner in args.corners)
+    else:
+        parasitics = f"wires estimated from the placement in {args.def_file}"
+    print(f"netlist {args.netlist}, constraints {args.sdc}, {parasitics}")
+    print(f"{'corner':6s} {'window':10s} {'from ns':>9s} {'to ns':>9s} {'cells mW':>9s} {'seq':>8s} {'comb':>8s} "
+          f"{'clock':>8s} {'macro mW':>9s} {'pad mW':>8s} {'VCD pins':>8s}")
     cell_power = {}
-    for window in WINDOWS:
-        groups, share = results[window]
-        cell_power[window] = sum(groups[group] for group in CELL_GROUPS) * 1e3
-        print(f"{window:10s} {windows[window + '_start_ns']:9.0f} {windows[window + '_end_ns']:9.0f} "
-              f"{cell_power[window]:9.3f} {groups['Sequential'] * 1e3:8.3f} {groups['Combinational'] * 1e3:8.3f} "
-              f"{groups['Clock'] * 1e3:8.3f} {groups['Macro'] * 1e3:9.3f} {groups['Pad'] * 1e3:8.3f} {100 * share:7.1f}%")
+    for corner in args.corners:
+        cell_power[corner] = {}
+        for window in WINDOWS:
+            groups, share = results[(corner, window)]
+            cell_power[corner][window] = sum(groups[group] for group in CELL_GROUPS) * 1e3
+            print(f"{corner:6s} {window:10s} {windows[window + '_start_ns']:9.0f} {windows[window + '_end_ns']:9.0f} "
+                  f"{cell_power[corner][window]:9.3f} {groups['Sequential'] * 1e3:8.3f} "
+                  f"{groups['Combinational'] * 1e3:8.3f} {groups['Clock'] * 1e3:8.3f} {groups['Macro'] * 1e3:9.3f} "
+                  f"{groups['Pad'] * 1e3:8.3f} {100 * share:7.1f}%")
 
     failed = False
-    if cell_power["full"] <= 0:
-        print("power ratio: FAIL (no full-load power)")
-        return 1
-    for window, limit in LIMITS.items():
-        ratio = cell_power[window] / cell_power["full"]
-        verdict = "pass" if ratio <= limit else "FAIL"
-        failed |= ratio > limit
-        print(f"{window} / full load {100 * ratio:.2f}% (limit {100 * limit:.0f}%): {verdict}")
-    worse = max(CHANNEL_OFF, key=lambda window: cell_power[window])
-    print(f"channel off binds with the {TITLES[worse][-2]} channel disabled: "
-          f"{100 * cell_power[worse] / cell_power['full']:.2f}% of full load")
+    for corner in args.corners:
+        if cell_power[corner]["full"] <= 0:
+            print(f"power ratio: FAIL (no full-load power at the {corner} corner)")
+            return 1
+        worse, checks = ratio_checks(cell_power[corner], corner)
+        other = [window for window in CHANNEL_OFF if window != worse][0]
+        for name, value, limit, passed in checks:
+            detail = ""
+            if name == "channel off":
+                detail = (f", {TITLES[worse][-2]} off binds, {TITLES[other][-2]} off "
+                          f"{100 * cell_power[corner][other] / cell_power[corner]['full']:.3f}%")
+            failed |= not passed
+            print(f"{corner} {name} / full load {100 * value:.3f}%{detail} (limit {limit}): "
+                  f"{'pass' if passed else 'FAIL'}")
 
     if args.no_signoff:
         print("full load not compared with sign-off (--no-signoff)")
@@ -347,10 +470,11 @@ def main():
         except (CheckError, OSError, json.JSONDecodeError) as error:
             print(f"power ratio: FAIL ({error})")
             return 1
-        difference = cell_power["full"] / reference - 1
+        full = cell_power["typ"]["full"]
+        difference = full / reference - 1
         verdict = "pass" if abs(difference) <= args.tolerance else "FAIL"
         failed |= abs(difference) > args.tolerance
-        print(f"full load {cell_power['full']:.3f} mW against sign-off's {reference:.3f} mW: "
+        print(f"full load at typ {full:.3f} mW against sign-off's {reference:.3f} mW: "
               f"{100 * difference:+.1f}% (within {100 * args.tolerance:.0f}%): {verdict}")
 
     print("power ratio: FAIL" if failed else "power ratio: PASS")

@@ -28,7 +28,8 @@ if {$::env(POWER_DEF) ne ""} {
     read_verilog $::env(POWER_NETLIST)
     link_design $design
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
+puts "clk period [format %g [get_property [get_clocks clk] period]]"
 source $platform_dir/setRC.tcl
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
@@ -39,4 +40,4 @@ if {$::env(POWER_SPEF) ne ""} {
 # activity of the window
 read_vcd -scope churubusco_tb/dut $::env(POWER_VCD)
 report_activity_annotation
-report_power
+report_power -digits 6

@@ -17,7 +17,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import power_breakdown  # noqa: E402
 import power_ratio  # noqa: E402
-from power_ratio import CheckError, LIMITS, WINDOWS  # noqa: E402
+from power_ratio import CheckError, RATIO_WINDOWS, WINDOWS  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib")
@@ -49,7 +49,8 @@ foreach lib $::env(REPORT_LIBS) {
 }
 
 read_def $::env(POWER_DEF)
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
+puts "clk period [format %g [get_property [get_clocks clk] period]]"
 source $platform_dir/setRC.tcl
 read_spef $::env(POWER_SPEF)
 report_parasitic_annotation
@@ -94,11 +95,12 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_figures(signoff_dir, def_file):
+def signoff_figures(signoff_dir, def_file, grade_files):
     path = need(os.path.join(signoff_dir, "report.json"), "sign-off report")
     report = json.load(open(path))
-    if sha256(def_file) not in report.get("inputs", {}).values():
-        raise CheckError(f"{path} was not run on {def_file} (no input with its sha256)")
+    for file in [def_file] + grade_files:
+        if sha256(file) not in report.get("inputs", {}).values():
+            raise CheckError(f"{path} was not run on {file} (no input with its sha256)")
     figures = report.get("figures", {})
     try:
         values = {key: float(figures[key]) for key in ("power_mw", "macro_power_mw", "pad_power_mw")}
@@ -126,15 +128,16 @@ def run_breakdown(args, netlist, def_file, spef):
     out = os.path.join(args.out, "typ")
     reuse = {"none": "none", "vcd": "vcd", "reports": "tables"}[args.reuse]
     command = [sys.executable, os.path.join(ROOT, "scripts", "power_breakdown.py"), netlist, "--def", def_file,
-               "--spef", spef, "--out", out, "--reuse", reuse, "--keep-vcd",
-               "--sim-timeout", str(args.sim_timeout), "--power-timeout", str(args.power_timeout),
-               "--tolerance", str(args.split_tolerance)]
+               "--spef", spef, "--design", args.design, "--sdc", args.sdc, "--out", out, "--reuse", reuse,
+               "--keep-vcd", "--sim-timeout", str(args.sim_timeout), "--power-timeout", str(args.power_timeout),
+               "--tolerance", str(args.split_tolerance)] + (["--grade", args.grade] if args.grade else [])
     status, text = power_ratio.run(command, os.path.join(args.out, "breakdown.log"),
                                    args.sim_timeout * 2 + args.power_timeout * len(WINDOWS))
     if status != 0 or "power breakdown: done" not in text:
         raise CheckError(f"power breakdown failed (exit {status}, see {args.out}/breakdown.log)")
     result = json.load(open(need(os.path.join(out, "breakdown.json"), "breakdown result")))
-    logs = {window: power_breakdown.read_log(argparse.Namespace(out=out, min_annotated=args.min_annotated), window)
+    logs = {window: power_breakdown.read_log(argparse.Namespace(out=out, min_annotated=args.min_annotated,
+                                                                 period=args.period), window)
             for window in WINDOWS}
     return out, result, logs
 
@@ -148,7 +151,7 @@ def run_corner(args, corner, window, def_file, spef, vcd_dir):
         with open(script, "w") as stream:
             stream.write(CORNER_TCL)
         libs = " ".join(need(os.path.join(LIB_DIR, name), "Liberty") for name in CORNER_LIBS[corner])
-        env = dict(os.environ, REPORT_LIBS=libs, POWER_DEF=def_file, POWER_SPEF=spef,
+        env = dict(os.environ, REPORT_LIBS=libs, POWER_DEF=def_file, POWER_SPEF=spef, POWER_SDC=args.sdc,
                    POWER_VCD=need(os.path.join(vcd_dir, f"{window}.vcd"), "window VCD"))
         status, _ = power_ratio.run([args.openroad, "-no_init", "-no_splash", "-exit", script],
                                     log_path, args.power_timeout, env)
@@ -157,10 +160,11 @@ def run_corner(args, corner, window, def_file, spef, vcd_dir):
     text = open(need(log_path, "power log"), errors="replace").read()
     if "CORNER POWER DONE" not in text:
         raise CheckError(f"{log_path} did not finish")
-    return parse_corner(text, log_path, args.min_annotated)
+    return parse_corner(text, log_path, args.min_annotated, args.period)
 
 
-def parse_corner(text, log_path, min_annotated):
+def parse_corner(text, log_path, min_annotated, period):
+    power_ratio.check_timer_period(text, period, log_path)
     unannotated = re.search(r"Found (\d+) unannotated drivers", text)
     if not unannotated:
         raise CheckError(f"{log_path} has no parasitic annotation count")
@@ -297,10 +301,10 @@ def heading(text):
     return [text, "=" * len(text), ""]
 
 
-def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
-              split_tolerance, spares):
+def write_doc(path, run, commit, grade, period, inputs, windows, power, ratios, gated, supply, signoff, annotation,
+              split, split_tolerance, spares):
     typ = power["typ"]
-    title = "Churubusco-BPM power report"
+    title = f"Churubusco-BPM power report, {grade} MHz grade" if grade else "Churubusco-BPM power report"
     lines = ["=" * len(title), title, "=" * len(title), ""]
     lines += [paragraph(
         "The Churubusco-BPM draws its core power from VDD, which feeds the standard cells and the seven "
@@ -309,10 +313,11 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
         "branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs "
         "are deselected."), ""]
     lines += [paragraph(
-        f"The figures are those of layout run {run}, taken in the three windows of the workload run at the "
-        "slow, typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout "
-        f"folder, its sign-off folder and the run name, and this version was written at commit {commit}. It "
-        "is regenerated for every signed-off layout and is not edited by hand."), ""]
+        f"The figures are those of layout run {run} with clk at a period of {period:g} ns, taken in the "
+        "three windows of the workload run at the slow, typical and fast corners. This file is written by "
+        "``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the "
+        f"grade's design file and constraints, and this version was written at commit {commit}. It is "
+        "regenerated for every signed-off layout and is not edited by hand."), ""]
     lines += [paragraph(
         "The activity comes from one simulation of the workload run on the routed netlist, without cell "
         "delays, cut into one VCD per window at the run's FIGURE lines. Every window is then timed at every "
@@ -365,14 +370,17 @@ def write_doc(path, run, commit, inputs, windows, power, ratios, gated, supply, 
 
     lines += heading("Ratios")
     lines += [paragraph(
-        "The limits apply to standard-cell power at the typical corner. The other corners are given for "
-        "comparison."), ""]
+        "The limits apply to standard-cell power. One channel off is the worse of the two dipole channels."), ""]
+    rows = [[f"{TITLES[window]} over full load"] + [percent(ratios[corner][window], 2) for corner in CORNERS]
+            for window in RATIO_WINDOWS]
+    lines += [table(["ratio", "slow", "typical", "fast"], rows), ""]
     rows = []
-    for window, limit in LIMITS.items():
-        verdict = "met" if ratios["typ"][window] <= limit else "missed"
-        rows.append([f"{TITLES[window]} over full load", f"{percent(limit, 0)} or less"]
-                    + [percent(ratios[corner][window], 2) for corner in CORNERS] + [verdict])
-    lines += [table(["ratio", "limit", "slow", "typical", "fast", "result"], rows), ""]
+    for corner in CORNERS:
+        worse, checks = power_ratio.ratio_checks({window: power[corner][window]["cells"] for window in WINDOWS}, corner)
+        for name, value, limit, passed in checks:
+            label = f"{name}, {TITLES[worse][0]} binds" if name == "channel off" else name
+            rows.append([label, CORNER_TITLES[corner], limit, percent(value, 3), "met" if passed else "missed"])
+    lines += [table(["ratio", "corner", "limit", "value", "result"], rows), ""]
     worse = max(("chan_off", "chan_off_x"), key=lambda window: ratios["typ"][window])
     lines += [paragraph(
         f"The one-channel-off figure is the worse of the two dipole channels, here the {TITLES[worse]} "
@@ -445,7 +453,10 @@ def main():
     parser.add_argument("layout", help="layout folder with 6_final.v and 6_final.def")
     parser.add_argument("signoff", help="sign-off folder of that layout, with report.json, parasitics/ and ir/")
     parser.add_argument("run", help="run name given in the report")
-    parser.add_argument("--doc", default="doc/power.rst")
+    parser.add_argument("--design", required=True, help="the grade's design file, with the bench and the clock periods")
+    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
+    parser.add_argument("--grade", help="name of the grade, for the document and the output")
+    parser.add_argument("--doc", required=True, help="the report to write, such as doc/power.rst")
     parser.add_argument("--out", default="build/power_report")
     parser.add_argument("--reuse", choices=["none", "vcd", "reports"], default="none",
                         help="take the window VCDs, or also every power report, from an earlier run in --out")
@@ -466,14 +477,16 @@ def main():
     try:
         for folder in (args.layout, args.signoff, args.out):
             checkout_name(folder)
+        _, args.period, period_line = power_ratio.read_grade(args.design, args.sdc, args.grade)
+        print(period_line)
         netlist = need(os.path.join(args.layout, "6_final.v"), "netlist")
         def_file = need(os.path.join(args.layout, "6_final.def"), "layout")
         spefs = {corner: corner_spef(args.signoff, corner) for corner in CORNERS}
-        signoff = signoff_figures(args.signoff, def_file)
+        signoff = signoff_figures(args.signoff, def_file, [args.design, args.sdc])
         supply = supply_run(args.signoff, supply_pads(def_file))
         commit = commit_of(["scripts/power_report.py", "scripts/power_breakdown.py", "scripts/power_breakdown.tcl",
                             "scripts/power_ratio.py", "scripts/power_ratio_tb.sv", "scripts/gated_share.py",
-                            "constraints/func.sdc", "flow/settings.tcl"])
+                            checkout_name(args.design), checkout_name(args.sdc), "flow/settings.tcl"])
 
         # typical corner, with the simulation
         typ_dir, result, logs = run_breakdown(args, netlist, def_file, spefs["typ"])
@@ -502,8 +515,8 @@ def main():
                 if os.path.exists(vcd):
                     os.remove(vcd)
 
-        ratios = {corner: {window: power[corner][window]["cells"] / power[corner]["full"]["cells"] for window in LIMITS}
-                  for corner in CORNERS}
+        ratios = {corner: {window: power[corner][window]["cells"] / power[corner]["full"]["cells"]
+                           for window in RATIO_WINDOWS} for corner in CORNERS}
         gated = gated_share(args, netlist)
 
         difference = power["typ"]["full"]["cells"] / signoff["cells_mw"] - 1
@@ -514,22 +527,26 @@ def main():
         print(f"power report: FAIL ({error})")
         return 1
 
-    inputs = [("netlist", netlist), ("layout", def_file)] + \
+    inputs = [("design file", args.design), ("constraints", args.sdc), ("netlist", netlist), ("layout", def_file)] + \
              [(f"parasitics, {CORNER_TITLES[corner]}", spefs[corner]) for corner in CORNERS] + \
              [("sign-off report", os.path.join(args.signoff, "report.json"))]
     inputs = [(key, checkout_name(value)) for key, value in inputs]
-    write_doc(args.doc, args.run, commit, inputs, windows, power, ratios, gated, supply, signoff, annotation, split,
-              args.split_tolerance, spares)
+    write_doc(args.doc, args.run, commit, args.grade, args.period, inputs, windows, power, ratios, gated, supply,
+              signoff, annotation, split, args.split_tolerance, spares)
 
-    print(f"run {args.run}, commit {commit}")
+    print(f"run {args.run}, commit {commit}, {period_line}")
     print(f"{'corner':6s} {'window':9s} {'clock':>8s} {'regs':>8s} {'logic':>8s} {'cells':>8s} {'sram':>8s} {'pads':>8s}")
     for corner in CORNERS:
         for window in ORDER:
             item = power[corner][window]
             print(f"{corner:6s} {window:9s} " + " ".join(f"{item[key]:8.3f}" for key in
                                                          ("clock", "registers", "logic", "cells", "sram", "pads")))
-    for window, limit in LIMITS.items():
-        print(f"{window} / full at typ {100 * ratios['typ'][window]:.2f}% (limit {100 * limit:.0f}%)")
+    for corner in CORNERS:
+        for window in RATIO_WINDOWS:
+            print(f"{window} / full at {corner} {100 * ratios[corner][window]:.2f}%")
+        _, checks = power_ratio.ratio_checks({window: power[corner][window]["cells"] for window in WINDOWS}, corner)
+        for name, value, limit, passed in checks:
+            print(f"{name} at {corner} {100 * value:.3f}% (limit {limit}): {'met' if passed else 'missed'}")
     for window in ORDER:
         print(f"spares at typ {window:9s} {spares[window]['cells']} cells, leakage {1e3 * spares[window]['leakage']:.3f} uW, "
               f"total {1e3 * spares[window]['total']:.3f} uW")

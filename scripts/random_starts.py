@@ -119,6 +119,9 @@ def simulate(run, simulator, random_start, rtl, period, out, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="released, gating and reset bench runs from random start states")
+    parser.add_argument("--design", required=True, help="the grade's design file, with the bench and the clk period")
+    parser.add_argument("--config", required=True, help="the grade's sign-off configuration, with the extra benches")
+    parser.add_argument("--grade", help="name of the grade, for the output")
     parser.add_argument("--seeds", default="1,2,3")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -132,10 +135,19 @@ def main():
         print("random-starts: SIM_RUN_ONE and SIM_RANDOM_START must come from make (tools/tools.mk)")
         return 1
 
-    design = json.loads((ROOT / "design.json").read_text())
-    with open(ROOT / "signoff/churubusco.toml", "rb") as handle:
-        config = tomllib.load(handle)
-    period = design["clocks"][0]["period_ns"]
+    try:
+        design = json.loads((ROOT / args.design).read_text())
+        with open(ROOT / args.config, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, ValueError) as error:
+        print("random-starts: %s" % error)
+        return 1
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1:
+        print("random-starts: %s gives no single clk period" % args.design)
+        return 1
+    period = periods[0]
+    print("clk period %g ns (%s)" % (period, "grade " + args.grade if args.grade else args.design))
     seeds = [int(seed) for seed in args.seeds.split(",")]
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
@@ -144,7 +156,7 @@ def main():
     todo = list(runs(design, config, seeds, misses))
     for top in ("gating_tb", "reset_tb"):
         if not any(run["bench"] == top for run in todo):
-            print("random-starts: no %s bench in signoff/churubusco.toml" % top)
+            print("random-starts: no %s bench in %s" % (top, args.config))
             return 1
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda run: simulate(run, simulator, random_start, design["files"], period, out, args.timeout), todo))
