@@ -1,10 +1,11 @@
-VIEWS_DIR ?= build/views
-SIGNOFF_PARASITICS ?= build/signoff/churubusco/parasitics
+VIEWS_DIR ?= build/views$(GRADE_SUFFIX)
+SIGNOFF_PARASITICS ?= $(GRADE_SIGNOFF)/parasitics
 VIEW_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_GRADE=$(GRADE) VIEW_FUNC_SDC=$(GRADE_SDC) \
+	VIEW_SHIFT_SDC=$(GRADE_SHIFT_SDC)
 
 # kit Liberty of each corner
 # The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner.
@@ -23,15 +24,16 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spe
 
 # The views take the layout as it stands. Its files are hashed, not named as prerequisites, so that
 # make never reruns a layout stage or the GDS merge of a signed-off database to bring it up to date.
-VIEW_INPUTS = $(LAYOUT_DIR)/6_final.odb $(FINAL_GDS) $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/views_timing.tcl \
+VIEW_INPUTS = $(LAYOUT_DIR)/6_final.odb $(FINAL_GDS) $(GRADE_SDC) $(GRADE_SHIFT_SDC) flow/settings.tcl flow/views.tcl flow/views_timing.tcl \
 	$(wildcard $(SIGNOFF_PARASITICS)/*.spef)
 
 .PHONY: views views-check pinout
 
 views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_SPEFS)
 	@grep -h '^parasitics' $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(corner).log)
+	@grep -h '^[a-z]*: clk period' $(VIEWS_DIR)/views.log | sed 's|^|$(VIEWS_DIR) |'
 
-$(VIEWS_DIR)/inputs.sha256: FORCE
+$(VIEWS_DIR)/inputs.sha256: grade-files FORCE
 	@for file in $(VIEW_INPUTS); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	@sha256sum $(VIEW_INPUTS) | sha256sum > $@.next
@@ -61,7 +63,7 @@ $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(VIEWS_DIR)/input
 		>> $(VIEWS_DIR)/timing_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$(1).log; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' $(VIEWS_DIR)/timing_$(1).log; then \
 		echo "views: a constraint matches nothing"; exit 1; fi
-	@grep -E '^worst slack' $(VIEWS_DIR)/timing_$(1).log | sed 's/^/$(1): /'
+	@grep -E '^(clk period|worst slack)' $(VIEWS_DIR)/timing_$(1).log | sed 's/^/$(1): /'
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
@@ -160,7 +162,7 @@ foreach lib {$(call view_libs,slow_1p08V_125C)} {
 read_verilog $(VIEWS_DIR)/$(TOP).v
 link_design $(TOP)
 read_sdc $(VIEWS_DIR)/$(TOP)_$(1).sdc
-puts "result sdc $(1): clocks [lsort [lmap clock [all_clocks] {get_name $$clock}]]"
+puts "result sdc $(1): clocks [lsort [lmap clock [all_clocks] {get_name $$clock}]], clk period [format %g [get_property [get_clocks clk] period]] ns"
 endef
 
 define view_check_gds

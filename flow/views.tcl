@@ -13,13 +13,25 @@ set physical_cells [list $bond_pad $corner_cell {*}$io_fillers sg13g2_fill_8 sg1
 write_verilog -remove_cells $physical_cells $views_dir/$design.v
 write_verilog -include_pwr_gnd -remove_cells $physical_cells $views_dir/${design}_pg.v
 
-# constraints of each mode
+# constraints of each mode, headed by the grade and the mode's clk period
 # The clock tree is built, so every clock is written as propagated.
+set grade $::env(VIEW_GRADE)
+set mode_sdc [dict create func $::env(VIEW_FUNC_SDC) shift $::env(VIEW_SHIFT_SDC)]
 foreach mode {func shift} {
     set_mode $mode
-    read_sdc constraints/$mode.sdc
+    read_sdc [dict get $mode_sdc $mode]
     set_propagated_clock [all_clocks]
-    write_sdc -digits 4 $views_dir/${design}_$mode.sdc
+    set sdc $views_dir/${design}_$mode.sdc
+    write_sdc -digits 4 $sdc
+    set period [format %g [get_property [get_clocks clk] period]]
+    puts "$mode: clk period $period ns (grade $grade)"
+    set stream [open $sdc]
+    set written [read $stream]
+    close $stream
+    set stream [open $sdc w]
+    puts $stream "# clk period $period ns (grade $grade, $mode mode), from [dict get $mode_sdc $mode]"
+    puts -nonewline $stream $written
+    close $stream
 }
 
 # abstract

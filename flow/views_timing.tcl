@@ -10,8 +10,10 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $layout_dir/6_final.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(VIEW_FUNC_SDC)
 set_propagated_clock [all_clocks]
+set period [format %g [get_property [get_clocks clk] period]]
+puts "clk period $period ns (grade $::env(VIEW_GRADE))"
 
 # parasitics
 # Sign-off's SPEF for the corner is copied in ahead of this session when it exists. Otherwise the router
@@ -34,4 +36,14 @@ read_spef $spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set lib $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $lib
+
+# the grade and its clk period ahead of the library group
+set stream [open $lib]
+set written [read $stream]
+close $stream
+set stream [open $lib w]
+puts $stream "/* clk period $period ns (grade $::env(VIEW_GRADE)), from $::env(VIEW_FUNC_SDC) */"
+puts -nonewline $stream $written
+close $stream
