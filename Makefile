@@ -170,23 +170,44 @@ FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 # hand-off views and the pinout
 -include flow/views.mk
 
-# full sign-off and the project's own checks beside it
+# full sign-off of every grade on the one layout, and the project's own checks and views of each
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_ARGS ?=
 signoff:
 	@if [ ! -f flow/backend.mk ]; then echo "signoff: the layout flow has no routing yet, so there is nothing to sign off"; exit 1; fi
 	$(MAKE) --no-print-directory $(ROUTED_DEF) $(FINAL_GDS)
-	status=0; signoff run $(CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_GRADES) $(addprefix signoff-run-,$(GRADES)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; exit $$status
+	for grade in $(GRADES); do $(MAKE) --no-print-directory views GRADE=$$grade || status=1; done; exit $$status
 
-CHECKS := xcheck scan-shift gated-share power-ratio current-density netlist-benches
+# The grades' runs go side by side, each with its share of SIGNOFF_JOBS. With --record they go one after
+# the other at full width, because each run rewrites runs/signoff.csv.
+signoff_threads = $(patsubst -j%,%,$(lastword $(SIGNOFF_JOBS)))
+signoff_share = $(shell echo $$(( ($(signoff_threads) + $(words $(GRADES)) - 1) / $(words $(GRADES)) )))
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+SIGNOFF_GRADES = -j 1
+else
+SIGNOFF_GRADES = -j $(words $(GRADES)) --output-sync=target SIGNOFF_RUN_JOBS="-j $(signoff_share)"
+endif
+
+# one grade's whole sign-off into its default folder (make signoff-run-150)
+SIGNOFF_RUN_JOBS ?= $(SIGNOFF_JOBS)
+signoff-run-%:
+	signoff run signoff/$(TOP)$(call grade_suffix,$*).toml $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+
+COMMON_CHECKS := xcheck scan-shift gated-share
+GRADE_CHECKS := power-ratio current-density netlist-benches
 export SIM_RUN SIM_RUN_ONE SIM_RANDOM_START
 
+# the checks that no grade changes once, the others once per grade (GRADES=150 for one)
 checks:
-	@failed=0; for check in $(CHECKS); do \
+	@failed=0; for check in $(COMMON_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check; then echo "passed $$check"; else echo "failed $$check"; failed=$$((failed + 1)); fi; \
-	done; [ $$failed -eq 0 ]
+	done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check GRADE=$$grade; then echo "passed $$check (grade $$grade)"; \
+		else echo "failed $$check (grade $$grade)"; failed=$$((failed + 1)); fi; \
+	done; done; [ $$failed -eq 0 ]
 
 xcheck:
 	scripts/xcheck.sh
