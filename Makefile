@@ -47,7 +47,7 @@ ROUTED_DEF := $(LAYOUT_DIR)/6_final.def
 # the layout flow's own targets (floorplan, place-global, place and later stages)
 -include flow/flow.mk
 
-.PHONY: all synth equiv bench early documents floorplan-check floorplan-check-fault scan-shift-placed ci ci-steps grade-files signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
+.PHONY: all synth equiv bench bench-150 early early-150 documents floorplan-check floorplan-check-fault scan-shift-placed ci ci-steps grade-files grade-fault signoff checks xcheck scan-shift gated-share power-ratio power-stage current-density power-report mutant-proofs model test wake-compare random-starts netlist-benches clean FORCE
 all: synth
 
 # a stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates
@@ -119,6 +119,31 @@ $(EARLY_OUT).passed: $(EARLY_OUT).sha256
 
 early: $(EARLY_OUT).passed
 
+# the 150 MHz grade's configuration on the sources (lock, design and bench) and on the placed layout
+CONFIG_150 := signoff/$(TOP)_150.toml
+LIMITS_150 := signoff/$(TOP)_150.limits.toml
+SDC_FILES_150 := constraints/func_150.sdc constraints/shift_150.sdc
+BENCH_150_OUT := build/signoff/bench_150
+EARLY_150_OUT := build/signoff/early_150
+
+$(BENCH_150_OUT).sha256: $(CONFIG_150) $(LIMITS_150) design_150.json $(RTL_FILES) $(BENCH_INPUTS) FORCE
+	$(call stamp,$(shell signoff --version))
+
+$(BENCH_150_OUT).passed: $(BENCH_150_OUT).sha256
+	signoff run $(CONFIG_150) --only lock,design,bench --out $(BENCH_150_OUT) $(BENCH_JOBS)
+	touch $@
+
+bench-150: $(BENCH_150_OUT).passed
+
+$(EARLY_150_OUT).sha256: $(EARLY_INPUT) $(CONFIG_150) $(LIMITS_150) design_150.json $(SDC_FILES_150) FORCE
+	$(call stamp,$(shell signoff --version))
+
+$(EARLY_150_OUT).passed: $(EARLY_150_OUT).sha256
+	signoff run $(CONFIG_150) --early $(EARLY_INPUT) --out $(EARLY_150_OUT) $(SIGNOFF_JOBS)
+	touch $@
+
+early-150: $(EARLY_150_OUT).passed
+
 # floorplan and scan targets on the placed layout
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -142,6 +167,28 @@ grade-files:
 	@missing=""; for file in $(GRADE_FILES); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "grade $(GRADE): missing$$missing"; exit 1; fi
 
+# the grade's checks asked for a grade without files, which each must refuse and name, and the power
+# check given one grade's design file with the other grade's constraints
+FAULT_GRADE := 160
+FAULT_GRADE_TARGETS := power-ratio power-stage power-report current-density netlist-benches views test random-starts
+FAULT_GRADE_DIR := build/checks/grade_$(FAULT_GRADE)
+
+grade-fault:
+	@mkdir -p $(FAULT_GRADE_DIR)
+	@for target in $(FAULT_GRADE_TARGETS); do \
+		log=$(FAULT_GRADE_DIR)/$$target.log; \
+		if $(MAKE) --no-print-directory $$target GRADE=$(FAULT_GRADE) STAGE=4_cts LAYOUT_RUN=fault > $$log 2>&1; then \
+			echo "grade-fault: make $$target GRADE=$(FAULT_GRADE) passed"; exit 1; fi; \
+		grep -q '^grade $(FAULT_GRADE): missing design_$(FAULT_GRADE).json' $$log \
+			|| { echo "grade-fault: make $$target GRADE=$(FAULT_GRADE) did not name design_$(FAULT_GRADE).json ($$log)"; exit 1; }; \
+		echo "make $$target GRADE=$(FAULT_GRADE): $$(grep -m1 '^grade $(FAULT_GRADE): missing' $$log)"; \
+	done
+	@if python3 scripts/power_ratio.py $(FINAL_NETLIST) --design design.json --sdc constraints/func_150.sdc \
+		--def $(ROUTED_DEF) --no-signoff --out $(FAULT_GRADE_DIR)/power > $(FAULT_GRADE_DIR)/mixed.log 2>&1; then \
+		echo "grade-fault: the power check passed with design.json and constraints/func_150.sdc"; exit 1; fi
+	@grep 'not one grade' $(FAULT_GRADE_DIR)/mixed.log \
+		|| { echo "grade-fault: the power check failed for another reason ($(FAULT_GRADE_DIR)/mixed.log)"; exit 1; }
+
 # documents name files relative to the checkout
 documents:
 	python3 scripts/check_documents.py
@@ -151,7 +198,8 @@ scan-shift-placed: $(PLACED_NETLIST)
 	python3 scripts/scan_shift.py $(PLACED_NETLIST)
 
 # continuous integration, one step at a time
-CI_STEPS := documents synth bench place equiv early floorplan-check floorplan-check-fault scan-shift-placed xcheck
+CI_STEPS := documents synth bench bench-150 place equiv early early-150 floorplan-check floorplan-check-fault grade-fault \
+	scan-shift-placed xcheck
 
 ci-steps:
 	@echo $(CI_STEPS)
