@@ -148,10 +148,13 @@ early-150: $(EARLY_150_OUT).passed
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-# the same check on a copy of the placed layout without one spare island, which it must fail and name
+# the same check on a copy of the placed layout without one spare island, which it must fail and name,
 FAULT_REGION := channel_y
 FAULT_ISLAND := 3
 FAULT_DEF := build/checks/3_place_without_$(FAULT_REGION)_$(FAULT_ISLAND).def
+# and on a copy with one capture register moved 60 um into the core, away from its pad
+CAPTURE_FAULT_CELL := u_core.u_capture_ref.sample\[3\]$$_DFF_PN0_
+CAPTURE_FAULT_DEF := build/checks/3_place_capture_moved.def
 
 floorplan-check-fault: $(PLACED_DEF)
 	@mkdir -p $(dir $(FAULT_DEF))
@@ -161,6 +164,11 @@ floorplan-check-fault: $(PLACED_DEF)
 	@grep 'FAIL: spares' $(FAULT_DEF:.def=.log) || { echo "floorplan-check-fault: no spare check failed"; exit 1; }
 	@grep -q 'FAIL: spares: $(FAULT_REGION) has' $(FAULT_DEF:.def=.log) \
 		|| { echo "floorplan-check-fault: the failure does not name region $(FAULT_REGION)"; exit 1; }
+	python3 scripts/move_cell.py $(PLACED_DEF) $(CAPTURE_FAULT_DEF) '$(CAPTURE_FAULT_CELL)' 0 60
+	@if python3 scripts/check_floorplan.py $(CAPTURE_FAULT_DEF) > $(CAPTURE_FAULT_DEF:.def=.log); then \
+		echo "floorplan-check-fault: the check passed with a capture register 60 um from its place"; exit 1; fi
+	@grep -F 'FAIL: captures: $(CAPTURE_FAULT_CELL)' $(CAPTURE_FAULT_DEF:.def=.log) \
+		|| { echo "floorplan-check-fault: the failure does not name the moved capture register"; exit 1; }
 
 # a grade's own files, which every check of the grade needs
 grade-files:
