@@ -22,6 +22,7 @@ module reset_tb;
 
     // from the chip select fall to the last sclk rise of a one-word frame
     localparam realtime WORD_FRAME_NS = 3150.0;
+    localparam realtime SCLK_GUARD_NS = 0.5;
 
     // clocks and pins, every one driven from time zero
     realtime period_ns = 7.2727;
@@ -1237,7 +1238,9 @@ module reset_tb;
 
     // Start of the next one-word frame whose write takes effect at the n-th clk rise after its last
     // sclk rise, with that edge nearest the middle of the phase bin given. The edge keeps 0.05 ns
-    // from every sample_clk rise, where the synchronizer's choice would be a race.
+    // from every sample_clk rise, where the synchronizer's choice would be a race, and the last sclk
+    // rise keeps SCLK_GUARD_NS from every clk rise for the same reason. At 6.6667 ns three clk periods
+    // fall within 2 ps of the frame's 0.25 ns grid, and an sclk rise then met a clk rise.
     function automatic realtime aimed_frame(input int n, input int bin);
         realtime earliest = $realtime > u_spi.last_deselect + SELECT_GAP_NS + 1.0 ?
                             $realtime : u_spi.last_deselect + SELECT_GAP_NS + 1.0;
@@ -1246,8 +1249,12 @@ module reset_tb;
         realtime best_miss = 10.0;
         realtime phase;
         realtime miss;
+        realtime edge_to_clk;
 
         for (int i = 0; i < 400; i++) begin
+            edge_to_clk = clk_rise_after(slot + 0.25 * i + WORD_FRAME_NS, 1) - (slot + 0.25 * i + WORD_FRAME_NS);
+            if (edge_to_clk < SCLK_GUARD_NS || edge_to_clk > clk_period - SCLK_GUARD_NS)
+                continue;
             phase = phase_of(clk_rise_after(slot + 0.25 * i + WORD_FRAME_NS, n));
             miss = phase > bin + 0.5 ? phase - bin - 0.5 : bin + 0.5 - phase;
             if (phase > 0.05 && phase < 9.95 && miss < best_miss) begin
