@@ -236,15 +236,11 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory views GRADE=$$grade || status=1; done; exit $$status
 
-# The grades' runs go side by side, each with its share of SIGNOFF_JOBS. With --record they go one after
-# the other at full width, because each run rewrites runs/signoff.csv.
+# The grades' runs go side by side, each with its share of SIGNOFF_JOBS. With --record each run reads
+# runs/signoff.csv when it writes its own rows at the end, and keeps the other configuration's rows.
 signoff_threads = $(patsubst -j%,%,$(lastword $(SIGNOFF_JOBS)))
 signoff_share = $(shell echo $$(( ($(signoff_threads) + $(words $(GRADES)) - 1) / $(words $(GRADES)) )))
-ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
-SIGNOFF_GRADES = -j 1
-else
 SIGNOFF_GRADES = -j $(words $(GRADES)) --output-sync=target SIGNOFF_RUN_JOBS="-j $(signoff_share)"
-endif
 
 # one grade's whole sign-off into its default folder (make signoff-run-150)
 SIGNOFF_RUN_JOBS ?= $(SIGNOFF_JOBS)
