@@ -31,28 +31,27 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of release run r7, with ``clk`` at 137.5 MHz. The currents are
-estimates, because they include the SRAMs, whose Liberty holds only a scalar energy per access.
+The figures below are those of release run r8, in each grade. The currents are estimates, because
+they include the SRAMs, whose Liberty holds only a scalar energy per access.
 
-================================================ ================================ ========================
-quantity                                         value                            source
-================================================ ================================ ========================
-VDD current, full load, typical corner           25.5 mA                          power report, r7
-VDD current, full load, slow and fast corners    23.8 mA and 29.3 mA              power report, r7
-VDD current, idle, typical corner                1.4 mA                           power report, r7
-current fed into VDD and into VSS                25.6 mA (30.7 mW at 1.2 V)       sign-off IR analysis, r7
-static IR drop                                   2.30 mV on VDD, 2.21 mV on VSS   sign-off IR analysis, r7
-largest current in one grid segment              4.43 mA on VDD, 5.56 mA on VSS   sign-off IR analysis, r7
-worst current density against the DC limits      22.6% (VDD, Via1)                own check on the same
-                                                                                  currents, r7
-================================================ ================================ ========================
+================================================ ========================= ========================= ==========================
+quantity                                         137.5 MHz grade           150 MHz grade             source
+================================================ ========================= ========================= ==========================
+VDD current, full load, typical corner           26.1 mA                   26.4 mA                   power reports, r8
+VDD current, full load, slow and fast corners    24.4 mA and 30.0 mA       24.7 mA and 30.4 mA       power reports, r8
+VDD current, idle, typical corner                1.4 mA                    1.5 mA                    power reports, r8
+current fed into VDD and into VSS, at 1.2 V      26.2 mA (31.4 mW)         26.5 mA (31.8 mW)         sign-off IR analysis, r8
+static IR drop, VDD and VSS                      2.25 mV and 2.07 mV       2.31 mV and 2.14 mV       sign-off IR analysis, r8
+largest current in one grid segment, VDD and VSS 4.59 mA and 5.82 mA       4.65 mA and 5.90 mA       sign-off IR analysis, r8
+worst current density against the DC limits      26.4% (VDD, Metal1)       26.8% (VDD, Metal1)       own check on the same
+                                                                                                     currents, r8
+================================================ ========================= ========================= ==========================
 
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
 pads' own power, and feeds each net from its six pads on TopMetal2. The current-density check reads
 the current of every grid segment of that analysis against the DC limits of the technology LEF. The
-pads and the core ring were sized for 260 mA per net, about nine times the fast-corner figure. At
-150 MHz the power of the ``clk`` domain grows at most in proportion to the frequency, by 9%, which
-stays well inside that room. The IR analysis does not cover IOVDD and IOVSS.
+pads and the core ring were sized for 260 mA per net, about nine times the fast-corner figure of
+either grade. The IR analysis does not cover IOVDD and IOVSS.
 
 I/O supply
 ----------
@@ -99,7 +98,7 @@ crossing it                        the TopMetal1 and TopMetal2 straps of VDD and
                                    joined by TopVia2 where they cross
 strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
 fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
-Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r7)
+Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r8)
 ================================== ==============================================================
 
 The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
@@ -109,8 +108,8 @@ the margin between the I/O row and the core edge.
 
 The kit's density rule asks for at least 25% Activ in every 800 µm window. Decap cells fill the
 free sites of the rows within 400 µm of the keep-out, so that the windows over it reach the rule
-with the keep-out empty. Sign-off's DRC of release run r7, density included, found no marker. A
-monitor that brings Activ of its own keeps those windows above the rule.
+with the keep-out empty. Sign-off's DRC of release run r8, density included, found no marker in
+either grade's run. A monitor that brings Activ of its own keeps those windows above the rule.
 
 Clocks
 ======
@@ -292,7 +291,7 @@ input. Eight scan inputs on the converter buses and eight scan outputs on ``resu
 serve eight chains, which never mix clock domains.
 
 ===== ============== ================== ==================== ===================
-chain clock          scan input         scan output          registers in r7
+chain clock          scan input         scan output          registers in r8
 ===== ============== ================== ==================== ===================
 0     ``clk``        ``x_sample[0]``    ``result_data[0]``   473
 1     ``clk``        ``x_sample[1]``    ``result_data[1]``   473
@@ -304,13 +303,13 @@ chain clock          scan input         scan output          registers in r7
 7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   513
 ===== ============== ================== ==================== ===================
 
-The counts are the registers of each chain in the routed netlist of release run r7, as the
+The counts are the registers of each chain in the routed netlist of release run r8, as the
 project's scan shift simulation traced them. Each ``clk`` chain holds one register on the falling
 edge, which shifts first: a head register beside the scan input pad on chains 0, 1, 2, 4, 5 and 6,
 and the divider of ``result_clk`` on chain 3. A bit passes that register and the next one in the
 same cycle, so a pattern returns after one cycle less than the register count: 472 cycles on
 chains 0 to 5, 473 on chain 6 and 513 on chain 7. The simulation shifted a pattern through every
-chain of r7 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
+chain of r8 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
 A hop of more than 100 µm between neighbours in a chain, and the hop from ``y_sample[0]`` to
 the ``result_clk`` divider at the head of chain 3, starts with an AND gate that the scan enable
@@ -331,14 +330,14 @@ markers, unused sample bits      low
 
 The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
 rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
-Sign-off of release run r7 met the shift mode at every corner, with 2.765 ns of setup between
-registers and 0.837 ns at the ``result_clk`` output (slow), 0.090 ns of hold (fast) and 1.112 ns
-of removal (typical) at the worst ends.
+Sign-off of release run r8 met the shift mode at every corner in both grades, with 2.859 ns of
+setup between registers and 0.732 ns at the ``result_clk`` output (slow), 0.054 ns of hold (fast)
+and 0.913 ns of removal (slow) at the worst ends.
 
 Spare cells
 ===========
 
-The layout holds 41 islands of spare cells for metal-only changes, 697 cells in all. Every island
+The layout holds 50 islands of spare cells for metal-only changes, 850 cells in all. Every island
 has the same mix: ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``,
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and one ``sg13g2_dfrbpq_1``, with three
@@ -348,28 +347,31 @@ the Churubusco-BPM specification, section Floorplan, Spare cells.
 ================= ========================== ======= ==================================================
 region            name prefix                islands centres (x, y), µm from the die's corner
 ================= ========================== ======= ==================================================
-X tile            ``spare_channel_x_N``      7       (475, 1294), (467, 1443), (710, 1288),
-                                                     (699, 1447), (970, 1289), (954, 1455),
-                                                     (1160, 1428)
-Y tile            ``spare_channel_y_N``      10      (1233, 1974), (1282, 2122), (1457, 1802),
-                                                     (1430, 1957), (1466, 2134), (1738, 1816),
-                                                     (1736, 1979), (1717, 2128), (1901, 1826),
-                                                     (1921, 1966)
-reference tile    ``spare_channel_ref_N``    8       (1041, 728), (1269, 560), (1220, 730),
-                                                     (1470, 539), (1473, 691), (1413, 885),
-                                                     (1662, 541), (1685, 704)
-record packer     ``spare_record_packer_N``  2       (1484, 1234), (1421, 1428)
-results buffer    ``spare_results_buffer_N`` 2       (1725, 1265), (1972, 1267)
-result port pads  ``spare_result_pads_N``    5       (1717, 1503), (2296, 1019), (2291, 1333),
-                                                     (2297, 1737), (2295, 2050)
-result port       ``spare_result_port_N``    1       (1729, 1401)
-SPI and control   ``spare_spi_control_N``    3       (1300, 1241), (1423, 1237), (1482, 1389)
-X capture         ``spare_capture_x_N``      1       (623, 1567)
-Y capture         ``spare_capture_y_N``      1       (1563, 2175)
-reference capture ``spare_capture_ref_N``    1       (1220, 505)
+X tile            ``spare_channel_x_N``      7       (509, 1304), (488, 1459), (756, 1248),
+                                                     (703, 1530), (1006, 1264), (923, 1521),
+                                                     (1144, 1468)
+Y tile            ``spare_channel_y_N``      10      (1319, 1855), (1342, 1987), (1348, 2153),
+                                                     (1429, 1626), (1510, 1870), (1550, 2110),
+                                                     (1842, 1788), (1713, 1966), (1760, 2133),
+                                                     (1963, 2012)
+reference tile    ``spare_channel_ref_N``    8       (1057, 787), (1141, 561), (1241, 770),
+                                                     (1420, 857), (1435, 651), (1455, 1227),
+                                                     (1741, 642), (1670, 840)
+record packer     ``spare_record_packer_N``  2       (1612, 1248), (1541, 1415)
+results buffer    ``spare_results_buffer_N`` 2       (1622, 1287), (1982, 1257)
+result port pads  ``spare_result_pads_N``    5       (1740, 1455), (2291, 939), (2291, 1251),
+                                                     (2297, 1657), (2295, 2049)
+result port       ``spare_result_port_N``    1       (1754, 1385)
+SPI and control   ``spare_spi_control_N``    3       (1356, 1270), (1504, 1182), (1604, 1432)
+X capture         ``spare_capture_x_N``      4       (364, 661), (365, 1042), (364, 1603),
+                                                     (365, 1896)
+Y capture         ``spare_capture_y_N``      4       (1035, 2299), (1466, 2173), (1795, 2172),
+                                                     (2042, 2297)
+reference capture ``spare_capture_ref_N``    4       (598, 361), (921, 360), (1318, 487),
+                                                     (1642, 488)
 ================= ========================== ======= ==================================================
 
-The centres are those of release run r7. A cell's name gives its island and kind, for example
+The centres are those of release run r8. A cell's name gives its island and kind, for example
 ``spare_channel_x_3_04_nand2_1``, and the island's ties are ``spare_channel_x_3_tie_low_0`` to
 ``_2`` and ``spare_channel_x_3_tie_high_0``.
 

@@ -1,6 +1,6 @@
-===========================
-Churubusco-BPM power report
-===========================
+============================================
+Churubusco-BPM power report, 137.5 MHz grade
+============================================
 
 The Churubusco-BPM draws its core power from VDD, which feeds the standard cells and the seven
 SRAMs, and its pad power from the I/O ring. Power is saved by stopping clocks alone: fine clock
@@ -8,9 +8,10 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r7, taken in the three windows of the workload run at the slow,
-typical and fast corners. This file is written by ``scripts/power_report.py`` from the layout
-folder, its sign-off folder and the run name, and this version was written at commit 062a869. It is
+The figures are those of layout run r8 with clk at a period of 7.2727 ns, taken in the three windows
+of the workload run at the slow, typical and fast corners. This file is written by
+``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the
+grade's design file and constraints, and this version was written at commit 04dcf84. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -21,6 +22,8 @@ sign-off extraction of that corner and the kit's Liberty of that corner for cell
 =================== ============================================================
 input               file
 =================== ============================================================
+design file         ``design.json``
+constraints         ``constraints/func.sdc``
 netlist             ``build/layout/6_final.v``
 layout              ``build/layout/6_final.def``
 parasitics, slow    ``build/signoff/churubusco/parasitics/slow_1p08V_125C.spef``
@@ -55,18 +58,18 @@ inverters, clock gates and the clock mux, the registers hold the flip-flops with
 of their clock pins, and the logic holds every other standard cell. Each cell's power contains the
 switching of the net that it drives. The timer counts a cell in the clock tree when every output of
 it carries a clock, which holds for cells without an output as well, so the clock tree row also
-contains the leakage of the decap, antenna and fill cells (0.014 mW at the typical corner).
+contains the leakage of the decap, antenna and fill cells (0.015 mW at the typical corner).
 
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       0.969 3.455         3.382         4.589
-registers        0.486 4.464         4.458         6.360
-logic            0.262 3.149         3.139         4.641
-standard cells   1.717 11.068        10.979        15.589
+clock tree       1.037 3.794         3.823         5.205
+registers        0.492 4.475         4.463         6.391
+logic            0.192 3.241         3.193         4.714
+standard cells   1.722 11.509        11.479        16.310
 SRAMs (estimate) 0.001 10.035        10.035        14.965
-pads             5.078 12.161        11.650        13.248
-total (estimate) 6.796 33.264        32.663        43.802
+pads             5.018 12.098        11.586        13.185
+total (estimate) 6.742 33.642        33.100        44.460
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -77,35 +80,46 @@ standard-cell power. In every run at least 99.95% of the pins took their activit
 Spare cells
 ===========
 
-The 697 spare cells are tied off and switch in no window, so they draw leakage alone. Their power
+The 850 spare cells are tied off and switch in no window, so they draw leakage alone. Their power
 was summed cell by cell at the typical corner, and it is counted in the standard-cell rows above
 (the flip-flops with the registers, the gates and tie cells with the logic).
 
 ============= ================= =============== =======================
 window        spare leakage, uW spare total, uW share of standard cells
 ============= ================= =============== =======================
-idle          0.10              0.10            0.006%
-Y channel off 0.10              0.10            0.001%
-X channel off 0.10              0.10            0.001%
-full load     0.10              0.10            0.001%
+idle          0.12              0.12            0.007%
+Y channel off 0.12              0.12            0.001%
+X channel off 0.12              0.12            0.001%
+full load     0.12              0.12            0.001%
 ============= ================= =============== =======================
 
 Ratios
 ======
 
-The limits apply to standard-cell power at the typical corner. The other corners are given for
-comparison.
+The limits apply to standard-cell power. One channel off is the worse of the two dipole channels.
 
-============================ =========== ====== ======= ====== ======
-ratio                        limit       slow   typical fast   result
-============================ =========== ====== ======= ====== ======
-idle over full load          15% or less 11.23% 11.01%  10.97% met
-Y channel off over full load 72% or less 71.06% 71.00%  70.96% met
-X channel off over full load 72% or less 70.55% 70.43%  70.34% met
-============================ =========== ====== ======= ====== ======
+============================ ====== ======= ======
+ratio                        slow   typical fast
+============================ ====== ======= ======
+idle over full load          10.79% 10.56%  10.49%
+Y channel off over full load 70.64% 70.57%  70.54%
+X channel off over full load 70.46% 70.38%  70.34%
+============================ ====== ======= ======
+
+==================== ======= ============= ======= ======
+ratio                corner  limit         value   result
+==================== ======= ============= ======= ======
+idle                 slow    at most 15.0% 10.792% met
+channel off, Y binds slow    under 72.0%   70.639% met
+idle                 typical at most 15.0% 10.556% met
+channel off, Y binds typical under 72.0%   70.566% met
+channel off, Y binds typical at most 71.0% 70.566% met
+idle                 fast    at most 15.0% 10.494% met
+channel off, Y binds fast    under 72.0%   70.538% met
+==================== ======= ============= ======= ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-71.00% of full load at the typical corner.
+70.57% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -120,49 +134,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.812 0.969   1.160
-registers        0.419 0.486   0.582
-logic            0.225 0.262   0.334
-standard cells   1.456 1.717   2.076
+clock tree       0.869 1.037   1.239
+registers        0.424 0.492   0.589
+logic            0.171 0.192   0.247
+standard cells   1.464 1.722   2.076
 SRAMs (estimate) 0.009 0.001   0.003
-pads             4.149 5.078   6.154
-total (estimate) 5.615 6.796   8.233
+pads             4.094 5.018   6.092
+total (estimate) 5.568 6.742   8.171
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        2.825  3.455   4.168
-registers         3.842  4.464   5.359
-logic             2.547  3.149   3.896
-standard cells    9.213  11.068  13.423
+clock tree        3.105  3.794   4.574
+registers         3.857  4.475   5.373
+logic             2.623  3.241   4.006
+standard cells    9.585  11.509  13.953
 SRAMs (estimate)  8.569  10.035  13.291
-pads              9.927  12.161  14.750
-total (estimate)  27.709 33.264  41.464
+pads              9.868  12.098  14.684
+total (estimate)  28.022 33.642  41.928
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        2.769  3.382   4.076
-registers         3.835  4.458   5.352
-logic             2.543  3.139   3.877
-standard cells    9.146  10.979  13.305
+clock tree        3.129  3.823   4.609
+registers         3.845  4.463   5.361
+logic             2.586  3.193   3.944
+standard cells    9.560  11.479  13.914
 SRAMs (estimate)  8.569  10.035  13.290
-pads              9.509  11.650  14.130
-total (estimate)  27.224 32.663  40.725
+pads              9.451  11.586  14.063
+total (estimate)  27.579 33.100  41.267
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       3.744  4.589   5.542
-registers        5.475  6.360   7.636
-logic            3.746  4.641   5.737
-standard cells   12.965 15.589  18.915
+clock tree       4.252  5.205   6.280
+registers        5.511  6.391   7.676
+logic            3.805  4.714   5.826
+standard cells   13.568 16.310  19.782
 SRAMs (estimate) 12.774 14.965  19.815
-pads             10.813 13.248  16.070
-total (estimate) 36.551 43.802  54.800
+pads             10.755 13.185  16.003
+total (estimate) 37.097 44.460  55.599
 ================ ====== ======= ======
 
 Core supply current
@@ -174,20 +188,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 25.738                   23.8                  1.4
-typical 1.20 V 30.555                   25.5                  1.4
-fast    1.32 V 38.730                   29.3                  1.6
+slow    1.08 V 26.342                   24.4                  1.4
+typical 1.20 V 31.275                   26.1                  1.4
+fast    1.32 V 39.597                   30.0                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r7 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r8 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 30.700    25.6        6    2.30           4.43
-VSS 30.700    25.6        6    2.21           5.56
+VDD 31.400    26.2        6    2.25           4.59
+VSS 31.400    26.2        6    2.07           5.82
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -199,9 +213,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   15.716   15.589      -0.8%
+standard cells   16.431   16.310      -0.7%
 SRAMs (estimate) 14.964   14.965      +0.0%
-pads             13.247   13.248      +0.0%
+pads             13.183   13.185      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

@@ -375,9 +375,10 @@ The phasor loop and the record latency are counted in core cycles, and their sch
 Phasor loop and Record latency) are the same in both grades. The bound of 11 cycles on the phasor
 loop is 80.0 ns at 137.5 MHz and 73.3 ns at 150 MHz, so in both grades it fits within the 80 ns
 from a marker to the next window's first fitted sample. In the record latency, the segments up to
-the FIFO write are timed by ``sample_clk`` and take about 9% more core cycles at 150 MHz. This
-brings the total of that section's table to about 19 cycles, within the bound of 20 cycles
-(133.3 ns).
+the FIFO write are timed by ``sample_clk`` and take about 9% more core cycles at 150 MHz, which
+brings the total of that section's table from 18.7 to 18.9 cycles, within the bound of 20 cycles
+(133.3 ns). The workload run of each grade's sign-off measures 14.37 cycles at 137.5 MHz and
+14.36 cycles at 150 MHz (release run r8).
 
 Release run r7 closed the register paths at 137.5 MHz with 0.745 ns of setup slack at the slow
 corner. The period is 0.606 ns shorter at 150 MHz, so about 0.14 ns of that slack would remain
@@ -838,7 +839,10 @@ counted for it.
 The 50 islands hold 850 cells. The floorplan check holds every placed layout to the island count
 of each region, to a share of spare cells of 1% to 2% of the placed standard cells, and to a
 distance of at most 300 µm (Manhattan) from every functional register to a spare of each kind.
-Release 1.5 had 41 islands of 697 cells, 1.57% of the 44,360 standard cells placed before the clock
+In release run r8 they are 1.89% of the 45,036 standard cells placed before the clock tree and
+1.78% of the 47,761 standard cells of the final layout (fill, decap, antenna, pad and macro cells
+left out), and no functional register is more than 219 µm from a spare of any kind. Release 1.5
+had 41 islands of 697 cells, 1.57% of the 44,360 standard cells placed before the clock
 tree and 1.87% of the 37,329 standard cells of its final layout, with no functional register more
 than 287 µm from a spare of any kind.
 
@@ -1009,3 +1013,15 @@ a clean checkout (layout run r7) passed the whole sign-off and its release bars,
 target: idle is 11.0% of full load, one channel off 70.94% with Y disabled and 70.43% with X
 disabled (the power check), at 15.59 mW of full-load standard-cell power, of which the spares'
 leakage is 0.1 µW.
+
+Release 1.6 is the commit that adds ``runs/release_1_6.rst``, whose build inputs are those of commit 04dcf84 and whose
+``runs/signoff.csv`` holds sign-off's records of that build in both grades. It adds the 150 MHz
+grade (section Speed grades) on the same netlist and layout, closed against that grade's
+constraints, holds the capture registers beside their pads (section Capture registers) and keeps
+the RTL, the testbench and the 137.5 MHz grade's constraints and limits of release 1.5. Its build
+from a clean checkout (layout run r8) passed the whole sign-off and the release bars of each
+grade, and meets every target in both: at 150 MHz setup slack is 0.15 ns at the slow corner, the
+``sample_clk`` port skew is 0.145 ns, and one channel off is 70.50% of full load at the typical
+corner (70.58% slow, 70.47% fast) with idle at 10.9%, at 16.73 mW of full-load standard-cell
+power. At 137.5 MHz one channel off is 70.57% (70.64% slow, 70.54% fast) and idle 10.6%, at
+16.31 mW.

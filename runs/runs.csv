@@ -51,3 +51,9 @@ s2,synth,6_final,0.561,0.000,0.059,7,0,,35.36,release_1_5.rst,s1 with one flip-f
 s3,synth,6_final,0.546,0.000,0.053,10,0,,35.36,release_1_5.rst,s2 keeping only the buffers that lead to the marker registers; Y off 71.06% and X off 70.62%; full load 15.690 mW; idle 10.61%
 s4,synth,6_final,0.570,0.000,0.080,0,0,,35.36,release_1_5.rst,islands on free sites after the functional cells are legalized and held; capture-port skew repaired by giving sized-down buffers back their size only where the spread exceeds 0.35 ns (none needed); sign-off parasitics slack clocks electrical power structure and equiv pass (setup 0.745 ns and hold 0.078 ns); Y off 70.94% and X off 70.43%; full load 15.590 mW; idle 11.01%
 r7,synth,6_final,0.570,0.000,0.080,0,0,,35.36,release_1_5.rst,release build of commit 062a869 from a clean clone (spare islands and gated scan hops of s4); SIGNOFF PASS (setup 0.745 ns and hold 0.078 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 11.01% and channel off 70.94% (Y) and 70.43% (X) on sign-off extraction by the power check; full load 15.590 mW; 36632 functional and 697 spare cells
+g1,synth,6_final,0.048,0.000,0.107,24,0,,35.51,release_1_6.rst,synthesis and layout against the 150 MHz constraints with capture registers held in line with their pads walking inward past facing SRAMs (three X bits 790 um in) and islands in the fullest squares; worst placed paths SRAM reads into coef_read_data (0.16 to 0.21 ns); shift-mode result_clk output -0.161 ns on the router's extraction before its change stage; not signed off
+g2,synth,6_final,0.167,0.000,0.052,24,0,,35.49,release_1_6.rst,capture registers at the nearest free place to their pads and islands moved to the centre of the registers they serve (50 islands); sign-off parasitics slack clocks electrical pass in both grades (setup 0.180 ns at 150 MHz and 0.769 ns at 137.5 MHz; hold 0.050 ns) with sample_clk port skew 0.397 ns
+g3,synth,6_final,0.165,0.000,0.084,12,0,,35.49,release_1_6.rst,g2 with the early capture branches buffered up to the latest branch; sample_clk port skew 0.467 ns because sign-off counts it from the mean of all 513 sample_clk registers; setup 0.181 and 0.787 ns; hold 0.085 ns
+g4,synth,6_final,0.159,0.000,0.072,22,0,,35.49,release_1_6.rst,capture branches balanced to the mean of all sample_clk registers by removing ballast buffers or moving branch heads up the tree and buffering early ones; port skew 0.149 ns but sign-off clocks failed on clock-pin slew (183 ps at the X marker register against 150 ps at the typical corner)
+g5,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,g4 with a repeater beside a marker register that ends a long wire; sign-off of both grades passes every check but bench coverage mutants drc and record (setup 0.150 ns at 150 MHz and 0.732 ns at 137.5 MHz; hold 0.054 ns; port skew 0.145 ns); idle 10.57% and 10.86% and Y off 70.51% and 70.53% at the typical corner on sign-off extraction (137.5 and 150 MHz) by the power script of release 1.5
+r8,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,release build of commit 04dcf84 from a clean clone (layout of g5 against the 150 MHz constraints); SIGNOFF PASS in both grades (setup 0.150 ns at 150 MHz and 0.732 ns at 137.5 MHz; hold 0.054 ns; sample_clk port skew 0.145 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 10.56% and 10.85% and channel off 70.57% and 70.50% (Y) at the typical corner and under 70.64% at every corner by the power check (137.5 and 150 MHz); full load 16.310 and 16.731 mW; 50 islands of 850 spare cells
