@@ -1014,7 +1014,7 @@ target: idle is 11.0% of full load, one channel off 70.94% with Y disabled and 7
 disabled (the power check), at 15.59 mW of full-load standard-cell power, of which the spares'
 leakage is 0.1 µW.
 
-Release 1.6 is the commit that adds ``runs/release_1_6.rst``, whose build inputs are those of commit 04dcf84 and whose
+Release 1.6 is commit 9de66c4, whose build inputs are those of commit 04dcf84 and whose
 ``runs/signoff.csv`` holds sign-off's records of that build in both grades. It adds the 150 MHz
 grade (section Speed grades) on the same netlist and layout, closed against that grade's
 constraints, holds the capture registers beside their pads (section Capture registers) and keeps
