@@ -96,6 +96,12 @@ module bpm_core #(
 
   assign test_enable = test_mode | scan_en;
 
+  // The arm bit is set together with arm_start, one clk edge ahead of the arming flush, so the
+  // channels take markers only once arm_start has passed: no marker opens a bunch before the flush.
+  logic channel_armed;
+
+  assign channel_armed = arm & ~arm_start;
+
   // resets and flush
   reset_control u_reset_control (
     .clk           (clk),
@@ -165,7 +171,7 @@ module bpm_core #(
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .enable          (channel_enable[0]),
-    .armed           (arm),
+    .armed           (channel_armed),
     .gain_shift      (gain_shift[0]),
     .fit_length      (fit_length[0]),
     .write_valid     (write_valid),
@@ -201,7 +207,7 @@ module bpm_core #(
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .enable          (channel_enable[1]),
-    .armed           (arm),
+    .armed           (channel_armed),
     .gain_shift      (gain_shift[1]),
     .fit_length      (fit_length[1]),
     .write_valid     (write_valid),
@@ -237,7 +243,7 @@ module bpm_core #(
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .enable          (channel_enable[2]),
-    .armed           (arm),
+    .armed           (channel_armed),
     .gain_shift      (gain_shift[2]),
     .fit_length      (fit_length[2]),
     .write_valid     (write_valid),

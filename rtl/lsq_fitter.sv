@@ -105,16 +105,18 @@ module lsq_fitter #(
     .gated_clk   (product_clk)
   );
 
+  // A flush opens the accumulator and amplitude stages too, so that it clears them: a window
+  // without fitted samples (L = 0) then reads the amplitudes of an empty sum, which are zero.
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (product_valid | flush),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
   clock_gate u_amplitude_gate (
     .clk         (clk),
-    .enable      (sum_valid),
+    .enable      (sum_valid | flush),
     .test_enable (test_enable),
     .gated_clk   (amplitude_clk)
   );
@@ -160,9 +162,11 @@ module lsq_fitter #(
       end
     end
 
-    // stage 6: accumulate, the first sample starts from the offset
+    // stage 6: accumulate, the first sample starts from the offset; a flush clears it
     always_ff @(posedge sum_clk or negedge rst_n) begin
       if (!rst_n) begin
+        sum <= '0;
+      end else if (flush) begin
         sum <= '0;
       end else begin
         sum <= (product_first ? offset : sum) + 40'(product);
@@ -174,6 +178,8 @@ module lsq_fitter #(
 
     always_ff @(posedge amplitude_clk or negedge rst_n) begin
       if (!rst_n) begin
+        amplitude[p] <= '0;
+      end else if (flush) begin
         amplitude[p] <= '0;
       end else if (shifted > 40'sd131071) begin
         amplitude[p] <= 18'sd131071;
