@@ -20,12 +20,13 @@ work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
-# scan is stitched by the layout flow; compare the functional mode without the scan outputs
+# scan is stitched by the layout flow; compare the functional mode, with the scan enable and the
+# test mode held at 0, over every output (in the functional mode result_data[7:0] carry the core's
+# data, not the chain outputs)
 scan_ports=()
 constants="{}"
 if grep -q 'sg13g2_sdf' "$netlist"; then
-    scan_ports=(result_data)
-    constants="{scan_en: 0}"
+    constants="{scan_en: 0, test_mode: 0}"
 fi
 
 ref_args=()
