@@ -103,10 +103,10 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so rst_n drives every asynchronous reset from the pin"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["result_data*"]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
 stage = "layout"
-reason = "the layout flow swaps in scan registers after the floorplan and stitches eight chains after placement; in test mode result_data[7:0] carry the chain outputs"
+reason = "the layout flow swaps in scan registers after the floorplan and stitches eight chains after placement; in test mode result_data[7:0] carry the chain outputs, so the functional mode (scan_en and test_mode at 0) is compared over every output"
 
 [power]
 mode = "func"
