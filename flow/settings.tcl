@@ -143,7 +143,7 @@ set spare_regions {
     record_packer  {*u_record_packer.*}                                       250.0 100 2
     results_buffer {*u_results_buffer.*}                                      250.0 200 2
     result_pads    {*u_result_port.result_*}                                  400.0 1   5
-    result_port    {*u_result_port.*}                                         250.0 120 1
+    result_port    {*u_result_port.*}                                         250.0 100 1
     spi_control    {*u_spi_port.* *u_control_registers.* *u_reset_control.*}  250.0 50  3
     capture_x      {*u_capture_x.sample* *u_capture_x.marker*}                500.0 1   4
     capture_y      {*u_capture_y.sample* *u_capture_y.marker*}                400.0 1   4
