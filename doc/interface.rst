@@ -83,13 +83,14 @@ A record is sent as eight 16-bit words, word 0 first. ``result_valid`` is high f
 and ``result_frame`` is high with word 0 only. Outputs change on the rising edges of
 ``result_launch_clk`` (every second rising edge of ``clk``). The receiver samples on the rising
 edge of ``result_clk``, which comes 1.5 ``clk`` periods (10.9 ns) after each change, so the
-words are stable from 6.5 ns before to 1.0 ns after that edge at the pins. Between records
-``result_valid``, ``result_frame`` and ``result_data`` are low.
+words are stable from 6.5 ns before to 1.0 ns after that edge at the pins. While no record is
+being sent, ``result_valid``, ``result_frame`` and ``result_data`` are low.
 
-The port holds one record being sent and one waiting. At the minimum spacing of 16 samples a
-record takes 8 of every 11 ``result_clk`` periods. A record that completes while another is
-sending and a third is waiting is stored in the results buffer but not sent, and the port
-overrun bit is set.
+The port holds one record being sent and one waiting. A waiting record starts in the period
+after word 7 of the one before, so ``result_valid`` stays high and ``result_frame`` marks its
+word 0. At the minimum spacing of 16 samples a record takes 8 of every 11 ``result_clk``
+periods. A record that completes while another is sending and a third is waiting is stored in
+the results buffer but not sent, and the port overrun bit is set.
 
 Record format
 =============
@@ -127,10 +128,12 @@ and changes after its falling edge). It oversamples ``spi_sclk``, ``spi_cs_n`` a
 
 A frame starts when ``spi_cs_n`` falls. Its first 32 bits, most significant first, are a
 read bit (1 for a read), a 15-bit address and 16 data bits. While ``spi_cs_n`` stays low, every
-further 16 bits are the data of the next address (auto-increment). A write takes effect when the
-16th data bit of a word has been received. An incomplete word is dropped when ``spi_cs_n``
-rises. For a read, ``spi_miso`` is low during the 16 command bits and then carries the data of
-each word, bit 15 first, shifted out after each falling edge of ``spi_sclk``.
+further 16 bits are the data of the next address (auto-increment). A write takes effect once the
+16th data bit of a word has been received, at the fourth rising edge of ``clk`` after the
+``spi_sclk`` rise of that bit, or the fifth when the rise meets the synchronizer's setup window.
+This is the write's ``clk`` edge. An incomplete word is dropped when ``spi_cs_n`` rises. For a
+read, ``spi_miso`` is low during the 16 command bits and then carries the data of each word,
+bit 15 first, shifted out after each falling edge of ``spi_sclk``.
 
 The port reads every word one address ahead, so that bit 15 of the next word is ready after the
 falling edge that ends the current word. After the last bit of a read frame, ``spi_miso``
@@ -158,10 +161,11 @@ last ``spi_sclk`` fall to ``spi_cs_n`` rise   50 ns or more
 Register map
 ============
 
-Registers are 16 bits wide. Unlisted addresses read zero and ignore writes. Writes to read-only
-registers are ignored. Registers marked idle only follow the rule of the specification's
-section Control: written while the chip is armed or busy, they keep their value and the
-configuration error bit is set.
+Registers are 16 bits wide. Unlisted addresses read zero and ignore writes. Bits outside the
+listed fields of a writable register read zero and ignore writes. Writes to read-only registers
+are ignored. Registers marked idle only follow the rule of the specification's section Control:
+written while the chip is armed or busy, they keep their value and the configuration error bit
+is set.
 
 ======== ==================== ======= ========= ============================================================
 address  name                 access  reset     fields
@@ -190,13 +194,14 @@ address  name                 access  reset     fields
                                                 (0 real [15:0], 1 real [17:16] sign-extended,
                                                 2 imaginary [15:0], 3 imaginary [17:16] sign-extended)
 0x2000   ``RESULTS``          R       \-        address 0x2000 + 8 s + w: slot s (0 to 127), word w (0 to 7)
-0x4000   ``COEFFICIENTS``     RW idle \-        address 0x4000 + 0x800 c + 0x400 t + 4 i + p: channel c,
-                                                table t (0 template, 1 weights), index i (0 to 255),
-                                                part p (bits 16 p + 15 down to 16 p)
+0x4000   ``COEFFICIENTS``     RW idle \-        address 0x4000 + 0x800 c + 0x400 t + 4 i + p:
+                                                channel c (0 to 2), table t (0 template, 1 weights),
+                                                index i (0 to 255), part p (bits 16 p + 15 down to 16 p)
 ======== ==================== ======= ========= ============================================================
 
-Bits marked * are sticky: they are set by the event and cleared by writing 1 to them.
-``STATUS`` bit 9 reads the capture reset bit of ``CONTROL``.
+Bits marked * are sticky: they are set by the event and cleared by writing 1 to them. Bits 4 to 6
+are set by a disagreement of an enabled channel's bus on any sample that the channel takes, in a
+bunch or not. ``STATUS`` bit 9 reads the capture reset bit of ``CONTROL``.
 
 Setting the capture reset bit holds the ``sample_clk`` domain in reset and flushes every channel
 until the bit is cleared. Setting the arm bit when it was clear starts an arming flush. Writing
@@ -208,20 +213,20 @@ word also holds W_2.re in bits 35:24 and W_2.im in 47:36. Unused bits are writte
 read back. Template entries are read for every window sample, but only those below the fit
 length and those at k = S - 8 reach a record, so a host may leave the others unloaded.
 
-Coefficient words are 64 bits. Parts 0 to 2 of a word are staged in a single staging register.
-The write of part 3 commits the staged parts and part 3 to the word that its address names. A
-read returns the addressed part of the stored word.
+Coefficient words are 64 bits. Parts 0 to 2 of a word are staged in a single staging register,
+which ``rst_n`` clears. The write of part 3 commits the staged parts and part 3 to the word that
+its address names. A read returns the addressed part of the stored word.
 
 Results and the last-bunch set
 ------------------------------
 
 Records are written into slot ``RECORD_COUNT mod 128``, and ``RECORD_COUNT`` is incremented when
-both halves are written. Reading word 0 of a slot copies both halves of that slot into a 128-bit
-holding register and returns word 0. Words 1 to 7 are returned from the holding register,
-whatever slot their address names. The last-bunch set is copied in the same way when
-``LAST_BUNCH`` is read. Each read of a record or of the last-bunch set is therefore consistent,
-even while records are being written. The host compares ``RECORD_COUNT`` before and after a read
-to see whether a slot was overwritten.
+both halves are written. A slot not written since ``rst_n`` reads zero. Reading word 0 of a slot
+copies both halves of that slot into a 128-bit holding register and returns word 0. Words 1 to 7
+are returned from the holding register, whatever slot their address names. The last-bunch set
+is copied in the same way when ``LAST_BUNCH`` is read. Each read of a record or of the last-bunch
+set is therefore consistent, even while records are being written. The host compares
+``RECORD_COUNT`` before and after a read to see whether a slot was overwritten.
 
 Requests that meet
 ==================

@@ -211,7 +211,9 @@ Arming and disarming
 Writing 1 to the arm bit flushes every channel and then lets markers open bunches. Writing 0
 disarms: no new bunch starts, the open bunch is finished at its next marker or at k = 255, and
 its record is sent. The status register shows busy until that record has been handed to the
-results buffer and the result port. The chip is idle when it is disarmed and not busy.
+results buffer and the result port. Busy is also set while armed, whenever an enabled channel has
+a bunch open or a record is still on its way to the results buffer and the result port. The chip
+is idle when it is disarmed and not busy.
 
 The channel enables, gain shifts, fit lengths and coefficient memories may be written, and the
 coefficient memories read, only while the chip is idle. An access that breaks this rule is
@@ -377,8 +379,18 @@ loop is 80.0 ns at 137.5 MHz and 73.3 ns at 150 MHz, so in both grades it fits w
 from a marker to the next window's first fitted sample. In the record latency, the segments up to
 the FIFO write are timed by ``sample_clk`` and take about 9% more core cycles at 150 MHz, which
 brings the total of that section's table from 18.7 to 18.9 cycles, within the bound of 20 cycles
-(133.3 ns). The workload run of each grade's sign-off measures 14.37 cycles at 137.5 MHz and
-14.36 cycles at 150 MHz (release run r8).
+(133.3 ns).
+
+The workload run of each grade's sign-off simulates the RTL without cell or wire delays. It
+measures the record latency from the rising edge of ``sample_clk`` that captures a window's last
+sample to the ``result_launch_clk`` edge that puts word 0 of its record on the result outputs, and
+gives 14.37 cycles at 137.5 MHz and 14.36 cycles at 150 MHz (release run r8). The pins add to both
+ends. The converter may put the last sample on the pins as early as 1.0 ns after the rising edge
+before its capture edge, that is up to 9.0 ns (1.24 cycles at 137.5 MHz, 1.35 cycles at 150 MHz)
+before the measurement starts. The clock trees and the output pads add about 9 ns at the slow
+corner (estimate), most of it the clock arrival at the result port's output registers and the
+output pad's delay into 5 pF. From pins to pins the latency therefore stays about three cycles
+inside the bound of 20 in both grades.
 
 Release run r7 closed the register paths at 137.5 MHz with 0.745 ns of setup slack at the slow
 corner. The period is 0.606 ns shorter at 150 MHz, so about 0.14 ns of that slack would remain
