@@ -41,6 +41,7 @@ class Case:
         self.end_mode = 0
         self.required_events = ()
         self.channel_events = {}
+        self.zero_channels = ()
 
     def calibrate(self, fit_length):
         for channel, name in enumerate(bpm_model.CHANNELS):
@@ -318,8 +319,29 @@ def basis_select():
     return case
 
 
+# two trains at L = 10, the second with X and the reference at L = 0 and Y below 8, so that X and
+# the reference report zero in every record of the second train
+def fit_zero_train(name, fit_lengths, gain_shifts):
+    rng = random.Random("%d:%s:spacings" % (SEED, name))
+    case = train_case(name, [rng.choice((16, 24)) for _ in range(19)], fit_length=10)
+    case.fit_lengths = list(fit_lengths)
+    case.gain_shifts = list(gain_shifts)
+    return case
+
+
+def fit_zero_first():
+    return fit_zero_train("fit_zero_first", (10, 10, 10), (11, 11, 11))
+
+
+def fit_zero_second():
+    case = fit_zero_train("fit_zero_second", (0, 6, 0), (0, 11, 5))
+    case.zero_channels = (0, 2)
+    return case
+
+
 BUILDERS = (workload_idle, workload_full, workload_chan_off, workload_chan_off_x, fit_length, sustained, markers,
-            markers_chan_off, spacing_edges, saturation, saturation_turn, flush_open, basis_select)
+            markers_chan_off, spacing_edges, saturation, saturation_turn, flush_open, basis_select,
+            fit_zero_first, fit_zero_second)
 
 
 # model runs and files
@@ -370,6 +392,9 @@ def generate(case):
         missing = [event for event in events if not single.events[event]]
         if missing:
             raise RuntimeError("%s: channel %s reaches no %s" % (case.name, bpm_model.CHANNELS[channel], ", ".join(missing)))
+    for channel in case.zero_channels:
+        if any(record.amplitudes[channel] != (0, 0) for record in chip.records):
+            raise RuntimeError("%s: channel %s is not zero in every record" % (case.name, bpm_model.CHANNELS[channel]))
     if case.end_mode == 1:
         last = max(n for n, lanes in enumerate(case.samples) if sum(m for m, _ in lanes) >= 2)
         if not 60 <= len(case.samples) - last <= 150:
