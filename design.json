@@ -73,7 +73,9 @@
       "+test=train_reads",
       "+test=reconfig",
       "+test=overflow",
-      "+test=capture_hold"
+      "+test=capture_hold",
+      "+test=fit_zero",
+      "+test=arm_marker"
     ],
     "timescale": "1ns/1ps"
   },

@@ -45,6 +45,14 @@ module churubusco_tb;
     wire spi_mosi;
     wire spi_miso;
 
+    // the core's number of basis waveforms, for runs at M = 2 and 3
+`ifdef CORE_BASES
+    localparam int BASES = `CORE_BASES;
+    defparam dut.u_core.M = BASES;
+`else
+    localparam int BASES = 1;
+`endif
+
     churubusco dut (
         .x_sample(lanes[45:32]),
         .x_marker(lanes[46]),
@@ -1381,6 +1389,122 @@ module churubusco_tb;
         wait_idle("capture hold");
     endtask
 
+    // a flush clears the fitter, so a fit length of 0 gives zero amplitudes
+    task automatic test_fit_zero();
+        bench_case first = load_case("fit_zero_first");
+        bench_case second = load_case("fit_zero_second");
+        if (first == null || second == null)
+            return;
+        foreach (second.records[i])
+            if (second.records[i][107:72] != '0 || second.records[i][35:0] != '0)
+                fail($sformatf("%s record %0d is not zero for X and the reference", second.name, i));
+        reg_check(BASIS_COUNT, 16'(BASES), "basis count");
+
+        start_case(first);
+        end_case(first);
+        check_case(first, 1'b0, 1'b1);
+
+        start_case(second);
+        end_case(second);
+        check_case(second);
+    endtask
+
+    // CONTROL written with a marker on all three buses captured at the given offset after the sclk rise
+    // of its 16th data bit, and 350 samples without a marker after it
+    task automatic marked_write(input bit [15:0] value, input realtime offset);
+        int edges;
+        realtime capture;
+        realtime start;
+
+        wait_stream_done();
+        #250.0;
+        @(posedge sample_clk);
+        edges = int'($ceil((u_spi.word_done_offset(0) + offset + 150.0) / 10.0));
+        capture = $realtime + 10.0 * edges;
+        start = capture - offset - u_spi.word_done_offset(0);
+        fork
+            begin
+                #(start - $realtime);
+                reg_write(CONTROL, value);
+            end
+            begin
+                repeat (edges - 1) @(posedge sample_clk);
+                queue_marker(3'b111, 350);
+            end
+        join
+        if (u_spi.last_rise + offset > capture + 0.001 || u_spi.last_rise + offset < capture - 0.001)
+            fail($sformatf("marker captured %0.3f ns after the sclk rise, %0.1f ns wanted", capture - u_spi.last_rise, offset));
+    endtask
+
+    task automatic queue_checked_train(input string what);
+        expect_record({12'd0, 8'h40, 108'h0}, -1, {what, " bunch 0"});
+        expect_record({12'd1, 8'h00, 108'h0}, -1, {what, " bunch 1"});
+        expect_record({12'd2, 8'h10, 108'h0}, -1, {what, " bunch 2"});
+        queue_train(3);
+        reg_write(CONTROL, 16'h0000);
+        wait_stream_done();
+        wait_records(2000.0, what);
+    endtask
+
+    // a marker around the arming write is lost, whatever its phase to the write
+    task automatic arm_sweep(input bit after_train, input bit [15:0] value);
+        string what = $sformatf("arming %04h after %s", value, after_train ? "a train" : "rst_n");
+        string point;
+        bit [15:0] count = 0;
+        int seen;
+
+        if (after_train) begin
+            write_words(FIT_LENGTH, '{16'h0008, 16'h0008, 16'h0008});
+            reg_read(RECORD_COUNT, count);
+            arm();
+            queue_checked_train({what, ", first train"});
+            count += 3;
+        end
+
+        for (int offset = -10; offset <= 20; offset++) begin
+            point = $sformatf("%s, marker %0d ns after the sclk rise", what, offset);
+            if (!after_train)
+                reset_chip();
+            seen = u_result.records;
+            marked_write(value, offset);
+            if (value[1])
+                reg_write(CONTROL, 16'h0001);
+            wait_stream_done();
+            repeat (40) @(posedge clk);
+            if (u_result.records != seen)
+                fail($sformatf("%s: %0d records at the port", point, u_result.records - seen));
+
+            // the chip stays armed, so a train after the lost marker starts at bunch 0
+            if (after_train) begin
+                queue_checked_train({point, ", train"});
+                count += 3;
+            end
+            else begin
+                reg_check(RECORD_COUNT, count, point);
+            end
+        end
+
+        // a marker well after the flush opens a bunch
+        if (!after_train)
+            reset_chip();
+        if (value[1])
+            reg_write(CONTROL, value);
+        expect_record({12'd0, 8'h50, 108'h0}, -1, {what, ", marker 500 ns after the write"});
+        marked_write(16'h0001, 500.0);
+        wait_stream_done();
+        reg_write(CONTROL, 16'h0000);
+        wait_idle(what);
+        wait_records(2000.0, what);
+        reg_check(RECORD_COUNT, count + 16'd1, {what, ", record count after the marker 500 ns later"});
+    endtask
+
+    task automatic test_arm_marker();
+        arm_sweep(1'b0, 16'h0001);
+        arm_sweep(1'b0, 16'h0003);
+        arm_sweep(1'b1, 16'h0001);
+        arm_sweep(1'b1, 16'h0003);
+    endtask
+
     // start and verdict
     realtime watchdog_ns = 40_000_000.0;
 
@@ -1408,6 +1532,8 @@ module churubusco_tb;
             "reconfig": test_reconfig();
             "overflow": test_overflow();
             "capture_hold": test_capture_hold();
+            "fit_zero": test_fit_zero();
+            "arm_marker": test_arm_marker();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
