@@ -329,6 +329,12 @@ RESET_TOP := reset_tb
 RESET_FILES := $(call extra_bench_list,$(RESET_TOP),files)
 RESET_RUNS := $(call extra_bench_list,$(RESET_TOP),plusargs)
 
+# the flush and arming tests again with the core at M = 2 and 3
+# The bench sets the core's M by a defparam under CORE_BASES, which the simulator takes and Verilator
+# refuses (a defparam path through two instances), so these runs stay out of the sign-off bench.
+CORE_BASES := 2 3
+CORE_BASES_RUNS := +test=fit_zero +test=arm_marker
+
 # The wake comparison with release 1.0's channel keeps its own bench's clk period in every grade.
 test: grade-files model
 	@mkdir -p $(SIM_DIR)
@@ -339,6 +345,12 @@ test: grade-files model
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed $$run"; \
 		else echo "failed $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
+	for bases in $(CORE_BASES); do for run in $(CORE_BASES_RUNS); do \
+		log=$(SIM_DIR)/m$${bases}_$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
+		if $(SIM_RUN) -DCORE_BASES=$$bases $(GRADE_RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$run +period_ns=$(CLK_PERIOD) > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "passed $$run at M = $$bases"; \
+		else echo "failed $$run at M = $$bases ($$log)"; failed=$$((failed + 1)); fi; \
+	done; done; \
 	log=$(SIM_DIR)/channel.log; \
 	if $(SIM_RUN) $(GRADE_RTL_FILES) tb/channel_tb.sv --top channel_tb +period_ns=$(CLK_PERIOD) > $$log 2>&1 && grep -q 'phasor_latency_cycles' $$log; then \
 		echo "passed channel bench: $$(grep -m1 'phasor_latency_cycles' $$log)"; \
