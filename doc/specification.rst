@@ -142,7 +142,9 @@ Channel pipeline
 Each channel reads its template and weight SRAMs every cycle into multipliers. The channel
 never stalls. The core reads 8 samples every 11 cycles on average while the converter writes 8,
 so the FIFO never builds a backlog. Pipeline registers are enabled by the valid bit of the stage
-before them, and the accumulators by the product stage's valid bit within the fit range.
+before them, and the accumulators by the product stage's valid bit within the fit range. A flush
+also opens the accumulators and the amplitude stage and clears them, so a window with L = 0 reads
+zero amplitudes.
 
 Cycle n ends with clock edge n. The window's last sample is popped from the FIFO at edge 0.
 
@@ -208,7 +210,8 @@ Control
 Arming and disarming
 --------------------
 
-Writing 1 to the arm bit flushes every channel and then lets markers open bunches. Writing 0
+Writing 1 to the arm bit flushes every channel and then lets markers open bunches. No marker opens
+a bunch between the write's ``clk`` edge and the end of the arming flush. Writing 0
 disarms: no new bunch starts, the open bunch is finished at its next marker or at k = 255, and
 its record is sent. The status register shows busy until that record has been handed to the
 results buffer and the result port. Busy is also set while armed, whenever an enabled channel has
@@ -420,7 +423,9 @@ nets short.
 registers                             gate   enabled by
 ===================================== ====== ====================================================
 each channel pipeline stage           fine   the valid bit of the stage before it
-accumulators of each channel          fine   the product stage's valid bit, for k < L only
+accumulators of each channel          fine   the product stage's valid bit, for k < L only, or a
+                                             flush
+amplitude stage of each channel       fine   the accumulators' valid bit, or a flush
 other register banks                  fine   their own load enable (FIFO entries, packer,
                                              results buffer, result port, SPI, registers)
 a channel's ``clk`` branch            coarse the channel enable together with the channel's
