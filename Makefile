@@ -298,9 +298,10 @@ power-report: grade-files
 	python3 scripts/power_report.py $(LAYOUT_DIR) $(GRADE_SIGNOFF) $(LAYOUT_RUN) $(GRADE_ARGS) \
 		--doc doc/power$(GRADE_SUFFIX).rst --out build/power_report$(GRADE_SUFFIX)
 
-# equivalence proofs of the surviving mutants against the RTL
+# equivalence proofs of the surviving mutants against the RTL, each mutated copy synthesized
+# against the layout flow's constraints as the netlist is
 mutant-proofs:
-	scripts/mutant_proofs.sh build/mutant_proofs
+	SYNTH_SDC=$(FLOW_SDC) scripts/mutant_proofs.sh build/mutant_proofs
 
 model:
 	python3 model/test_model.py
