@@ -66,16 +66,14 @@
       "+test=numeric",
       "+test=markers",
       "+test=sustained",
-      "+test=flush_open",
+      "+test=flush_open+arm_marker",
       "+test=spi",
       "+test=resets",
       "+test=reset_phase",
       "+test=train_reads",
-      "+test=reconfig",
+      "+test=reconfig+fit_zero",
       "+test=overflow",
-      "+test=capture_hold",
-      "+test=fit_zero",
-      "+test=arm_marker"
+      "+test=capture_hold"
     ],
     "timescale": "1ns/1ps"
   },

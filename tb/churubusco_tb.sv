@@ -1519,23 +1519,39 @@ module churubusco_tb;
             reset_chip(200.0);
         end
 
-        case (test_name)
-            "workload": test_workload();
-            "numeric": test_cases('{"fit_length", "saturation", "saturation_turn", "basis_select"});
-            "markers": test_cases('{"markers", "markers_chan_off", "spacing_edges"});
-            "sustained": test_cases('{"sustained"});
-            "flush_open": test_cases('{"flush_open"});
-            "spi": test_spi();
-            "resets": test_resets();
-            "reset_phase": test_reset_phase();
-            "train_reads": test_train_reads();
-            "reconfig": test_reconfig();
-            "overflow": test_overflow();
-            "capture_hold": test_capture_hold();
-            "fit_zero": test_fit_zero();
-            "arm_marker": test_arm_marker();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        // a run may chain tests with '+', each after a reset of its own
+        begin
+            string name = "";
+            bit first = 1'b1;
+            for (int i = 0; i <= test_name.len(); i++) begin
+                if (i < test_name.len() && test_name[i] != "+") begin
+                    name = {name, test_name.substr(i, i)};
+                    continue;
+                end
+                if (!first)
+                    reset_chip(200.0);
+                first = 1'b0;
+
+                case (name)
+                    "workload": test_workload();
+                    "numeric": test_cases('{"fit_length", "saturation", "saturation_turn", "basis_select"});
+                    "markers": test_cases('{"markers", "markers_chan_off", "spacing_edges"});
+                    "sustained": test_cases('{"sustained"});
+                    "flush_open": test_cases('{"flush_open"});
+                    "spi": test_spi();
+                    "resets": test_resets();
+                    "reset_phase": test_reset_phase();
+                    "train_reads": test_train_reads();
+                    "reconfig": test_reconfig();
+                    "overflow": test_overflow();
+                    "capture_hold": test_capture_hold();
+                    "fit_zero": test_fit_zero();
+                    "arm_marker": test_arm_marker();
+                    default: fail($sformatf("unknown test %s", name));
+                endcase
+                name = "";
+            end
+        end
 
         finish_run();
     end
