@@ -31,20 +31,20 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of release run r8, in each grade. The currents are estimates, because
+The figures below are those of release run r10, in each grade. The currents are estimates, because
 they include the SRAMs, whose Liberty holds only a scalar energy per access.
 
 ================================================ ========================= ========================= ==========================
 quantity                                         137.5 MHz grade           150 MHz grade             source
 ================================================ ========================= ========================= ==========================
-VDD current, full load, typical corner           26.1 mA                   26.4 mA                   power reports, r8
-VDD current, full load, slow and fast corners    24.4 mA and 30.0 mA       24.7 mA and 30.4 mA       power reports, r8
-VDD current, idle, typical corner                1.4 mA                    1.5 mA                    power reports, r8
-current fed into VDD and into VSS, at 1.2 V      26.2 mA (31.4 mW)         26.5 mA (31.8 mW)         sign-off IR analysis, r8
-static IR drop, VDD and VSS                      2.25 mV and 2.07 mV       2.31 mV and 2.14 mV       sign-off IR analysis, r8
-largest current in one grid segment, VDD and VSS 4.59 mA and 5.82 mA       4.65 mA and 5.90 mA       sign-off IR analysis, r8
-worst current density against the DC limits      26.4% (VDD, Metal1)       26.8% (VDD, Metal1)       own check on the same
-                                                                                                     currents, r8
+VDD current, full load, typical corner           25.8 mA                   26.1 mA                   power reports, r10
+VDD current, full load, slow and fast corners    24.1 mA and 29.7 mA       24.5 mA and 30.1 mA       power reports, r10
+VDD current, idle, typical corner                1.4 mA                    1.5 mA                    power reports, r10
+current fed into VDD and into VSS, at 1.2 V      25.9 mA (31.1 mW)         26.2 mA (31.5 mW)         sign-off IR analysis, r10
+static IR drop, VDD and VSS                      2.26 mV and 1.93 mV       2.31 mV and 1.98 mV       sign-off IR analysis, r10
+largest current in one grid segment, VDD and VSS 4.54 mA and 5.79 mA       4.60 mA and 5.86 mA       sign-off IR analysis, r10
+worst current density against the DC limits      19.5% (VSS, Via4)         21.3% (VSS, Via1 to Via4) own check on the same
+                                                                                                     currents, r10
 ================================================ ========================= ========================= ==========================
 
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
@@ -98,7 +98,7 @@ crossing it                        the TopMetal1 and TopMetal2 straps of VDD and
                                    joined by TopVia2 where they cross
 strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
 fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
-Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r8)
+Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r10)
 ================================== ==============================================================
 
 The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
@@ -108,7 +108,7 @@ the margin between the I/O row and the core edge.
 
 The kit's density rule asks for at least 25% Activ in every 800 µm window. Decap cells fill the
 free sites of the rows within 400 µm of the keep-out, so that the windows over it reach the rule
-with the keep-out empty. Sign-off's DRC of release run r8, density included, found no marker in
+with the keep-out empty. Sign-off's DRC of release run r10, density included, found no marker in
 either grade's run. A monitor that brings Activ of its own keeps those windows above the rule.
 
 Clocks
@@ -291,7 +291,7 @@ input. Eight scan inputs on the converter buses and eight scan outputs on ``resu
 serve eight chains, which never mix clock domains.
 
 ===== ============== ================== ==================== ===================
-chain clock          scan input         scan output          registers in r8
+chain clock          scan input         scan output          registers in r10
 ===== ============== ================== ==================== ===================
 0     ``clk``        ``x_sample[0]``    ``result_data[0]``   473
 1     ``clk``        ``x_sample[1]``    ``result_data[1]``   473
@@ -303,13 +303,13 @@ chain clock          scan input         scan output          registers in r8
 7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   513
 ===== ============== ================== ==================== ===================
 
-The counts are the registers of each chain in the routed netlist of release run r8, as the
+The counts are the registers of each chain in the routed netlist of release run r10, as the
 project's scan shift simulation traced them. Each ``clk`` chain holds one register on the falling
 edge, which shifts first: a head register beside the scan input pad on chains 0, 1, 2, 4, 5 and 6,
 and the divider of ``result_clk`` on chain 3. A bit passes that register and the next one in the
 same cycle, so a pattern returns after one cycle less than the register count: 472 cycles on
 chains 0 to 5, 473 on chain 6 and 513 on chain 7. The simulation shifted a pattern through every
-chain of r8 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
+chain of r10 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
 A hop of more than 100 µm between neighbours in a chain, and the hop from ``y_sample[0]`` to
 the ``result_clk`` divider at the head of chain 3, starts with an AND gate that the scan enable
@@ -330,9 +330,9 @@ markers, unused sample bits      low
 
 The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
 rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
-Sign-off of release run r8 met the shift mode at every corner in both grades, with 2.859 ns of
-setup between registers and 0.732 ns at the ``result_clk`` output (slow), 0.054 ns of hold (fast)
-and 0.913 ns of removal (slow) at the worst ends.
+Sign-off of release run r10 met the shift mode at every corner in both grades, with 2.928 ns of
+setup between registers and 0.934 ns at the ``result_clk`` output (slow), 0.101 ns of hold (fast)
+and 0.984 ns of removal (fast) at the worst ends.
 
 Spare cells
 ===========
@@ -347,31 +347,31 @@ the Churubusco-BPM specification, section Floorplan, Spare cells.
 ================= ========================== ======= ==================================================
 region            name prefix                islands centres (x, y), µm from the die's corner
 ================= ========================== ======= ==================================================
-X tile            ``spare_channel_x_N``      7       (509, 1304), (488, 1459), (756, 1248),
-                                                     (703, 1530), (1006, 1264), (923, 1521),
-                                                     (1144, 1468)
-Y tile            ``spare_channel_y_N``      10      (1319, 1855), (1342, 1987), (1348, 2153),
-                                                     (1429, 1626), (1510, 1870), (1550, 2110),
-                                                     (1842, 1788), (1713, 1966), (1760, 2133),
-                                                     (1963, 2012)
-reference tile    ``spare_channel_ref_N``    8       (1057, 787), (1141, 561), (1241, 770),
-                                                     (1420, 857), (1435, 651), (1455, 1227),
-                                                     (1741, 642), (1670, 840)
-record packer     ``spare_record_packer_N``  2       (1612, 1248), (1541, 1415)
-results buffer    ``spare_results_buffer_N`` 2       (1622, 1287), (1982, 1257)
-result port pads  ``spare_result_pads_N``    5       (1740, 1455), (2291, 939), (2291, 1251),
-                                                     (2297, 1657), (2295, 2049)
-result port       ``spare_result_port_N``    1       (1754, 1385)
-SPI and control   ``spare_spi_control_N``    3       (1356, 1270), (1504, 1182), (1604, 1432)
-X capture         ``spare_capture_x_N``      4       (364, 661), (365, 1042), (364, 1603),
+X tile            ``spare_channel_x_N``      7       (525, 1249), (511, 1416), (732, 1336),
+                                                     (764, 1536), (974, 1264), (1000, 1545),
+                                                     (1230, 1378)
+Y tile            ``spare_channel_y_N``      10      (1308, 1844), (1318, 2006), (1433, 1505),
+                                                     (1495, 1960), (1475, 2129), (1552, 1774),
+                                                     (1660, 1962), (1670, 2120), (1906, 1820),
+                                                     (1897, 2001)
+reference tile    ``spare_channel_ref_N``    8       (1085, 764), (1195, 570), (1294, 794),
+                                                     (1467, 552), (1450, 782), (1481, 1130),
+                                                     (1689, 666), (1683, 863)
+record packer     ``spare_record_packer_N``  2       (1512, 1285), (1684, 1435)
+results buffer    ``spare_results_buffer_N`` 2       (1584, 1252), (2000, 1250)
+result port pads  ``spare_result_pads_N``    5       (1755, 1477), (2293, 1013), (2291, 1332),
+                                                     (2294, 1735), (2293, 2136)
+result port       ``spare_result_port_N``    1       (1743, 1390)
+SPI and control   ``spare_spi_control_N``    3       (1321, 1277), (1503, 1166), (1606, 1407)
+X capture         ``spare_capture_x_N``      4       (364, 659), (365, 1042), (364, 1601),
                                                      (365, 1896)
-Y capture         ``spare_capture_y_N``      4       (1035, 2299), (1466, 2173), (1795, 2172),
-                                                     (2042, 2297)
-reference capture ``spare_capture_ref_N``    4       (598, 361), (921, 360), (1318, 487),
+Y capture         ``spare_capture_y_N``      4       (1037, 2296), (1451, 2172), (1794, 2172),
+                                                     (2041, 2297)
+reference capture ``spare_capture_ref_N``    4       (598, 361), (920, 360), (1317, 489),
                                                      (1642, 488)
 ================= ========================== ======= ==================================================
 
-The centres are those of release run r8. A cell's name gives its island and kind, for example
+The centres are the means of each island's cell origins in the final DEF of release run r10. A cell's name gives its island and kind, for example
 ``spare_channel_x_3_04_nand2_1``, and the island's ties are ``spare_channel_x_3_tie_low_0`` to
 ``_2`` and ``spare_channel_x_3_tie_high_0``.
 

@@ -8,10 +8,10 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r8 with clk at a period of 7.2727 ns, taken in the three windows
-of the workload run at the slow, typical and fast corners. This file is written by
+The figures are those of layout run r10 with clk at a period of 7.2727 ns, taken in the three
+windows of the workload run at the slow, typical and fast corners. This file is written by
 ``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the
-grade's design file and constraints, and this version was written at commit 04dcf84. It is
+grade's design file and constraints, and this version was written at commit 50cc298. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -63,13 +63,13 @@ contains the leakage of the decap, antenna and fill cells (0.015 mW at the typic
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       1.037 3.794         3.823         5.205
-registers        0.492 4.475         4.463         6.391
-logic            0.192 3.241         3.193         4.714
-standard cells   1.722 11.509        11.479        16.310
+clock tree       0.993 3.705         3.596         4.915
+registers        0.486 4.478         4.460         6.383
+logic            0.212 3.213         3.138         4.695
+standard cells   1.690 11.396        11.195        15.993
 SRAMs (estimate) 0.001 10.035        10.035        14.965
-pads             5.018 12.098        11.586        13.185
-total (estimate) 6.742 33.642        33.100        44.460
+pads             5.020 12.099        11.587        13.185
+total (estimate) 6.712 33.530        32.817        44.143
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -101,25 +101,25 @@ The limits apply to standard-cell power. One channel off is the worse of the two
 ============================ ====== ======= ======
 ratio                        slow   typical fast
 ============================ ====== ======= ======
-idle over full load          10.79% 10.56%  10.49%
-Y channel off over full load 70.64% 70.57%  70.54%
-X channel off over full load 70.46% 70.38%  70.34%
+idle over full load          10.78% 10.57%  10.54%
+Y channel off over full load 71.33% 71.26%  71.23%
+X channel off over full load 70.08% 70.00%  69.96%
 ============================ ====== ======= ======
 
 ==================== ======= ============= ======= ======
 ratio                corner  limit         value   result
 ==================== ======= ============= ======= ======
-idle                 slow    at most 15.0% 10.792% met
-channel off, Y binds slow    under 72.0%   70.639% met
-idle                 typical at most 15.0% 10.556% met
-channel off, Y binds typical under 72.0%   70.566% met
-channel off, Y binds typical at most 71.0% 70.566% met
-idle                 fast    at most 15.0% 10.494% met
-channel off, Y binds fast    under 72.0%   70.538% met
+idle                 slow    at most 15.0% 10.779% met
+channel off, Y binds slow    under 72.0%   71.330% met
+idle                 typical at most 15.0% 10.570% met
+channel off, Y binds typical under 72.0%   71.260% met
+channel off, Y binds typical at most 71.0% 71.260% missed
+idle                 fast    at most 15.0% 10.544% met
+channel off, Y binds fast    under 72.0%   71.228% met
 ==================== ======= ============= ======= ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-70.57% of full load at the typical corner.
+71.26% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -134,49 +134,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.869 1.037   1.239
-registers        0.424 0.492   0.589
-logic            0.171 0.192   0.247
-standard cells   1.464 1.722   2.076
+clock tree       0.829 0.993   1.192
+registers        0.419 0.486   0.581
+logic            0.186 0.212   0.272
+standard cells   1.434 1.690   2.046
 SRAMs (estimate) 0.009 0.001   0.003
-pads             4.094 5.018   6.092
-total (estimate) 5.568 6.742   8.171
+pads             4.096 5.020   6.093
+total (estimate) 5.539 6.712   8.142
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.105  3.794   4.574
-registers         3.857  4.475   5.373
-logic             2.623  3.241   4.006
-standard cells    9.585  11.509  13.953
+clock tree        3.029  3.705   4.471
+registers         3.859  4.478   5.376
+logic             2.600  3.213   3.973
+standard cells    9.489  11.396  13.820
 SRAMs (estimate)  8.569  10.035  13.291
-pads              9.868  12.098  14.684
-total (estimate)  28.022 33.642  41.928
+pads              9.869  12.099  14.685
+total (estimate)  27.927 33.530  41.796
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.129  3.823   4.609
-registers         3.845  4.463   5.361
-logic             2.586  3.193   3.944
-standard cells    9.560  11.479  13.914
+clock tree        2.942  3.596   4.336
+registers         3.841  4.460   5.359
+logic             2.540  3.138   3.879
+standard cells    9.323  11.195  13.574
 SRAMs (estimate)  8.569  10.035  13.290
-pads              9.451  11.586  14.063
-total (estimate)  27.579 33.100  41.267
+pads              9.452  11.587  14.064
+total (estimate)  27.344 32.817  40.928
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       4.252  5.205   6.280
-registers        5.511  6.391   7.676
-logic            3.805  4.714   5.826
-standard cells   13.568 16.310  19.782
+clock tree       4.010  4.915   5.934
+registers        5.503  6.383   7.666
+logic            3.790  4.695   5.802
+standard cells   13.303 15.993  19.402
 SRAMs (estimate) 12.774 14.965  19.815
-pads             10.755 13.185  16.003
-total (estimate) 37.097 44.460  55.599
+pads             10.756 13.185  16.004
+total (estimate) 36.832 44.143  55.221
 ================ ====== ======= ======
 
 Core supply current
@@ -188,20 +188,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 26.342                   24.4                  1.4
-typical 1.20 V 31.275                   26.1                  1.4
-fast    1.32 V 39.597                   30.0                  1.6
+slow    1.08 V 26.076                   24.1                  1.3
+typical 1.20 V 30.958                   25.8                  1.4
+fast    1.32 V 39.217                   29.7                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r8 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r10 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 31.400    26.2        6    2.25           4.59
-VSS 31.400    26.2        6    2.07           5.82
+VDD 31.100    25.9        6    2.26           4.54
+VSS 31.100    25.9        6    1.93           5.79
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -213,9 +213,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   16.431   16.310      -0.7%
+standard cells   16.107   15.993      -0.7%
 SRAMs (estimate) 14.964   14.965      +0.0%
-pads             13.183   13.185      +0.0%
+pads             13.184   13.185      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

@@ -8,10 +8,10 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r8 with clk at a period of 6.6667 ns, taken in the three windows
-of the workload run at the slow, typical and fast corners. This file is written by
+The figures are those of layout run r10 with clk at a period of 6.6667 ns, taken in the three
+windows of the workload run at the slow, typical and fast corners. This file is written by
 ``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the
-grade's design file and constraints, and this version was written at commit 04dcf84. It is
+grade's design file and constraints, and this version was written at commit 50cc298. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -63,13 +63,13 @@ contains the leakage of the decap, antenna and fill cells (0.015 mW at the typic
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       1.099 3.953         3.990         5.430
-registers        0.522 4.575         4.563         6.545
-logic            0.195 3.267         3.220         4.755
-standard cells   1.816 11.795        11.773        16.731
+clock tree       1.049 3.864         3.752         5.124
+registers        0.514 4.577         4.559         6.536
+logic            0.214 3.241         3.166         4.737
+standard cells   1.778 11.683        11.476        16.396
 SRAMs (estimate) 0.001 10.047        10.047        14.981
-pads             5.466 12.545        12.033        13.632
-total (estimate) 7.284 34.388        33.853        45.344
+pads             5.468 12.546        12.034        13.633
+total (estimate) 7.247 34.276        33.558        45.010
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -101,25 +101,25 @@ The limits apply to standard-cell power. One channel off is the worse of the two
 ============================ ====== ======= ======
 ratio                        slow   typical fast
 ============================ ====== ======= ======
-idle over full load          11.09% 10.85%  10.78%
-Y channel off over full load 70.58% 70.50%  70.47%
-X channel off over full load 70.45% 70.37%  70.32%
+idle over full load          11.05% 10.84%  10.80%
+Y channel off over full load 71.33% 71.25%  71.22%
+X channel off over full load 70.08% 69.99%  69.95%
 ============================ ====== ======= ======
 
 ==================== ======= ============= ======= ======
 ratio                corner  limit         value   result
 ==================== ======= ============= ======= ======
-idle                 slow    at most 15.0% 11.085% met
-channel off, Y binds slow    under 72.0%   70.578% met
-idle                 typical at most 15.0% 10.853% met
-channel off, Y binds typical under 72.0%   70.501% met
-channel off, Y binds typical at most 71.0% 70.501% met
-idle                 fast    at most 15.0% 10.781% met
-channel off, Y binds fast    under 72.0%   70.471% met
+idle                 slow    at most 15.0% 11.047% met
+channel off, Y binds slow    under 72.0%   71.328% met
+idle                 typical at most 15.0% 10.841% met
+channel off, Y binds typical under 72.0%   71.254% met
+channel off, Y binds typical at most 71.0% 71.254% missed
+idle                 fast    at most 15.0% 10.804% met
+channel off, Y binds fast    under 72.0%   71.221% met
 ==================== ======= ============= ======= ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-70.50% of full load at the typical corner.
+71.25% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -134,49 +134,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.921 1.099   1.312
-registers        0.448 0.522   0.624
-logic            0.174 0.195   0.251
-standard cells   1.543 1.816   2.187
+clock tree       0.876 1.049   1.257
+registers        0.442 0.514   0.616
+logic            0.188 0.214   0.275
+standard cells   1.506 1.778   2.148
 SRAMs (estimate) 0.009 0.001   0.003
-pads             4.460 5.466   6.635
-total (estimate) 6.011 7.284   8.825
+pads             4.461 5.468   6.637
+total (estimate) 5.976 7.247   8.788
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.236  3.953   4.761
-registers         3.941  4.575   5.493
-logic             2.645  3.267   4.039
-standard cells    9.822  11.795  14.293
+clock tree        3.160  3.864   4.659
+registers         3.943  4.577   5.495
+logic             2.623  3.241   4.006
+standard cells    9.726  11.683  14.161
 SRAMs (estimate)  8.584  10.047  13.317
-pads              10.233 12.545  15.226
-total (estimate)  28.639 34.388  42.836
+pads              10.234 12.546  15.228
+total (estimate)  28.544 34.276  42.706
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.267  3.990   4.806
-registers         3.928  4.563   5.480
-logic             2.608  3.220   3.976
-standard cells    9.803  11.773  14.262
+clock tree        3.070  3.752   4.519
+registers         3.923  4.559   5.477
+logic             2.562  3.166   3.912
+standard cells    9.556  11.476  13.908
 SRAMs (estimate)  8.584  10.047  13.316
-pads              9.816  12.033  14.606
-total (estimate)  28.203 33.853  42.184
+pads              9.817  12.034  14.607
+total (estimate)  27.957 33.558  41.831
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       4.437  5.430   6.546
-registers        5.640  6.545   7.860
-logic            3.839  4.755   5.876
-standard cells   13.916 16.731  20.282
+clock tree       4.182  5.124   6.182
+registers        5.630  6.536   7.849
+logic            3.824  4.737   5.852
+standard cells   13.636 16.396  19.883
 SRAMs (estimate) 12.794 14.981  19.850
-pads             11.119 13.632  16.546
-total (estimate) 37.829 45.344  56.677
+pads             11.120 13.633  16.547
+total (estimate) 37.550 45.010  56.280
 ================ ====== ======= ======
 
 Core supply current
@@ -188,20 +188,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 26.710                   24.7                  1.4
-typical 1.20 V 31.712                   26.4                  1.5
-fast    1.32 V 40.132                   30.4                  1.7
+slow    1.08 V 26.430                   24.5                  1.4
+typical 1.20 V 31.378                   26.1                  1.5
+fast    1.32 V 39.732                   30.1                  1.6
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r8 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r10 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 31.800    26.5        6    2.31           4.65
-VSS 31.800    26.5        6    2.14           5.90
+VDD 31.500    26.2        6    2.31           4.60
+VSS 31.500    26.2        6    1.98           5.86
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -213,9 +213,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   16.844   16.731      -0.7%
+standard cells   16.506   16.396      -0.7%
 SRAMs (estimate) 14.986   14.981      -0.0%
-pads             13.630   13.632      +0.0%
+pads             13.631   13.633      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

@@ -838,7 +838,7 @@ reference tile channel ref                                         250 µm  100 
 packer         record packer                                       250 µm  100   2
 results buffer results buffer                                      250 µm  200   2
 result pads    result port's output registers beside the east pads 400 µm  1     5
-result port    rest of the result port                             250 µm  120   1
+result port    rest of the result port                             250 µm  100   1
 control        SPI port, control registers, reset control          250 µm  50    3
 X capture      X capture registers, along the west edge            500 µm  1     4
 Y capture      Y capture registers, along the north edge           400 µm  1     4
@@ -856,9 +856,9 @@ counted for it.
 The 50 islands hold 850 cells. The floorplan check holds every placed layout to the island count
 of each region, to a share of spare cells of 1% to 2% of the placed standard cells, and to a
 distance of at most 300 µm (Manhattan) from every functional register to a spare of each kind.
-In release run r8 they are 1.89% of the 45,036 standard cells placed before the clock tree and
-1.78% of the 47,761 standard cells of the final layout (fill, decap, antenna, pad and macro cells
-left out), and no functional register is more than 219 µm from a spare of any kind. Release 1.5
+In release run r10 they are 1.88% of the 45,201 standard cells placed before the clock tree and
+1.80% of the 47,286 standard cells of the final layout (fill, decap, antenna, pad and macro cells
+left out), and no functional register is more than 226 µm from a spare of any kind. Release 1.5
 had 41 islands of 697 cells, 1.57% of the 44,360 standard cells placed before the clock
 tree and 1.87% of the 37,329 standard cells of its final layout, with no functional register more
 than 287 µm from a spare of any kind.
@@ -981,7 +981,13 @@ is such a change: its reason is the power breakdown of layout run f3, which show
 coarse gates open for the whole idle window. The capture ports' hold of a disabled channel's
 converter bits (commit e11d18b) is another: its reason is the breakdown of the channel-off window
 of release 1.3, in which a disabled channel's capture port drew 0.092 mW of its 0.214 mW, and
-design review finding C1.
+design review finding C1. The flush of the fitter's accumulators and amplitude stage and the
+channels' arm gate (commit ff81b77) are the changes of release 1.7. Their reasons are two failing
+cases of this specification. A fit length of 0 after a train with a longer one gave the last
+fitted window's amplitudes where section Number formats and arithmetic gives zero, and a marker
+that reached a channel in the ``clk`` cycle between the arming write and its flush opened a bunch,
+which the flush abandoned and reported. The testbench's ``fit_zero`` and ``arm_marker`` fail on
+the RTL before the change.
 
 Release
 =======
@@ -1042,3 +1048,15 @@ grade, and meets every target in both: at 150 MHz setup slack is 0.15 ns at the 
 corner (70.58% slow, 70.47% fast) with idle at 10.9%, at 16.73 mW of full-load standard-cell
 power. At 137.5 MHz one channel off is 70.57% (70.64% slow, 70.54% fast) and idle 10.6%, at
 16.31 mW.
+
+Release 1.7 is the commit that adds ``runs/release_1_7.rst``, whose build inputs are those of commit 50cc298 and whose
+``runs/signoff.csv`` holds sign-off's records of that build in both grades. It mends the two RTL
+faults of section RTL freeze, adds the tests ``fit_zero`` and ``arm_marker`` to the released
+testbench, and compares every output in the equivalence check with ``scan_en`` and ``test_mode``
+held at 0. Its layout was built anew with the flow of release 1.6. Its build from a clean checkout
+(layout run r10) passed the whole sign-off and the release bars of each grade: at 150 MHz setup
+slack is 0.20 ns at the slow corner and the ``sample_clk`` port skew 0.088 ns. One channel off is
+71.26% of full load at the typical corner at 137.5 MHz and 71.25% at 150 MHz (Y off, at most
+71.33% at any corner), which misses the target of 71.0% at the typical corner of section Power
+targets and meets 72% at every corner. Idle is 10.6% and 10.8%, at 15.99 and 16.40 mW of
+full-load standard-cell power.

@@ -108,6 +108,27 @@ in the random starts, both tests from three start states each.
    passed +test=arm_marker at M = 3
    passed random starts: random starts: 88 runs, 87 passed, 1 listed misses, 0 failed
 
+Runs of the released bench
+--------------------------
+
+Sign-off's design check allows at most 12 runs of the released bench, and with both tests as runs
+of their own it had 14, so sign-off failed in both grades (layout run r9, ``bench/runs: 14 runs
+(at most 12)``). A run's ``+test`` may now chain tests with ``+``, each after a reset of its own,
+and the design files list ``+test=reconfig+fit_zero`` and ``+test=flush_open+arm_marker``. The
+chained runs were simulated at 7.2727 ns:
+
+============================= ========================== ======================
+run                           release 1.6 RTL            changed RTL
+============================= ========================== ======================
+``reconfig+fit_zero``         30 checks failed           pass, 115 records
+``flush_open+arm_marker``     63 checks failed           pass, 217 records
+``bogus+fit_zero``            (not run)                  1 check failed
+============================= ========================== ======================
+
+The last row shows that an unknown name in a chain fails the run. Sign-off's bench check of the
+137.5 MHz configuration passed with the 12 runs. The runs at M = 2 and 3 in ``make test`` keep the
+tests alone.
+
 Basis count
 -----------
 

@@ -57,3 +57,5 @@ g3,synth,6_final,0.165,0.000,0.084,12,0,,35.49,release_1_6.rst,g2 with the early
 g4,synth,6_final,0.159,0.000,0.072,22,0,,35.49,release_1_6.rst,capture branches balanced to the mean of all sample_clk registers by removing ballast buffers or moving branch heads up the tree and buffering early ones; port skew 0.149 ns but sign-off clocks failed on clock-pin slew (183 ps at the X marker register against 150 ps at the typical corner)
 g5,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,g4 with a repeater beside a marker register that ends a long wire; sign-off of both grades passes every check but bench coverage mutants drc and record (setup 0.150 ns at 150 MHz and 0.732 ns at 137.5 MHz; hold 0.054 ns; port skew 0.145 ns); idle 10.57% and 10.86% and Y off 70.51% and 70.53% at the typical corner on sign-off extraction (137.5 and 150 MHz) by the power script of release 1.5
 r8,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,release build of commit 04dcf84 from a clean clone (layout of g5 against the 150 MHz constraints); SIGNOFF PASS in both grades (setup 0.150 ns at 150 MHz and 0.732 ns at 137.5 MHz; hold 0.054 ns; sample_clk port skew 0.145 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 10.56% and 10.85% and channel off 70.57% and 70.50% (Y) at the typical corner and under 70.64% at every corner by the power check (137.5 and 150 MHz); full load 16.310 and 16.731 mW; 50 islands of 850 spare cells
+r9,synth,6_final,0.164,0.000,0.070,4,0,,35.51,release_1_7.rst,release build of commit 731151b from a clean clone (RTL with the flush of the fitter's accumulators and the channels' arm gate; result port spare floor 100); sign-off of both grades passes every check but design (bench/runs: 14 runs where at most 12 are allowed); setup 0.202 ns at 150 MHz and 0.808 ns at 137.5 MHz; hold 0.067 ns; sample_clk port skew 0.088 ns; power check fails its 71.0% typical bar (Y off 71.26% and 71.25%)
+r10,synth,6_final,0.164,0.000,0.070,4,0,,35.51,release_1_7.rst,release build of commit 50cc298 from a clean clone (r9 with the new tests chained in two of the bench's 12 runs); final DEF identical to r9's; SIGNOFF PASS in both grades with release bars; idle 10.57% and 10.84% and channel off 71.26% and 71.25% (Y) at the typical corner by the power check (137.5 and 150 MHz); full load 15.993 and 16.396 mW
