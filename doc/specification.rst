@@ -1049,7 +1049,7 @@ corner (70.58% slow, 70.47% fast) with idle at 10.9%, at 16.73 mW of full-load s
 power. At 137.5 MHz one channel off is 70.57% (70.64% slow, 70.54% fast) and idle 10.6%, at
 16.31 mW.
 
-Release 1.7 is the commit that adds ``runs/release_1_7.rst``, whose build inputs are those of commit 50cc298 and whose
+Release 1.7 is commit cb0af33, whose build inputs are those of commit 50cc298 and whose
 ``runs/signoff.csv`` holds sign-off's records of that build in both grades. It mends the two RTL
 faults of section RTL freeze, adds the tests ``fit_zero`` and ``arm_marker`` to the released
 testbench, and compares every output in the equivalence check with ``scan_en`` and ``test_mode``
