@@ -393,7 +393,9 @@ before its capture edge, that is up to 9.0 ns (1.24 cycles at 137.5 MHz, 1.35 cy
 before the measurement starts. The clock trees and the output pads add about 9 ns at the slow
 corner (estimate), most of it the clock arrival at the result port's output registers and the
 output pad's delay into 5 pF. From pins to pins the latency therefore stays about three cycles
-inside the bound of 20 in both grades.
+inside the bound of 20 in both grades. Since the pins take up to about 2.7 cycles at 150 MHz (9.0 ns
+before the measurement and about 9 ns after it), the sign-off limits of both grades hold the
+measured figure to at most 17 cycles, beside the bound of 20 from pins to pins.
 
 Release run r7 closed the register paths at 137.5 MHz with 0.745 ns of setup slack at the slow
 corner. The period is 0.606 ns shorter at 150 MHz, so about 0.14 ns of that slack would remain

@@ -90,10 +90,12 @@ density = true
 figure = "bench_bunch_rate_khz"
 min = 6250
 
-# last sample at the converter pins to the first record word at the result pins
+# the bench measures from the sample_clk edge that captures a window's last sample to the launch of
+# its first record word; the 20 cycles from the converter pins to the result pins less up to 9.0 ns
+# before that edge and about 9 ns of clock tree and output pad after it leave 17 at 150 MHz
 [[goal]]
 figure = "bench_record_latency_cycles"
-max = 20
+max = 17
 
 # pad-limited die, 2660 um square, set by the 25 pads of the south and east sides
 [[goal]]
