@@ -47,10 +47,16 @@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def &: $(LAYOUT_DIR)/5_1_grt
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 
+# always-on registers that need no balanced clock, hung from the nearest net of their tree
+$(LAYOUT_DIR)/5_2_1_clock_eco.odb: private LAYOUT_ENV += ECO_INPUT=5_2_route ECO_STAGE=5_2_1_clock_eco
+$(LAYOUT_DIR)/5_2_1_clock_eco.odb $(LAYOUT_DIR)/5_2_1_clock_eco.def &: $(LAYOUT_DIR)/5_2_route.odb flow/clock_eco.tcl
+	$(call layout_stage,5_2_1_clock_eco,flow/clock_eco.tcl)
+	@grep -E '^(always-on registers|eco|worst slack|tns)' $(LAYOUT_DIR)/5_2_1_clock_eco.log
+
 $(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_SDC = $(FLOW_SHIFT_SDC)
-$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_ENV += ECO_INPUT=5_2_route ECO_STAGE=5_3_eco_shift ECO_REPAIRS=hold \
+$(LAYOUT_DIR)/5_3_eco_shift.odb: private LAYOUT_ENV += ECO_INPUT=5_2_1_clock_eco ECO_STAGE=5_3_eco_shift ECO_REPAIRS=hold \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-$(LAYOUT_DIR)/5_3_eco_shift.odb $(LAYOUT_DIR)/5_3_eco_shift.def &: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_SHIFT_SDC)
+$(LAYOUT_DIR)/5_3_eco_shift.odb $(LAYOUT_DIR)/5_3_eco_shift.def &: $(LAYOUT_DIR)/5_2_1_clock_eco.odb flow/eco.tcl $(FLOW_SHIFT_SDC)
 	$(call layout_stage,5_3_eco_shift,flow/eco.tcl)
 	@grep -E '^(before|eco|worst slack|tns)' $(LAYOUT_DIR)/5_3_eco_shift.log
 
