@@ -31,20 +31,20 @@ Churubusco-BPM pinout.
 Core supply current
 -------------------
 
-The figures below are those of release run r10, in each grade. The currents are estimates, because
+The figures below are those of release run r11, in each grade. The currents are estimates, because
 they include the SRAMs, whose Liberty holds only a scalar energy per access.
 
 ================================================ ========================= ========================= ==========================
 quantity                                         137.5 MHz grade           150 MHz grade             source
 ================================================ ========================= ========================= ==========================
-VDD current, full load, typical corner           25.8 mA                   26.1 mA                   power reports, r10
-VDD current, full load, slow and fast corners    24.1 mA and 29.7 mA       24.5 mA and 30.1 mA       power reports, r10
-VDD current, idle, typical corner                1.4 mA                    1.5 mA                    power reports, r10
-current fed into VDD and into VSS, at 1.2 V      25.9 mA (31.1 mW)         26.2 mA (31.5 mW)         sign-off IR analysis, r10
-static IR drop, VDD and VSS                      2.26 mV and 1.93 mV       2.31 mV and 1.98 mV       sign-off IR analysis, r10
-largest current in one grid segment, VDD and VSS 4.54 mA and 5.79 mA       4.60 mA and 5.86 mA       sign-off IR analysis, r10
-worst current density against the DC limits      19.5% (VSS, Via4)         21.3% (VSS, Via1 to Via4) own check on the same
-                                                                                                     currents, r10
+VDD current, full load, typical corner           25.7 mA                   26.0 mA                   power reports, r11
+VDD current, full load, slow and fast corners    24.1 mA and 29.6 mA       24.4 mA and 30.0 mA       power reports, r11
+VDD current, idle, typical corner                1.3 mA                    1.4 mA                    power reports, r11
+current fed into VDD and into VSS, at 1.2 V      25.8 mA (30.9 mW)         26.2 mA (31.4 mW)         sign-off IR analysis, r11
+static IR drop, VDD and VSS                      2.22 mV and 1.92 mV       2.27 mV and 1.97 mV       sign-off IR analysis, r11
+largest current in one grid segment, VDD and VSS 4.53 mA and 5.77 mA       4.58 mA and 5.84 mA       sign-off IR analysis, r11
+worst current density against the DC limits      21.7% (VSS, Via2 to Via4) 23.5% (VSS, Via1 to Via4) own check on the same
+                                                                                                     currents, r11
 ================================================ ========================= ========================= ==========================
 
 The IR analysis takes the sign-off power of the full-load window at the typical corner, without the
@@ -98,7 +98,7 @@ crossing it                        the TopMetal1 and TopMetal2 straps of VDD and
                                    joined by TopVia2 where they cross
 strap pitch                        75.6 µm per net, VDD and VSS alternating 37.8 µm apart
 fill from the chip                 none (no Activ, GatPoly or metal fill over the keep-out)
-Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r10)
+Activ needed from the monitor      none (the rows beside the keep-out carry the windows in r11)
 ================================== ==============================================================
 
 The chip places nothing in the keep-out below TopMetal1, so the monitor and its clamps take VDD and
@@ -108,7 +108,7 @@ the margin between the I/O row and the core edge.
 
 The kit's density rule asks for at least 25% Activ in every 800 µm window. Decap cells fill the
 free sites of the rows within 400 µm of the keep-out, so that the windows over it reach the rule
-with the keep-out empty. Sign-off's DRC of release run r10, density included, found no marker in
+with the keep-out empty. Sign-off's DRC of release run r11, density included, found no marker in
 either grade's run. A monitor that brings Activ of its own keeps those windows above the rule.
 
 Clocks
@@ -291,7 +291,7 @@ input. Eight scan inputs on the converter buses and eight scan outputs on ``resu
 serve eight chains, which never mix clock domains.
 
 ===== ============== ================== ==================== ===================
-chain clock          scan input         scan output          registers in r10
+chain clock          scan input         scan output          registers in r11
 ===== ============== ================== ==================== ===================
 0     ``clk``        ``x_sample[0]``    ``result_data[0]``   473
 1     ``clk``        ``x_sample[1]``    ``result_data[1]``   473
@@ -303,13 +303,13 @@ chain clock          scan input         scan output          registers in r10
 7     ``sample_clk`` ``ref_sample[1]``  ``result_data[7]``   513
 ===== ============== ================== ==================== ===================
 
-The counts are the registers of each chain in the routed netlist of release run r10, as the
+The counts are the registers of each chain in the routed netlist of release run r11, as the
 project's scan shift simulation traced them. Each ``clk`` chain holds one register on the falling
 edge, which shifts first: a head register beside the scan input pad on chains 0, 1, 2, 4, 5 and 6,
 and the divider of ``result_clk`` on chain 3. A bit passes that register and the next one in the
 same cycle, so a pattern returns after one cycle less than the register count: 472 cycles on
 chains 0 to 5, 473 on chain 6 and 513 on chain 7. The simulation shifted a pattern through every
-chain of r10 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
+chain of r11 at 25 MHz and found it at each scan output after those cycles, with no bit wrong.
 
 A hop of more than 100 µm between neighbours in a chain, and the hop from ``y_sample[0]`` to
 the ``result_clk`` divider at the head of chain 3, starts with an AND gate that the scan enable
@@ -330,9 +330,10 @@ markers, unused sample bits      low
 
 The shift mode is timed with the tester's inputs changing between 1 ns and 10 ns after the
 rising edge of either clock and with the outputs sampled up to 10 ns before the next rising edge.
-Sign-off of release run r10 met the shift mode at every corner in both grades, with 2.928 ns of
-setup between registers and 0.934 ns at the ``result_clk`` output (slow), 0.101 ns of hold (fast)
-and 0.984 ns of removal (fast) at the worst ends.
+Sign-off of release run r11 met the shift mode at every corner in both grades, with 2.328 ns (150
+MHz grade) and 2.928 ns (137.5 MHz grade) of setup between registers and 0.966 ns at the
+``result_clk`` output (slow), 0.101 ns of hold (fast) and 0.900 ns of removal (typical) at the
+worst ends.
 
 Spare cells
 ===========
@@ -371,7 +372,7 @@ reference capture ``spare_capture_ref_N``    4       (598, 361), (920, 360), (13
                                                      (1642, 488)
 ================= ========================== ======= ==================================================
 
-The centres are the means of each island's cell origins in the final DEF of release run r10. A cell's name gives its island and kind, for example
+The centres are the means of each island's cell origins in the final DEF of release run r11. A cell's name gives its island and kind, for example
 ``spare_channel_x_3_04_nand2_1``, and the island's ties are ``spare_channel_x_3_tie_low_0`` to
 ``_2`` and ``spare_channel_x_3_tie_high_0``.
 

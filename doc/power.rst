@@ -8,10 +8,10 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r10 with clk at a period of 7.2727 ns, taken in the three
+The figures are those of layout run r11 with clk at a period of 7.2727 ns, taken in the three
 windows of the workload run at the slow, typical and fast corners. This file is written by
 ``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the
-grade's design file and constraints, and this version was written at commit 50cc298. It is
+grade's design file and constraints, and this version was written at commit d759417. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -63,13 +63,13 @@ contains the leakage of the decap, antenna and fill cells (0.015 mW at the typic
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       0.993 3.705         3.596         4.915
+clock tree       0.870 3.563         3.445         4.790
 registers        0.486 4.478         4.460         6.383
-logic            0.212 3.213         3.138         4.695
-standard cells   1.690 11.396        11.195        15.993
+logic            0.218 3.223         3.145         4.706
+standard cells   1.573 11.264        11.050        15.879
 SRAMs (estimate) 0.001 10.035        10.035        14.965
-pads             5.020 12.099        11.587        13.185
-total (estimate) 6.712 33.530        32.817        44.143
+pads             5.020 12.099        11.587        13.186
+total (estimate) 6.595 33.398        32.672        44.029
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -87,7 +87,7 @@ was summed cell by cell at the typical corner, and it is counted in the standard
 ============= ================= =============== =======================
 window        spare leakage, uW spare total, uW share of standard cells
 ============= ================= =============== =======================
-idle          0.12              0.12            0.007%
+idle          0.12              0.12            0.008%
 Y channel off 0.12              0.12            0.001%
 X channel off 0.12              0.12            0.001%
 full load     0.12              0.12            0.001%
@@ -101,25 +101,25 @@ The limits apply to standard-cell power. One channel off is the worse of the two
 ============================ ====== ======= ======
 ratio                        slow   typical fast
 ============================ ====== ======= ======
-idle over full load          10.78% 10.57%  10.54%
-Y channel off over full load 71.33% 71.26%  71.23%
-X channel off over full load 70.08% 70.00%  69.96%
+idle over full load          10.08% 9.91%   9.93%
+Y channel off over full load 71.00% 70.94%  70.93%
+X channel off over full load 69.66% 69.59%  69.57%
 ============================ ====== ======= ======
 
 ==================== ======= ============= ======= ======
 ratio                corner  limit         value   result
 ==================== ======= ============= ======= ======
-idle                 slow    at most 15.0% 10.779% met
-channel off, Y binds slow    under 72.0%   71.330% met
-idle                 typical at most 15.0% 10.570% met
-channel off, Y binds typical under 72.0%   71.260% met
-channel off, Y binds typical at most 71.0% 71.260% missed
-idle                 fast    at most 15.0% 10.544% met
-channel off, Y binds fast    under 72.0%   71.228% met
+idle                 slow    at most 15.0% 10.083% met
+channel off, Y binds slow    under 72.0%   71.000% met
+idle                 typical at most 15.0% 9.906%  met
+channel off, Y binds typical under 72.0%   70.938% met
+channel off, Y binds typical at most 71.0% 70.938% met
+idle                 fast    at most 15.0% 9.932%  met
+channel off, Y binds fast    under 72.0%   70.925% met
 ==================== ======= ============= ======= ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-71.26% of full load at the typical corner.
+70.94% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -134,49 +134,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.829 0.993   1.192
+clock tree       0.722 0.870   1.053
 registers        0.419 0.486   0.581
-logic            0.186 0.212   0.272
-standard cells   1.434 1.690   2.046
+logic            0.190 0.218   0.280
+standard cells   1.331 1.573   1.914
 SRAMs (estimate) 0.009 0.001   0.003
 pads             4.096 5.020   6.093
-total (estimate) 5.539 6.712   8.142
+total (estimate) 5.436 6.595   8.011
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.029  3.705   4.471
+clock tree        2.907  3.563   4.310
 registers         3.859  4.478   5.376
-logic             2.600  3.213   3.973
-standard cells    9.489  11.396  13.820
+logic             2.608  3.223   3.985
+standard cells    9.374  11.264  13.671
 SRAMs (estimate)  8.569  10.035  13.291
 pads              9.869  12.099  14.685
-total (estimate)  27.927 33.530  41.796
+total (estimate)  27.812 33.398  41.647
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        2.942  3.596   4.336
+clock tree        2.812  3.445   4.164
 registers         3.841  4.460   5.359
-logic             2.540  3.138   3.879
-standard cells    9.323  11.195  13.574
+logic             2.545  3.145   3.887
+standard cells    9.198  11.050  13.409
 SRAMs (estimate)  8.569  10.035  13.290
-pads              9.452  11.587  14.064
-total (estimate)  27.344 32.817  40.928
+pads              9.452  11.587  14.065
+total (estimate)  27.219 32.672  40.764
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       4.010  4.915   5.934
+clock tree       3.902  4.790   5.794
 registers        5.503  6.383   7.666
-logic            3.790  4.695   5.802
-standard cells   13.303 15.993  19.402
+logic            3.799  4.706   5.815
+standard cells   13.203 15.879  19.275
 SRAMs (estimate) 12.774 14.965  19.815
-pads             10.756 13.185  16.004
-total (estimate) 36.832 44.143  55.221
+pads             10.756 13.186  16.005
+total (estimate) 36.732 44.029  55.095
 ================ ====== ======= ======
 
 Core supply current
@@ -188,20 +188,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 26.076                   24.1                  1.3
-typical 1.20 V 30.958                   25.8                  1.4
-fast    1.32 V 39.217                   29.7                  1.6
+slow    1.08 V 25.976                   24.1                  1.2
+typical 1.20 V 30.844                   25.7                  1.3
+fast    1.32 V 39.090                   29.6                  1.5
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r10 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r11 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 31.100    25.9        6    2.26           4.54
-VSS 31.100    25.9        6    1.93           5.79
+VDD 30.900    25.8        6    2.22           4.53
+VSS 30.900    25.8        6    1.92           5.77
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -213,9 +213,9 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   16.107   15.993      -0.7%
+standard cells   15.994   15.879      -0.7%
 SRAMs (estimate) 14.964   14.965      +0.0%
-pads             13.184   13.185      +0.0%
+pads             13.184   13.186      +0.0%
 ================ ======== =========== ==========
 
 Models and limits

@@ -8,10 +8,10 @@ gates follow the valid bits of the channel pipelines, each channel's coarse gate
 branches while it has no work, and a disabled channel's coarse gates stay closed and its SRAMs are
 deselected.
 
-The figures are those of layout run r10 with clk at a period of 6.6667 ns, taken in the three
+The figures are those of layout run r11 with clk at a period of 6.6667 ns, taken in the three
 windows of the workload run at the slow, typical and fast corners. This file is written by
 ``scripts/power_report.py`` from the layout folder, its sign-off folder, the run name and the
-grade's design file and constraints, and this version was written at commit 50cc298. It is
+grade's design file and constraints, and this version was written at commit d759417. It is
 regenerated for every signed-off layout and is not edited by hand.
 
 The activity comes from one simulation of the workload run on the routed netlist, without cell
@@ -63,13 +63,13 @@ contains the leakage of the decap, antenna and fill cells (0.015 mW at the typic
 ================ ===== ============= ============= =========
 part, mW         idle  Y channel off X channel off full load
 ================ ===== ============= ============= =========
-clock tree       1.049 3.864         3.752         5.124
+clock tree       0.920 3.715         3.592         4.993
 registers        0.514 4.577         4.559         6.536
-logic            0.214 3.241         3.166         4.737
-standard cells   1.778 11.683        11.476        16.396
+logic            0.220 3.251         3.172         4.748
+standard cells   1.654 11.543        11.323        16.276
 SRAMs (estimate) 0.001 10.047        10.047        14.981
-pads             5.468 12.546        12.034        13.633
-total (estimate) 7.247 34.276        33.558        45.010
+pads             5.468 12.546        12.035        13.633
+total (estimate) 7.124 34.137        33.405        44.890
 ================ ===== ============= ============= =========
 
 At the typical corner the power was also summed cell by cell, with the clock tree found by following
@@ -101,25 +101,25 @@ The limits apply to standard-cell power. One channel off is the worse of the two
 ============================ ====== ======= ======
 ratio                        slow   typical fast
 ============================ ====== ======= ======
-idle over full load          11.05% 10.84%  10.80%
-Y channel off over full load 71.33% 71.25%  71.22%
-X channel off over full load 70.08% 69.99%  69.95%
+idle over full load          10.34% 10.16%  10.18%
+Y channel off over full load 70.98% 70.92%  70.91%
+X channel off over full load 69.65% 69.57%  69.54%
 ============================ ====== ======= ======
 
 ==================== ======= ============= ======= ======
 ratio                corner  limit         value   result
 ==================== ======= ============= ======= ======
-idle                 slow    at most 15.0% 11.047% met
-channel off, Y binds slow    under 72.0%   71.328% met
-idle                 typical at most 15.0% 10.841% met
-channel off, Y binds typical under 72.0%   71.254% met
-channel off, Y binds typical at most 71.0% 71.254% missed
-idle                 fast    at most 15.0% 10.804% met
-channel off, Y binds fast    under 72.0%   71.221% met
+idle                 slow    at most 15.0% 10.336% met
+channel off, Y binds slow    under 72.0%   70.985% met
+idle                 typical at most 15.0% 10.164% met
+channel off, Y binds typical under 72.0%   70.920% met
+channel off, Y binds typical at most 71.0% 70.920% met
+idle                 fast    at most 15.0% 10.179% met
+channel off, Y binds fast    under 72.0%   70.906% met
 ==================== ======= ============= ======= ======
 
 The one-channel-off figure is the worse of the two dipole channels, here the Y channel off window at
-71.25% of full load at the typical corner.
+70.92% of full load at the typical corner.
 
 Of the 3,825 flip-flops of the routed netlist, 3,788 have at least one clock gate between their
 clock pin and the clock port, a share of 99.03% against a limit of 85% or more.
@@ -134,49 +134,49 @@ C colder than those of the cells and pads.
 ================ ===== ======= =====
 idle, mW         slow  typical fast
 ================ ===== ======= =====
-clock tree       0.876 1.049   1.257
+clock tree       0.764 0.920   1.112
 registers        0.442 0.514   0.616
-logic            0.188 0.214   0.275
-standard cells   1.506 1.778   2.148
+logic            0.192 0.220   0.283
+standard cells   1.399 1.654   2.010
 SRAMs (estimate) 0.009 0.001   0.003
 pads             4.461 5.468   6.637
-total (estimate) 5.976 7.247   8.788
+total (estimate) 5.869 7.124   8.650
 ================ ===== ======= =====
 
 ================= ====== ======= ======
 Y channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.160  3.864   4.659
+clock tree        3.031  3.715   4.490
 registers         3.943  4.577   5.495
-logic             2.623  3.241   4.006
-standard cells    9.726  11.683  14.161
+logic             2.631  3.251   4.019
+standard cells    9.605  11.543  14.003
 SRAMs (estimate)  8.584  10.047  13.317
 pads              10.234 12.546  15.228
-total (estimate)  28.544 34.276  42.706
+total (estimate)  28.423 34.137  42.548
 ================= ====== ======= ======
 
 ================= ====== ======= ======
 X channel off, mW slow   typical fast
 ================= ====== ======= ======
-clock tree        3.070  3.752   4.519
-registers         3.923  4.559   5.477
-logic             2.562  3.166   3.912
-standard cells    9.556  11.476  13.908
+clock tree        2.933  3.592   4.338
+registers         3.923  4.559   5.476
+logic             2.568  3.172   3.920
+standard cells    9.424  11.323  13.735
 SRAMs (estimate)  8.584  10.047  13.316
-pads              9.817  12.034  14.607
-total (estimate)  27.957 33.558  41.831
+pads              9.817  12.035  14.607
+total (estimate)  27.824 33.405  41.658
 ================= ====== ======= ======
 
 ================ ====== ======= ======
 full load, mW    slow   typical fast
 ================ ====== ======= ======
-clock tree       4.182  5.124   6.182
-registers        5.630  6.536   7.849
-logic            3.824  4.737   5.852
-standard cells   13.636 16.396  19.883
+clock tree       4.068  4.993   6.035
+registers        5.630  6.536   7.848
+logic            3.833  4.748   5.866
+standard cells   13.531 16.276  19.749
 SRAMs (estimate) 12.794 14.981  19.850
 pads             11.120 13.633  16.547
-total (estimate) 37.550 45.010  56.280
+total (estimate) 37.445 44.890  56.146
 ================ ====== ======= ======
 
 Core supply current
@@ -188,20 +188,20 @@ supply voltage, and it is an estimate because it includes the SRAMs.
 ======= ====== ======================== ===================== ================
 corner  VDD    full-load core power, mW full-load current, mA idle current, mA
 ======= ====== ======================== ===================== ================
-slow    1.08 V 26.430                   24.5                  1.4
-typical 1.20 V 31.378                   26.1                  1.5
-fast    1.32 V 39.732                   30.1                  1.6
+slow    1.08 V 26.324                   24.4                  1.3
+typical 1.20 V 31.258                   26.0                  1.4
+fast    1.32 V 39.599                   30.0                  1.5
 ======= ====== ======================== ===================== ================
 
-The sign-off IR analysis of run r10 took the sign-off power of the full-load window at the typical
+The sign-off IR analysis of run r11 took the sign-off power of the full-load window at the typical
 corner, without the pads' own power, and fed each net from its supply pads. The current is that
 power over 1.20 V.
 
 === ========= =========== ==== ============== ===========================
 net power, mW current, mA pads worst drop, mV largest segment current, mA
 === ========= =========== ==== ============== ===========================
-VDD 31.500    26.2        6    2.31           4.60
-VSS 31.500    26.2        6    1.98           5.86
+VDD 31.400    26.2        6    2.27           4.58
+VSS 31.400    26.2        6    1.97           5.84
 === ========= =========== ==== ============== ===========================
 
 Agreement with sign-off
@@ -213,7 +213,7 @@ own. The generator stops if the standard-cell figures differ by more than 10%.
 ================ ======== =========== ==========
 full load, mW    sign-off this report difference
 ================ ======== =========== ==========
-standard cells   16.506   16.396      -0.7%
+standard cells   16.386   16.276      -0.7%
 SRAMs (estimate) 14.986   14.981      -0.0%
 pads             13.631   13.633      +0.0%
 ================ ======== =========== ==========

@@ -858,8 +858,8 @@ counted for it.
 The 50 islands hold 850 cells. The floorplan check holds every placed layout to the island count
 of each region, to a share of spare cells of 1% to 2% of the placed standard cells, and to a
 distance of at most 300 µm (Manhattan) from every functional register to a spare of each kind.
-In release run r10 they are 1.88% of the 45,201 standard cells placed before the clock tree and
-1.80% of the 47,286 standard cells of the final layout (fill, decap, antenna, pad and macro cells
+In release run r11 they are 1.88% of the 45,201 standard cells placed before the clock tree and
+1.79% of the 47,443 standard cells of the final layout (fill, decap, antenna, pad and macro cells
 left out), and no functional register is more than 226 µm from a spare of any kind. Release 1.5
 had 41 islands of 697 cells, 1.57% of the 44,360 standard cells placed before the clock
 tree and 1.87% of the 37,329 standard cells of its final layout, with no functional register more
@@ -1062,3 +1062,14 @@ slack is 0.20 ns at the slow corner and the ``sample_clk`` port skew 0.088 ns. O
 71.33% at any corner), which misses the target of 71.0% at the typical corner of section Power
 targets and meets 72% at every corner. Idle is 10.6% and 10.8%, at 15.99 and 16.40 mW of
 full-load standard-cell power.
+
+Release 1.8 holds the sign-off records of its build, whose build inputs are those of commit
+d759417. It keeps the RTL, the testbench and the constraints of release 1.7, and its limits hold the
+measured record latency to at most 17 cycles (section Speed grades). Its layout adds a clock change
+on the routed database: the always-on clock loads that need no balanced clock take their clock
+from the nearest net of their tree, and the channels' synchronizer gates carry their balancing
+delay below them. Its build from a clean checkout (layout run r11) passed the whole sign-off, the
+release bars of each grade and every project check, and meets every target in both grades: one
+channel off is 70.94% of full load at the typical corner at 137.5 MHz and 70.92% at 150 MHz (Y off,
+at most 71.00% at any corner), idle is 9.9% and 10.2%, at 15.88 and 16.28 mW of full-load
+standard-cell power, and at 150 MHz setup slack is 0.20 ns at the slow corner.

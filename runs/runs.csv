@@ -59,3 +59,8 @@ g5,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,g4 with a repeate
 r8,synth,6_final,0.156,0.000,0.057,11,0,,35.49,release_1_6.rst,release build of commit 04dcf84 from a clean clone (layout of g5 against the 150 MHz constraints); SIGNOFF PASS in both grades (setup 0.150 ns at 150 MHz and 0.732 ns at 137.5 MHz; hold 0.054 ns; sample_clk port skew 0.145 ns) with mutants 28 of 30 and 19 of 20 and release bars; idle 10.56% and 10.85% and channel off 70.57% and 70.50% (Y) at the typical corner and under 70.64% at every corner by the power check (137.5 and 150 MHz); full load 16.310 and 16.731 mW; 50 islands of 850 spare cells
 r9,synth,6_final,0.164,0.000,0.070,4,0,,35.51,release_1_7.rst,release build of commit 731151b from a clean clone (RTL with the flush of the fitter's accumulators and the channels' arm gate; result port spare floor 100); sign-off of both grades passes every check but design (bench/runs: 14 runs where at most 12 are allowed); setup 0.202 ns at 150 MHz and 0.808 ns at 137.5 MHz; hold 0.067 ns; sample_clk port skew 0.088 ns; power check fails its 71.0% typical bar (Y off 71.26% and 71.25%)
 r10,synth,6_final,0.164,0.000,0.070,4,0,,35.51,release_1_7.rst,release build of commit 50cc298 from a clean clone (r9 with the new tests chained in two of the bench's 12 runs); final DEF identical to r9's; SIGNOFF PASS in both grades with release bars; idle 10.57% and 10.84% and channel off 71.26% and 71.25% (Y) at the typical corner by the power check (137.5 and 150 MHz); full load 15.993 and 16.396 mW
+e1,synth,6_final,0.161,0.000,0.070,,0,,35.51,release_1_8.rst,clock change on the routed layout of r10: the free always-on registers but the reset synchronizers hung from the nearest always-on net; 5 buffers removed; Y off 71.17% at the typical corner at 137.5 MHz on sign-off extraction; full load 15.938 mW
+e2,synth,6_final,0.162,0.000,0.040,,0,,35.51,release_1_8.rst,e1 with the reset synchronizers and the SPI and control gates moved and the synchronizer gates on their channel's clk gate net with buffers below; Y off 70.90%; sign-off clocks failed (shift-mode port skew 1.52 ns at clk and 1.43 ns at sample_clk; the MISO register 0.77 ns from the clk mean)
+e3,synth,6_final,0.164,0.000,0.077,,0,,35.51,release_1_8.rst,e2 with no load earlier than 1.0 ns before its clock's mean at the slow corner; the send and control gates keep their place; each move checked for slew; sign-off slack clocks and electrical pass; Y off 70.98%; full load 15.906 mW
+e4,synth,6_final,0.164,0.000,0.073,,0,,35.51,release_1_8.rst,e3 with late marker registers bypassing the single-load buffer above them (reference and Y markers); sign-off slack clocks and electrical pass (setup 0.809 ns at 137.5 MHz; hold 0.074 ns); Y off 70.94% (137.5 MHz) and 70.92% (150 MHz) at the typical corner; full load 15.879 mW
+r11,synth,6_final,0.164,0.000,0.073,4,0,,35.51,release_1_8.rst,release build of commit d759417 from a clean clone (the layout of r10 with the clock change on the routed database); final DEF identical to e4's; SIGNOFF PASS in both grades (setup 0.203 ns at 150 MHz and 0.809 ns at 137.5 MHz; hold 0.074 ns; sample_clk port skew 0.075 ns) and every project check; idle 9.91% and 10.16% and channel off 70.94% and 70.92% (Y) at the typical corner and at most 71.00% at every corner (137.5 and 150 MHz); full load 15.879 and 16.276 mW
