@@ -1063,8 +1063,8 @@ slack is 0.20 ns at the slow corner and the ``sample_clk`` port skew 0.088 ns. O
 targets and meets 72% at every corner. Idle is 10.6% and 10.8%, at 15.99 and 16.40 mW of
 full-load standard-cell power.
 
-Release 1.8 holds the sign-off records of its build, whose build inputs are those of commit
-d759417. It keeps the RTL, the testbench and the constraints of release 1.7, and its limits hold the
+Release 1.8 is commit e9d6ee8, whose build inputs are those of commit d759417 and whose
+``runs/signoff.csv`` holds sign-off's records of that build in both grades. It keeps the RTL, the testbench and the constraints of release 1.7, and its limits hold the
 measured record latency to at most 17 cycles (section Speed grades). Its layout adds a clock change
 on the routed database: the always-on clock loads that need no balanced clock take their clock
 from the nearest net of their tree, and the channels' synchronizer gates carry their balancing
